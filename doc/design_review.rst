@@ -1,0 +1,79 @@
+.. ============================================================================
+.. design_review.rst  Design review findings and their coverage
+.. ============================================================================
+
+=========================
+Plateau-BRU Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was worked through concrete cases against the requirements, and a
+second pass did the same after the first fixes. Every finding below came with
+a failing case, and the plan was changed for every finding but one. Findings
+R1 to R10 are from the first pass and S1 to S5 from the second. The last
+column names the testbench run (``+test=`` plusarg), or the flow run or script,
+that covers the finding.
+
+The findings are listed in the following table.
+
+====  ==============================================  ========  ========================================  ========================================
+ID    Failing case                                    Severity  Fix, or reason for none                   Covered by
+====  ==============================================  ========  ========================================  ========================================
+R1    A coefficient write after long sample 100 of    high      The input is never held for               test=coefficients
+      339 held s_axis_tready_o low until compression            configuration. A coefficient beat in a
+      ended, but the rest of the sweep queued behind            long sweep is accepted, discarded and
+      it, so compression never ended.                           flagged, and a read gets an error word.
+R2    A write of the window or range_mode during the  high      The output stage latches the PRI's        test=settings
+      long sweep of PRI n changed the bins of PRI n             range_mode, n_bins, window, out_shift, G
+      still being sent after PRI n+1 started.                   and w and keeps them to its status word.
+R3    At n_bins = 64 with window [32, 63] and one     high      Rule ov_end <= n_bins - 33, reads on a    test=window
+      noise gate, the next short sweep wrote bin b              fixed schedule into a FIFO that drops
+      about 28 cycles before it was read. A stall of            and counts bins, and output of n_bins
+      30 slots at 256 bins did the same.                        bins only.
+R4    Widening the window from [100, 131] to          high      The first merged PRI after reset or       test=statistics, test=window (widened
+      [32, 223], or reset then a short-only PRI then            after a change of any setting that moves  window)
+      a merged PRI, smoothed gates against entries              the statistics writes every gate
+      never written.                                            directly.
+R5    About 500 flip-flops on free-running clocks     high      Each group has its own clock gate opened  Power runs on test=idle and
+      (capture, input, short compressor, output,                only for a read, beat, sample or word,    test=short_only (scripts/power_runs.py,
+      sequencer) put idle power near 35% of full                and the slot counter stops between        scripts/power_ratio.py), ungated
+      load.                                                     sweeps.                                   flip-flop count
+                                                                                                          (scripts/ungated_flops.py)
+R6    P in 20 bits lost noise-level gates so that ΣP  medium    stats_shift before smoothing, a range     test=solver (G = ±2.5, zero and
+      could be 0, G = 2.5 wrapped to -1.5, a                    check that saturates each part of G,      noise-level short bins), test=protocol
+      noise-free input gave w = 0/0, and a sweep                SP_ZERO keeps G and w, w = 0xFFFF on a    (noise-free PRI, no noise gates)
+      without noise gates divided by zero.                      zero denominator, and NOISE_MISS keeps
+                                                                the noise power.
+R7    After a reset in mid-packet the parser took     medium    A header is marked by tuser[0], and data  test=reset (reset in mid-packet and
+      the next data beat as a header and made a                 beats before a header are dropped with    mid-sweep), test=protocol (beat before
+      random write.                                             CFG_DROP.                                 any header)
+R8    The die was taken as the core area over 0.82    medium    Core area 1.23·H^2 - 5·m·H + 4·m^2, with  Floorplan check in CI
+      without the 15 um margin, leaving the core 56%            53% taken from the synthesized netlist    (scripts/check_floorplan.py, utilization
+      utilized, and 53% was counted after placement.            before buffers and tree.                  over the L), die size in the sign-off
+                                                                                                          report
+R9    Fanout buffers for scan_en_i, reset and         low       An allowance of 15 to 20% of the area,    Cell usage by class after synthesis,
+      enables (about 2,000) and SRAM input hold                 and SRAM clock pins tapped about 0.5 ns   placement and clock tree in the first
+      (about 300 delay cells) exceeded the buffer               early.                                    trial's record (runs/), hold on the SRAM
+      allowance.                                                                                          pins at both corners
+R10   At LANES = 4 a second 784 um coefficient RAM    low       None while LANES = 3. If sizing picks 4   Sizing record of the first trial in
+      fits beside the first in neither arm.                     the floorplan is redrawn before           runs/
+                                                                placement.
+S1    Short bins had no defined range alignment with  high      Short bin g is the boxcar output after    test=solver (point targets at B = 4),
+      long bins, so with a 4-sample boxcar a point              sample g + B - 1, and a short sweep has   test=workload
+      target moved by three bins and the solved gain            n_bins + B - 1 samples.
+      came out a quarter.
+S2    A truncating smoothing step kept the stored     medium    The smoothing step rounds half up.        test=statistics (weak clutter at
+      values 7.5 units low at smooth_k = 4 and                                                            smooth_k = 4)
+      turned the gain on weak clutter.
+S3    Reducing n_bins between PRIs let a short sweep  high      The first beat of a short sweep waits     test=boundary (256 then 64 bins)
+      overwrite bins not yet read and held a merged             while a PRI is queued unstarted or a
+      PRI's output far beyond 320 cycles.                       larger PRI is being sent.
+S4    A four-slot stall across a PRI boundary lost a  medium    A FIFO of four bins plus the status       test=boundary (stall and long reply),
+      bin or put the status word out of order, and a            word, in order, with replies held         test=settings (long reply)
+      long reply could fill the FIFO.                           outside it.
+S5    A new long_shift or bank reached the long       medium    Both are taken at PRI start and applied   test=coefficients (bank and long_shift
+      compressor before the previous PRI's last long            from that PRI's own long sweep.           change)
+      bin was done.
+====  ==============================================  ========  ========================================  ========================================

@@ -1,0 +1,624 @@
+.. ============================================================================
+.. specification.rst  Plateau-BRU block specification and floorplan
+.. ============================================================================
+
+===============================
+Plateau-BRU Block Specification
+===============================
+
+1. Design
+=========
+
+Plateau-BRU is the dual-pulse blind-range recovery unit of a marine radar
+receiver. In each pulse repetition interval (PRI) the radar transmits a short
+CW pulse and then a long NLFM pulse. The block receives both sweeps as 14-bit
+complex samples at 5 MS/s, compresses them, estimates the complex gain of the
+long sweep against the short one over an overlap window of range bins, and
+returns one merged sweep of 16-bit I/Q bins. The gain-corrected short sweep
+fills the blind range, a noise-weighted mix of both sweeps covers the overlap
+window, and the long sweep serves the range beyond it.
+
+The block is one hard macro in IHP SG13G2, implemented flat as the level
+``bru`` with one clock (``clk`` on ``clk_i``) at 140 MHz. Each input sample
+owns a slot of 28 clock cycles, and all units are scheduled against that slot,
+so the block takes one sample and sends one merged bin every 28 cycles. The
+parameter ``LANES`` sets the matched filter to 28·\ ``LANES`` taps. It is
+planned as 3 (84 taps, a 16.8 us pulse), and 2 to 4 are accepted (section 13).
+
+Ports, stream rules, registers, packets and the status word are given in the
+Plateau-BRU Interface Specification.
+
+The block consists of the six units below. Cell counts are the plan's
+estimates for ``LANES`` = 3 before clock tree and repair buffers.
+
+=================================  ====================================  ======  ==================================================
+Unit                               Modules                               Cells   Function
+=================================  ====================================  ======  ==================================================
+Packet parser and sweep sequencer  ``bru_parser``, ``bru_sequencer``,    2,000   Input register, beat decode, slot counter, PRI
+                                   ``bru_regs``                                  state, shadow registers, clock enables
+Short-pulse compressor             ``bru_short_comp``                    500     Complex boxcar of 1 to 4 samples
+Long-pulse compressor              ``bru_long_comp``, ``bru_fir_lane``   11,000  ``LANES`` FIR lanes of 28 taps, lane sum
+Overlap statistics                 ``bru_stats``                         6,000   Cross-product and short power per gate, smoothing,
+                                                                                 sums, noise power
+Gain solver                        ``bru_solver``                        2,500   Complex gain and blend weight
+Blend and output                   ``bru_blend``, ``bru_out``            5,900   Gain correction, weighted mix, output FIFO
+=================================  ====================================  ======  ==================================================
+
+SRAMs, clock gates and the reset synchronizer are instantiated through
+wrappers (``bru_sram_64x64``, ``bru_sram_256x64``, ``bru_sram_256x32``,
+``bru_clock_gate`` on ``sg13g2_slgcp_1``, ``bru_reset_sync``).
+
+2. Number formats
+=================
+
+All arithmetic is two's complement unless a value is marked unsigned, and
+``>>>`` is an arithmetic right shift. Scaling uses the three operators below.
+Complex values are scaled and saturated per part, and a stored complex word is
+``{Q[15:0], I[15:0]}``.
+
+==============  ==========================================================
+Operator        Definition
+==============  ==========================================================
+``rnd(v, s)``   ``(v + 2^(s-1)) >>> s`` for s > 0, and v for s = 0
+                (round half up)
+``sat_n(v)``    v clamped to [-2^(n-1), 2^(n-1) - 1]
+``usat_n(v)``   v clamped to [0, 2^n - 1]
+==============  ==========================================================
+
+3. Operation
+============
+
+3.1 PRI sequence
+----------------
+
+A merged PRI (``range_mode`` = 0) is a short sweep followed by a long sweep.
+The short sweep is compressed into the short sweep RAM. During the long sweep
+each long bin is written into the delay RAM, and each gate of the overlap
+window [``ov_start``, ``ov_end``] updates the statistics. When gate ``ov_end``
+is done the solver runs. The output stage then reads short bin b and long bin b
+for b = 0 to ``n_bins`` - 1, one bin a slot, and sends the blended bins followed
+by the PRI's status word.
+
+A short-only PRI (``range_mode`` = 1) is a short sweep alone, for the short
+range scales. Each bin is sent with unit gain once it has been written to the
+short sweep RAM. Lanes, overlap statistics and solver stay stopped, and only
+the noise power of the sweep is measured.
+
+A PRI starts with the first beat of its short sweep, and at that beat the input
+side takes the shadow registers (section 5). Each sweep opens with its noise
+gates, sampled while the transmitter is blanked, and then carries the signal
+samples that its bins need. The sweep framing is given in the interface
+specification, section 3.2.
+
+The output stage serves PRIs in the order they started. When it starts a PRI
+it latches that PRI's ``range_mode``, ``n_bins``, window, ``out_shift``, G and
+w, and keeps them until the status word, so settings taken by a later PRI never
+reach a PRI that is being sent. Bin b is read only after it has been written to
+every RAM that it needs.
+
+3.2 Short-pulse compressor
+--------------------------
+
+The signal samples x[0], x[1], ... of a short sweep pass a complex boxcar of
+B = ``short_len`` samples (1 to 4). Short bin g, for g = 0 to ``n_bins`` - 1,
+is the boxcar output after sample g + B - 1, so a short sweep carries
+``n_bins`` + B - 1 signal samples::
+
+    S[g] = sat_16(rnd(x[g] + x[g+1] + ... + x[g+B-1], short_shift))
+
+The sum of four 14-bit samples fits 16 bits, and ``short_shift`` is 0 to 3.
+Bin g is aligned on its first sample, so a point target lands in the same bin
+of both sweeps. S[g] is written at address g of the short sweep
+RAM.
+
+3.3 Long-pulse compressor
+-------------------------
+
+The taps h[k], k = 0 to 28·\ ``LANES`` - 1, have 10-bit signed I and Q parts.
+Lane l holds taps 28l to 28l + 27 and a window of the samples x[n-28l] to
+x[n-28l-27]. The filter runs at full precision::
+
+    y[n]   = sum over k of h[k]·x[n-k]
+    Re     = hI·xI - hQ·xQ
+    Im     = hI·xQ + hQ·xI
+    L[g]   = sat_16(rnd(y[g + 28·LANES - 1], long_shift))
+
+``long_shift`` is 0 to 31. A long sweep carries ``n_bins`` + 28·\ ``LANES`` - 1
+signal samples. Bin 0 uses x[0] to x[28·\ ``LANES`` - 1] only, so the window
+contents from before the sweep do not reach a bin. L[g] is written at
+address g of the delay RAM.
+
+In cycle k of a slot each lane reads coefficient word ``bank``·32 + k, whose
+20-bit field l holds tap 28l + k. Each lane has one complex multiply-accumulate,
+radix-4 Booth recoded on the coefficient, with ac - bd formed as a
+multiply-subtract in one compressor tree and ad + bc in another (An
+Implementation of Low Power MAC using Improvement of Multiply/Subtract
+Operation Method and PTL Circuit Design Methodology, section II). The
+accumulators keep 33 bits. At the end of the slot the lane sums are added in a
+registered tree, shifted, rounded and saturated.
+
+``long_shift`` and the coefficient bank are taken at PRI start but applied
+from the start of that PRI's long sweep. The last bins of the previous long
+sweep drain with the settings of their PRI.
+
+3.4 Overlap statistics
+----------------------
+
+For each gate g of the window of a merged PRI, the statistics unit reads S[g]
+and entry g of the statistics RAM and forms the cross-product and short power
+on one complex multiplier::
+
+    XI = LI·SI + LQ·SQ           (33 bits)
+    XQ = LQ·SI - LI·SQ           (33 bits)
+    P  = SI^2 + SQ^2             (32 bits, unsigned)
+    vX = sat_22(rnd(X, stats_shift))   per part
+    vP = usat_20(rnd(P, stats_shift))
+
+``stats_shift`` is 0 to 15. Each of the three fields is then smoothed across
+PRIs with k = ``smooth_k`` (0 to 7)::
+
+    M_new = M + rnd(v - M, k)
+
+The step rounds half up, because a truncated step leaves the stored values
+biased low (by 7.5 units at k = 4) and turns the gain on weak clutter. The new
+entry is written back as [21:0] XI, [43:22] XQ, [63:44] P, and the sums over
+the window of the new entries are kept as ΣX (30 bits signed per part) and ΣP
+(28 bits unsigned).
+
+A flag ``fresh`` is set by reset and whenever a PRI start takes a new value of
+``ov_start``, ``ov_end``, ``n_bins``, ``short_len``, ``short_shift``,
+``long_shift``, ``stats_shift`` or the active coefficient bank, whether the PRI
+is merged or short-only. The first merged PRI that runs its gates with
+``fresh`` set writes M_new = v at every gate without using the old entry, and
+its status word shows STATS_INIT. The flag clears when that PRI has processed
+gate ``ov_end``. A PRI abandoned before that leaves it set. No entry is
+therefore read before it is written.
+
+3.5 Noise power
+---------------
+
+The noise power of a sweep is the mean power of its noise gates, taken from
+the raw 14-bit input samples. At most 256 gates count::
+
+    N      = min(floor(sum of (xI^2 + xQ^2) / count), 65535)
+    sigmaS = (N_S · noise_gain_s) >> 8      (24 bits)
+    sigmaL = (N_L · noise_gain_l) >> 8      (24 bits)
+
+The noise gains are unsigned Q8.8. A sweep without noise gates keeps the
+previous N and sets NOISE_MISS. N_S and N_L reset to 0.
+
+3.6 Gain solver
+---------------
+
+Once per merged PRI, after gate ``ov_end``, the solver computes the complex
+gain G (Q2.14) of long against short and the short-pulse weight w (unsigned
+Q0.16). When ΣP = 0 it keeps the previous G and w and sets SP_ZERO. Otherwise::
+
+    G_part = 32767                    if |ΣX_part| >= 2·ΣP and ΣX_part > 0
+    G_part = -32768                   if |ΣX_part| >= 2·ΣP and ΣX_part < 0
+    G_part = sign · floor(|ΣX_part| · 2^14 / ΣP)     otherwise
+    mag    = (GI^2 + GQ^2) >> 14                     (18 bits, unsigned)
+    t      = min((mag · sigmaS) >> 14, 2^28 - 1)
+    den    = sigmaL + t
+    w      = 0xFFFF                                  if den = 0
+    w      = min(floor(sigmaL · 2^16 / den), 0xFFFF) otherwise
+
+The range check before each division replaces a quotient that would wrap.
+The dividers produce one quotient bit a cycle. G_I and G_Q are divided in
+parallel, then the squared magnitude of G and the noise term share one
+multiplier, and the weight division follows. The solver is done at most 64 cycles after it starts. G and
+w reset to (16384, 0) and 0x8000.
+
+3.7 Blend
+---------
+
+For each bin b of a merged PRI, with the settings latched by the output
+stage, the blend unit forms S' = G·S[b] on one complex multiplier and selects
+by region::
+
+    S'I = GI·SI - GQ·SQ
+    S'Q = GI·SQ + GQ·SI
+    b < ov_start            out = sat_16(rnd(S', 14 + out_shift))
+    ov_start <= b <= ov_end out = sat_16(rnd(w·S' + (65536 - w)·L[b]·2^14,
+                                             30 + out_shift))
+    b > ov_end              out = sat_16(rnd(L[b], out_shift))
+
+A short-only PRI sends out = sat_16(rnd(S[b], ``out_shift``)), and
+``out_shift`` is 0 to 7. The mix is formed at full precision and rounded once.
+
+4. Memories and slot schedule
+=============================
+
+4.1 Memories
+------------
+
+The four memories are single-port IHP macros, listed below. Each read is
+registered in a capture flip-flop at the macro pins with no logic between, and
+the capture register has its own clock gate, opened in the cycle after a read.
+The wrappers tie ``A_DLY`` to 1, tie the BIST port off and hold ``A_MEN`` low
+while ``scan_en_i`` is high.
+
+===============  ===================================  =========  ===================================  ===========================
+Memory           Macro                                Words x    Address and contents                 Accesses per slot
+                                                      bits
+===============  ===================================  =========  ===================================  ===========================
+Coefficient RAM  ``RM_IHPSG13_1P_64x64_c2_bm_bist``   64 x 64    bank·32 + k, taps k of every lane    28 reads in a long sweep,
+                                                                 in 20-bit fields                     parser access otherwise
+Statistics RAM   ``RM_IHPSG13_1P_256x64_c2_bm_bist``  256 x 64   gate g: XI, XQ, P                    1 read, 1 write
+Short sweep RAM  ``RM_IHPSG13_1P_256x32_c2_bm_bist``  256 x 32   bin g: S[g]                          1 write, up to 2 reads
+Delay RAM        ``RM_IHPSG13_1P_256x32_c2_bm_bist``  256 x 32   bin g: L[g]                          1 write, 1 read
+===============  ===================================  =========  ===================================  ===========================
+
+In coefficient word ``bank``·32 + k, bits [20l+9:20l] hold hI and bits
+[20l+19:20l+10] hold hQ of tap 28l + k. Words 28 to 31 and 60 to 63 are unused.
+With ``LANES`` = 4 lane 3 reads the same address of a second 64 x 64 macro.
+
+4.2 Slot schedule
+-----------------
+
+The slot counter ``phase`` counts 0 to 27, one frame of 28 cycles. It leaves 0
+only when a slot starts, when a long bin is due in the next frame, or while
+the output stage has bins to read, and otherwise stays at 0 with its clock
+gated. A slot starts at phase 0. Every sample beat of a sweep takes one slot,
+noise gates and padding included, and a dropped beat takes none. A sample
+accepted while the counter is stopped starts a slot in the next cycle, and one
+accepted while it runs waits for the next phase 0.
+
+Each SRAM access and unit event has a fixed phase, listed in the table below.
+Phases above 27 fall in the next frame.
+
+======  ==============================================================  ==========================
+Phase   Event                                                           Unit or memory
+======  ==============================================================  ==========================
+0       Slot start: sample, or zero for padding, to the short and long  Parser, registers
+        compressors. A PRI start takes the shadow set
+1       Noise sum cleared on the first beat of a sweep                  Statistics
+2       Noise gate added                                                Statistics
+3       Noise mean started on the first signal or padding sample        Statistics
+4       Read of S[g] and of statistics entry g, for window gate g of    Short RAM, statistics RAM
+        the previous long slot
+8       Long bin L[g] of the previous long slot written, and gate g     Delay RAM, statistics
+        passed to the statistics
+14      Statistics entry g written                                      Statistics RAM
+16      Sums after the last gate, solver started                        Solver
+X       Output read of bin b: S[b], and L[b] for a merged PRI           Short RAM, delay RAM
+X + 2   Read words passed to the blend unit                             Blend
+X + 10  Blended word into the output FIFO                               Output stage
+X + 11  Status word into the output FIFO, after the last bin            Output stage
+27      Short bin S[g] written, g = i - B + 1 for signal sample i >= B  Short RAM
+        - 1
+======  ==============================================================  ==========================
+
+The output stage picks the read phase X when it starts a PRI and keeps it
+until the status word. X is the phase at the start plus 2 when that lies in 9
+to 25, and 9 otherwise, so X avoids phases 4, 8 and 27. All accesses are
+issued from flip-flops that are set one cycle earlier.
+
+The accesses of each memory in a frame are listed below.
+
+================  ============================================================
+Memory            Accesses in a frame
+================  ============================================================
+Short sweep RAM   Read at 4 (statistics), read at X (output), write at 27
+Delay RAM         Write at 8, read at X (output)
+Statistics RAM    Read of entry g at 4, write of entry g at 14
+Coefficient RAM   Read of word bank·32 + k at phase k of every long slot
+================  ============================================================
+
+The statistics RAM reads entry g before it writes it, and both reads of the
+short sweep RAM come before its write. The delay RAM write comes before the
+output read, which then returns the new bin when both address the same bin of
+one PRI. A write does not overwrite a bin that is still to be read, because the next
+PRI's long sweep writes its first bin at least ``n_bins`` + B - 1 +
+28·\ ``LANES`` frames after that PRI starts, and at that start the output
+stage has at most the new PRI's ``n_bins`` bins of the previous PRI left to
+read (section 4.3). The parser uses the coefficient RAM only outside the
+refusal window, so it does not meet a lane read.
+
+4.3 RAM order
+-------------
+
+The output of a merged PRI starts at most 12 slots after gate ``ov_end``
+(320 cycles), so it lags the long sweep by at most ``ov_end`` + 1 + 12 = 236
+bins, fewer than the 256 entries of the delay RAM. The rule
+``ov_end`` <= ``n_bins`` - 33 leaves at least 32 slots between gate ``ov_end``
+and the next PRI's first short bin, more than those 12, so a short RAM entry is
+read before the next short sweep overwrites it.
+
+Two cases would still let a short sweep overtake the output stage: a PRI
+whose output has not started yet, and a PRI being sent with a larger
+``n_bins`` than the new one. A short-only PRI is queued for output at its
+start, and a merged PRI when its solver is done. The first beat of a new short
+sweep is held in the input register (``s_axis_tready_o`` low) while the output
+stage has a PRI queued that it has not started, or is sending a PRI whose
+``n_bins`` is larger than the new PRI's. The new PRI's ``n_bins`` is the shadow
+value if the shadow set passes the rules, and the working value otherwise. No
+data is lost, and the new PRI's output cannot be delayed behind an earlier one
+beyond the latency bound.
+
+The RAM reads keep their slot schedule whatever the detector does, and a bin
+that finds four bins queued in the output FIFO is dropped and counted. The RTL asserts the
+read-before-write order on every address of the short sweep and delay RAMs,
+and that no statistics RAM read returns an unknown value.
+
+5. Configuration
+================
+
+Configuration packets arrive on the input stream between sample beats, and
+``s_axis_tready_o`` is never held low for them. Register writes go to shadow
+registers. At every PRI start the input side checks the shadow set against the
+rules below and takes the whole set if it passes.
+
+* 64 <= ``n_bins`` <= 256.
+* For a merged PRI, 32 <= ``ov_start`` <= ``ov_end`` <= ``n_bins`` - 33
+  (223 at 256 bins).
+
+A set that fails is refused as a whole, the previous working set is kept
+(its ``range_mode`` included) and the PRI's status word shows CFG_REJECT. The
+shadow registers keep the bad values, so every following PRI start is refused
+too until they are corrected.
+
+Coefficient writes and reads address the bank that is not active. A write of
+``CTRL.coef_bank`` swaps the banks at the next PRI start, and the long
+compressor uses the new bank from that PRI's long sweep. The coefficient RAM is
+read in each cycle of a long sweep, so coefficient beats that arrive during a
+long sweep or its drain are refused (the window is given in the interface
+specification). The register map, the packet format and the reply words are
+also given there.
+
+6. Errors and special cases
+===========================
+
+No fault stops the block, and most are recorded in the status word of the
+PRI they belong to. The outcomes are listed in the following table.
+
+===================================  ==========================================================  ============
+Condition                            Outcome                                                     Flag
+===================================  ==========================================================  ============
+Shadow set breaks a rule             Set refused at PRI start, working set kept                  CFG_REJECT
+Coefficient beat in a long sweep     Write discarded, read word answered 0x8000_0001             COEF_REFUSED
+Configuration data beat while no     Beat dropped                                                CFG_DROP
+write packet is open
+Read header while a reply is         Header dropped, no reply                                    READ_DROP
+pending
+Bin finds four bins queued           Bin dropped and counted in status bits [7:0]                (count)
+Status word finds five words         Status word lost (a stall past one PRI's status word and    none
+queued                               all bins of the next)
+ΣP = 0                               Previous G and w kept                                       SP_ZERO
+Weight denominator 0                 w = 0xFFFF                                                  none
+Sweep without noise gates            Previous noise power kept                                   NOISE_MISS
+Sweep ends (``tlast``) before its    Padded with zero samples, one a slot, while the next beat   LEN_ERR
+count                                waits in the input register
+Sweep count reached before           Further sample beats without a sweep start dropped, up to   LEN_ERR
+``tlast``                            and including ``tlast`` or up to the next sweep start
+Sweep start inside an open sweep     Open sweep padded first, then the new sweep starts          LEN_ERR
+Sample beat outside any sweep        Beat dropped                                                none
+(no sweep start)
+Short sweep while a merged PRI       Waiting PRI abandoned, and it sends nothing                 PRI_DROP
+waits for its long sweep                                                                         (new PRI)
+Long sweep with no PRI waiting       Whole sweep dropped                                         PRI_DROP
+                                                                                                 (next PRI)
+===================================  ==========================================================  ============
+
+7. Reset
+========
+
+``rst_ni`` is asserted asynchronously and released through a two-stage
+synchronizer, which ``test_mode_i`` bypasses. While it is asserted and until
+the synchronized release, ``s_axis_tready_o`` and ``m_axis_tvalid_o`` are low,
+so no port accepts or offers a transfer.
+
+A reset returns every control and configuration register, shadow and working,
+to its reset value, sets the active coefficient bank to 0, sets G, w and the
+noise powers to their reset values, restarts the PRI sequence number at 0 and
+sets ``fresh``. PRIs in progress and words not yet sent are lost,
+including an open packet and a pending reply. SRAM contents are not changed.
+The coefficient RAM keeps its taps, and the statistics RAM is treated as
+unwritten. The block has one clock domain, so a reset always covers the whole
+block.
+
+8. Throughput and latency
+=========================
+
+With samples offered back to back the block accepts one sample every 28
+cycles, and it sends one bin every 28 cycles while ``m_axis_tready_i`` is high.
+
+The calibration latency runs from the cycle in which the long sample that
+completes gate ``ov_end`` is accepted (signal sample ``ov_end`` +
+28·\ ``LANES`` - 1 of the sweep, counted from 0) to the first cycle with
+``m_axis_tvalid_o`` high for bin 0. The requirement is 320 cycles. The plan's
+budget and the count of the schedule of section 4.2 are compared in the table
+below, and the testbench reports the figure as
+``FIGURE calibration_latency_cycles``.
+
+==============================================  ======  ========
+Step                                            Plan    Schedule
+==============================================  ======  ========
+Sample waits for phase 0                        2       27
+Long compressor, slot start to bin              33      36
+Statistics of the last gate, sums               8       8
+Solver (gain divisions, noise terms, weight)    46      42
+Output start, wait for the read phase X         0       7
+Bin 0 read, blend, FIFO and port register       8       12
+Total                                           97      132
+==============================================  ======  ========
+
+The schedule column holds the counts of the workload run, with samples
+offered back to back. Each of the two waits can reach 28 cycles, and the solver
+is bounded at 64, which gives a worst case of 176 cycles.
+
+9. Power
+========
+
+The idle target (no sweeps) is 15% of full-load standard-cell power and the
+short-only target 40%. Full load is small, because half of all flip-flops are
+window words that clock once a slot, so each free-running flip-flop counts
+against the idle ratio. Clocks are therefore gated at two levels.
+
+* Each lane, the statistics unit, the solver and the blend datapath have a
+  unit clock gate driven by the sequencer.
+* Each window word, each configuration register group, each SRAM capture
+  register, the input register, the short compressor and the output stage
+  have their own gate, opened only for a beat, a sample or a word.
+* The slot counter stops between sweeps. At idle no more than about 100
+  flip-flops see the clock, and the synthesized netlist is checked for
+  flip-flops with no gate on their clock.
+
+The complex multipliers of the statistics and blend units work a few cycles in
+28. Their operands are registers loaded only in those cycles, so the multiplier
+inputs hold still between uses (A Low Power Realization by Eliminating
+Glitch-Propagation in an ALU with P/G blocks, section III). SRAMs are enabled
+only for an access.
+
+Power is taken from three testbench runs on the final netlist, each under
+50,000 cycles, with sweeps shortened through ``n_bins``. The full-load run
+(``test=workload``) sends merged PRIs at ``n_bins`` = 128 with the window
+[32, 95], the short-only run (``test=short_only``) sends short-only PRIs, and
+the idle run (``test=idle``) makes register accesses without sweeps.
+
+10. Clock, reset and test
+=========================
+
+The clock enters at the middle of the left edge and is built as one tree with
+the unit clock gates near its trunk and at most eight sinks a leaf buffer. The
+SRAM clock pins are tapped about 0.5 ns ahead of the logic. This helps the
+read path and the macros' input hold, which at the slow corner is about
+0.96 ns on ``A_DIN`` and 0.76 ns on ``A_ADDR`` against 0.26 ns of flip-flop
+clock-to-output, and saves about 300 hold buffers.
+
+The block has two modes on the same clock pin, listed below.
+
+=========  ==========  =========  ===============  =================
+Mode       Frequency   Period     ``scan_en_i``    ``test_mode_i``
+=========  ==========  =========  ===============  =================
+``func``   140 MHz     7.142 ns   0                0
+``shift``  25 MHz      40 ns      1                1
+=========  ==========  =========  ===============  =================
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) on one of eight
+chains of about 600, stitched after placement. Clock gates take ``scan_en_i``
+on their test enable. The scan ports exist in the RTL with ``scan_out_o`` tied
+low.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The die is an L. Its bounding box is W by H with W = 1.5·H, and the upper
+right corner, 0.4·W by 0.45·H, is cut out for the waveform generator, so the L
+covers 0.82 of the box. The core is the die inset by a margin m = 15 um on
+every edge, and its area is::
+
+    A_core = (W - 2m)(H - 2m) - 0.18·W·H = 1.23·H^2 - 5·m·H + 4·m^2
+
+Utilization is standard cells and macros over the L-shaped core. The starting
+utilization of 53% is taken from the synthesized netlist with every flip-flop
+counted as a scan flip-flop, before placement buffers, clock tree and repair,
+which add another 7 to 10 points. H is the positive root of
+A_core = area / 0.53.
+
+The table below is the plan's estimate from its cell mix. The first synthesis
+replaces these figures, and the outline is then frozen with the RTL.
+
+============================================  ==============
+Item                                          Estimate
+============================================  ==============
+4,800 scan flip-flops at 63.5 um^2            304,800 um^2
+23,100 other logic cells at 10.5 um^2         242,550 um^2
+Macros (50,489 + 93,181 + 2 x 49,488 um^2)    242,647 um^2
+Cells and macros                              790,000 um^2
+L-shaped core at 53%                          1,490,600 um^2
+H (m = 15 um)                                 1,131 um
+Die bounding box W x H                        1,697 x 1,131 um
+Notch                                         679 x 509 um
+Left arm, core width (0.6·W - 2m)             988 um
+Right arm, core height (0.55·H - 2m)          592 um
+============================================  ==============
+
+11.2 Placement
+--------------
+
+The floorplan follows the data flow from the input on the left edge to the
+output on the bottom edge. The places of the macros and units are listed
+below. In orientation R0 a macro's pins face down, and in MX they face up.
+
+================================  ==================================================================
+Place                             Contents
+================================  ==================================================================
+Top edge of the left arm          Coefficient RAM, R0, pins down into the lanes
+Upper left arm                    Lanes 0 to 2 side by side, each under the 20 coefficient bits it
+                                  reads, lane sum at their lower right
+Left edge, middle                 Input pins, parser, sequencer, registers, short compressor
+Bottom of the left arm            Statistics RAM, MX, flush with the bottom edge, statistics unit
+                                  and solver above it
+Right arm, under the notch        Delay RAM, R0, flush with the notch edge
+Right arm, bottom right           Short sweep RAM, MX, flush with the bottom and right edges, blend
+                                  and output stage between the two RAMs
+Bottom edge, between the          Output pins
+statistics and short sweep RAMs
+================================  ==================================================================
+
+The 784 um wide coefficient and statistics RAMs fit the left arm, which is
+about 988 um wide inside the core at the estimated outline. The two 417 um
+wide RAMs of the right arm stack in its 592 um of core height with room for the
+blend and output stage between them. Macros have halos of at least 20 um and
+channels of at least 40 um.
+
+The sweep input, ``clk_i``, ``rst_ni``, ``test_mode_i``, ``scan_en_i`` and the
+scan inputs are on the left edge, and the output stream and scan outputs on
+the bottom edge. No pin is on the notch edges, and no cell, wire or power
+shape lies in the notch.
+
+11.3 Layers and power grid
+--------------------------
+
+Signals are routed on Metal1 to Metal5. The grid has Metal1 rails, Metal5
+horizontal straps, which also cross the SRAMs' Metal4 supply pins, and
+TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left
+to the chip. Static IR drop must stay within 3% on VDD and on VSS, and DC
+electromigration within the current limits of the technology LEF.
+
+12. Timing budgets
+==================
+
+Setup is met at the slow corner (1.08 V, 125 C) with 5% OCV and 210 ps of
+setup uncertainty, and hold at the slow and fast corners with 50 ps. The input
+delay is 2.9 ns and the output delay 3.6 ns. The budgets that shape the design
+are derived in the table below.
+
+========================  ================================================  =================================
+Path                      Derivation                                        Consequence
+========================  ================================================  =================================
+SRAM read                 7.142 - 0.210 - 5.40 = 1.53 ns after the access   Capture flip-flop at the macro
+                          time (5.15 ns slow, 5.4 ns derated), less about   pins, no logic between
+                          0.2 ns setup, leaves about 1.3 ns for the wire
+Input port                7.142 - 0.210 - 2.9 = 4.0 ns                      Registered at the left edge
+Output port               7.142 - 0.210 - 3.6 = 3.3 ns                      Registered at the bottom edge
+Booth MAC                 A 33-bit carry-propagate add takes most of a      Two stages: partial products and
+                          clock on its own                                  compressor tree, then add and
+                                                                            accumulate
+Window read               28:1 multiplexer                                  Registered before the multiplier
+Lane sum to RAMs          Long wire past the inner corner                   Registered at both ends
+Divider                   One quotient bit a cycle                          Serial, inside the latency budget
+========================  ================================================  =================================
+
+The SRAM models at the fast corner are characterized at -55 C, and they are
+used with the standard cells at -40 C. Placed timing at the slow corner, with
+scan flip-flops, clock gates, OCV and uncertainty, must be within about 5% of
+the period before routing is tried. Multicycle paths are avoided.
+
+13. Sizing
+==========
+
+The first trial run counts cells after synthesis and after placement
+(placement buffers and ties included, tap and fill cells excluded). From the
+count per lane, about 3,600 cells, the placed count is estimated for
+``LANES`` = 2, 3 and 4, and ``LANES`` takes the value whose placed count is
+nearest 31,000. ``LANES`` = 4 adds a second coefficient RAM, which has no room
+beside the first in the left arm and does not fit the right arm in either
+orientation. If 4 is chosen, the floorplan is redrawn before placement.
+Placement adds fanout buffers, because a net is limited to a fanout of 8,
+and clock tree, repair and hold buffers add about 15 to 20% of the cell area.
+The cell ceiling of the sign-off limits is 62,000.
