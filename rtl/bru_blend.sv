@@ -40,7 +40,7 @@ module bru_blend (
   localparam logic [MIX_WIDTH-1:0]  MIX_BIAS   = -(MIX_SIGNS + (MIX_WIDTH'(1) << 45));
 
   // ---------------------------------------------------------------------------
-  // Arithmetic helpers
+  // Arithmetic functions
   // ---------------------------------------------------------------------------
 
   function automatic logic [GAIN_WIDTH-1:0] gain_carry(

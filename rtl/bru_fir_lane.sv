@@ -32,7 +32,7 @@ module bru_fir_lane #(
   localparam logic [ACC_WIDTH-1:0] IMAG_BIAS    = ACC_WIDTH'(-(2 * SIGN_WEIGHTS));
 
   // ---------------------------------------------------------------------------
-  // Arithmetic helpers
+  // Arithmetic functions
   // ---------------------------------------------------------------------------
 
   function automatic logic [ACC_WIDTH-1:0] carry3(

@@ -21,6 +21,90 @@ module bru_solver (
   output logic               done_o
 );
 
+  localparam int PRODUCT_WIDTH = 42;
+  localparam int DIGITS        = 10;
+  localparam int ROWS          = 11;
+
+  // Each Booth row carries {~sign, low bits} in place of its sign extension,
+  // so the tree adds one constant per row weight instead.
+  localparam logic [PRODUCT_WIDTH-1:0] PRODUCT_BIAS = -(PRODUCT_WIDTH'(349525) << 25);
+
+  // ---------------------------------------------------------------------------
+  // Arithmetic functions
+  // ---------------------------------------------------------------------------
+
+  // Radix-4 Booth row
+  function automatic logic [PRODUCT_WIDTH-1:0] booth_row(
+    input logic [17:0] multiplier,
+    input logic [23:0] multiplicand,
+    input int          digit
+  );
+    logic [20:0] extended;
+    logic [2:0]  bits;
+    logic        one;
+    logic        two;
+    logic [25:0] select;
+    logic [25:0] row;
+    extended = {2'b00, multiplier, 1'b0};
+    bits     = extended[2*digit +: 3];
+    one      = bits[1] ^ bits[0];
+    two      = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    select   = one ? {2'b00, multiplicand} : (two ? {1'b0, multiplicand, 1'b0} : 26'd0);
+    row      = select ^ {26{bits[2]}};
+    return PRODUCT_WIDTH'({~row[25], row[24:0]}) << (2 * digit);
+  endfunction
+
+  // Negative-digit correction bits
+  function automatic logic [PRODUCT_WIDTH-1:0] booth_negate(input logic [17:0] multiplier);
+    logic [PRODUCT_WIDTH-1:0] bits;
+    logic [19:0]              extended;
+    bits     = '0;
+    extended = {2'b00, multiplier};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      bits[2*digit] = extended[2*digit + 1];
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [PRODUCT_WIDTH-1:0] carry3(
+    input logic [PRODUCT_WIDTH-1:0] a,
+    input logic [PRODUCT_WIDTH-1:0] b,
+    input logic [PRODUCT_WIDTH-1:0] c
+  );
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Wallace reduction, 11 rows to 2
+  function automatic logic [1:0][PRODUCT_WIDTH-1:0] compress(
+    input logic [ROWS-1:0][PRODUCT_WIDTH-1:0] row
+  );
+    logic [7:0][PRODUCT_WIDTH-1:0] level_1;
+    logic [5:0][PRODUCT_WIDTH-1:0] level_2;
+    logic [3:0][PRODUCT_WIDTH-1:0] level_3;
+    logic [2:0][PRODUCT_WIDTH-1:0] level_4;
+    for (int group = 0; group < 3; group++) begin
+      level_1[2*group]     = row[3*group] ^ row[3*group + 1] ^ row[3*group + 2];
+      level_1[2*group + 1] = carry3(row[3*group], row[3*group + 1], row[3*group + 2]);
+    end
+    level_1[6] = row[9];
+    level_1[7] = row[10];
+    for (int group = 0; group < 2; group++) begin
+      level_2[2*group]     = level_1[3*group] ^ level_1[3*group + 1] ^ level_1[3*group + 2];
+      level_2[2*group + 1] = carry3(level_1[3*group], level_1[3*group + 1], level_1[3*group + 2]);
+    end
+    level_2[4] = level_1[6];
+    level_2[5] = level_1[7];
+    for (int group = 0; group < 2; group++) begin
+      level_3[2*group]     = level_2[3*group] ^ level_2[3*group + 1] ^ level_2[3*group + 2];
+      level_3[2*group + 1] = carry3(level_2[3*group], level_2[3*group + 1], level_2[3*group + 2]);
+    end
+    level_4[0] = level_3[0] ^ level_3[1] ^ level_3[2];
+    level_4[1] = carry3(level_3[0], level_3[1], level_3[2]);
+    level_4[2] = level_3[3];
+    compress[0] = level_4[0] ^ level_4[1] ^ level_4[2];
+    compress[1] = carry3(level_4[0], level_4[1], level_4[2]);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Schedule
   // ---------------------------------------------------------------------------
@@ -31,12 +115,15 @@ module bru_solver (
   // in cycle 42.
 
   localparam logic [5:0] CHECK_CYCLE        = 6'd1;
+  localparam logic [5:0] SIGMA_S_CYCLE      = 6'd2;
+  localparam logic [5:0] SIGMA_L_CYCLE      = 6'd3;
   localparam logic [5:0] GAIN_LAST_CYCLE    = 6'd16;
   localparam logic [5:0] GAIN_READY_CYCLE   = 6'd17;
   localparam logic [5:0] SQUARE_Q_CYCLE     = 6'd18;
   localparam logic [5:0] SQUARE_I_SUM_CYCLE = 6'd19;
   localparam logic [5:0] SQUARE_Q_SUM_CYCLE = 6'd20;
   localparam logic [5:0] PRODUCT_CYCLE      = 6'd21;
+  localparam logic [5:0] PRODUCT_TREE_CYCLE = 6'd22;
   localparam logic [5:0] TERM_CYCLE         = 6'd23;
   localparam logic [5:0] DENOMINATOR_CYCLE  = 6'd24;
   localparam logic [5:0] WEIGHT_FIRST_CYCLE = 6'd25;
@@ -202,27 +289,31 @@ module bru_solver (
   // ---------------------------------------------------------------------------
   // Multiplier
   // ---------------------------------------------------------------------------
-  // One 18 x 24 unsigned multiplier, split on the wide operand into two
-  // 18 x 12 products that are added in the next cycle. Operands load only
-  // for its five uses: N_S*gain_s, N_L*gain_l, |GI|^2, |GQ|^2 and
-  // mag*sigma_S.
+  // One 18 x 24 unsigned multiplier: a Booth compressor tree in one cycle,
+  // the carry-propagate add in the next. Operands load only for its five
+  // uses: N_S*gain_s, N_L*gain_l, |GI|^2, |GQ|^2 and mag*sigma_S.
 
-  logic [17:0] operand_a;
-  logic [23:0] operand_b;
-  logic [29:0] product_high;
-  logic [29:0] product_low;
-  logic [31:0] square_sum;
-  logic [23:0] sigma_s;
-  logic [27:0] term;
-  logic        load_operands;
-  logic        load_products;
-  logic        operand_clk;
-  logic        product_clk;
+  logic [17:0]                   operand_a;
+  logic [23:0]                   operand_b;
+  logic [1:0][PRODUCT_WIDTH-1:0] tree;
+  logic [31:0]                   square_sum;
+  logic [23:0]                   sigma_s;
+  logic [27:0]                   term;
+  logic                          load_operands;
+  logic                          load_products;
+  logic                          operand_clk;
+  logic                          product_clk;
 
-  assign load_operands = launch | (running && ((cycle == CHECK_CYCLE) || (cycle == GAIN_READY_CYCLE) ||
-                                              (cycle == SQUARE_Q_CYCLE) || (cycle == PRODUCT_CYCLE)));
-  assign load_products = running && ((cycle == CHECK_CYCLE) || (cycle == 6'd2) || (cycle == SQUARE_Q_CYCLE) ||
-                                     (cycle == SQUARE_I_SUM_CYCLE) || (cycle == PRODUCT_CYCLE + 6'd1));
+  assign load_operands = launch ||
+                         (running && ((cycle == CHECK_CYCLE) ||
+                                      (cycle == GAIN_READY_CYCLE) ||
+                                      (cycle == SQUARE_Q_CYCLE) ||
+                                      (cycle == PRODUCT_CYCLE)));
+  assign load_products = running && ((cycle == CHECK_CYCLE) ||
+                                     (cycle == SIGMA_S_CYCLE) ||
+                                     (cycle == SQUARE_Q_CYCLE) ||
+                                     (cycle == SQUARE_I_SUM_CYCLE) ||
+                                     (cycle == PRODUCT_TREE_CYCLE));
 
   bru_clock_gate u_operand_gate (
     .clk_i     (clk_i),
@@ -258,25 +349,28 @@ module bru_solver (
     .gclk_o    (product_clk)
   );
 
-  // Partial products
+  logic [ROWS-1:0][PRODUCT_WIDTH-1:0] rows;
+
+  always_comb begin
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      rows[digit] = booth_row(operand_a, operand_b, digit);
+    end
+    rows[DIGITS] = PRODUCT_BIAS | booth_negate(operand_a);
+  end
+
   always_ff @(posedge product_clk) begin
-    product_high <= operand_a * operand_b[23:12];
-    product_low  <= operand_a * operand_b[11:0];
+    tree <= compress(rows);
   end
 
   // Product sum, accumulating |GQ|^2 onto |GI|^2
-  logic [41:0] high;
-  logic [41:0] low;
-  logic [41:0] addend;
-  logic [41:0] partial_sum;
-  logic [41:0] partial_carry;
-  logic [41:0] product;
+  logic [PRODUCT_WIDTH-1:0] addend;
+  logic [PRODUCT_WIDTH-1:0] partial_sum;
+  logic [PRODUCT_WIDTH-1:0] partial_carry;
+  logic [PRODUCT_WIDTH-1:0] product;
 
-  assign high          = 42'(product_high) << 12;
-  assign low           = 42'(product_low);
-  assign addend        = (cycle == SQUARE_Q_SUM_CYCLE) ? 42'(square_sum) : '0;
-  assign partial_sum   = high ^ low ^ addend;
-  assign partial_carry = ((high & low) | (high & addend) | (low & addend)) << 1;
+  assign addend        = (cycle == SQUARE_Q_SUM_CYCLE) ? PRODUCT_WIDTH'(square_sum) : '0;
+  assign partial_sum   = tree[0] ^ tree[1] ^ addend;
+  assign partial_carry = carry3(tree[0], tree[1], addend);
   assign product       = partial_sum + partial_carry;
 
   logic sigma_s_clk;
@@ -286,14 +380,14 @@ module bru_solver (
 
   bru_clock_gate u_sigma_s_gate (
     .clk_i     (clk_i),
-    .en_i      (running && (cycle == 6'd2)),
+    .en_i      (running && (cycle == SIGMA_S_CYCLE)),
     .test_en_i (scan_en_i),
     .gclk_o    (sigma_s_clk)
   );
 
   bru_clock_gate u_sigma_l_gate (
     .clk_i     (clk_i),
-    .en_i      (running && (cycle == 6'd3)),
+    .en_i      (running && (cycle == SIGMA_L_CYCLE)),
     .test_en_i (scan_en_i),
     .gclk_o    (sigma_l_clk)
   );

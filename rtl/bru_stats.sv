@@ -46,7 +46,7 @@ module bru_stats (
   localparam logic [TREE_WIDTH-1:0] IMAG_BIAS    = -((SIGN_WEIGHTS << 1) + (TREE_WIDTH'(1) << 15));
 
   // ---------------------------------------------------------------------------
-  // Arithmetic helpers
+  // Arithmetic functions
   // ---------------------------------------------------------------------------
 
   function automatic logic [TREE_WIDTH-1:0] carry3(
