@@ -623,6 +623,30 @@ def run_coefficients(case: Case):
     case.sweep(False, short, noise_gates(rng, 4, 20.0))
     case.sweep(True, long, noise_gates(rng, 4, 20.0))
 
+    # Coefficient accesses after long sweeps that no PRI waits for
+    def access(tap):
+        case.write(bm.coefficient_address(0, tap), [bm.coefficient_word(-20 - tap, 10 + tap)])
+        case.read(bm.coefficient_address(0, tap), 2)
+
+    def dropped_long(tlast):
+        samples = [sample_pair(gaussian(rng, 200.0)) for _ in range(8)]
+        case.sweep(True, samples, noise_gates(rng, 2, 20.0), gap=200, tlast=tlast)
+
+    case.write(bm.REG["CTRL"], [0x1])
+    case.registers(n_bins=64)
+    case.wait(4000)
+
+    # Ended by tlast, then accesses while idle and right after the next sweep start
+    dropped_long(True)
+    case.wait(300)
+    access(9)
+    case.wait(300)
+    short_pri(case, typical_scene(rng, 64), noise=0, during={0: lambda: access(10)})
+
+    # Cut by the next sweep start instead of tlast
+    dropped_long(False)
+    short_pri(case, typical_scene(rng, 64), during={12: lambda: access(11)})
+
 
 def run_settings(case: Case):
     pulse = chirp(case.lanes)
@@ -702,14 +726,15 @@ def run_solver(case: Case):
     scene.target(50, complex(700, -700))
     merged_pri(case, scene, pulse, sigma=4.0)
 
-    # Gain of 2.5 and -2.5, beyond the Q2.14 range
-    for gain in (2.5, -2.5):
+    # Gains beyond the Q2.14 range, each part saturated once each way
+    for gain in (complex(2.5, -2.5), complex(-2.5, 2.5)):
         scene = Scene(rng, 66)
         scene.target(33, complex(500, 200))
         scene.clutter(20, 45, 10.0)
         ratio = gain / window_gain(case, scene, taps, case.working)
         scene.long = {d: amplitude * ratio for d, amplitude in scene.long.items()}
-        merged_pri(case, scene, pulse, sigma=4.0)
+        merged_pri(case, scene, pulse, sigma=4.0,
+                   long_during={140: lambda: case.read(bm.REG["GAIN_I"], 2)})
 
     # All-zero short bins over the window
     scene = typical_scene(rng, 66, targets=2)
