@@ -492,8 +492,8 @@ class Bru:
 
     - A coefficient write beat or read word is refused from the acceptance of a long
       sweep's first beat until 64 + 28 * padded cycles after the acceptance of its last
-      beat (or of the sweep start that cut it). A sweep that runs past its sample count
-      keeps the window open to 64 cycles after its closing beat. Beats within COEF_GUARD of that end, and
+      beat (or of the sweep start that cut it). The beats that a sweep sends past its
+      sample count are dropped and do not hold the window open. Beats within COEF_GUARD of that end, and
       within GUARD before the start, raise. Read word i of a packet is fetched at h + i.
     - A reply of N words holds the output for at least N cycles after its header h. A read
       header before h + N - GUARD is dropped (READ_DROP), one in [h + N - GUARD,
@@ -672,17 +672,12 @@ class Bru:
             if sweep is not None and not sweep.overflow:
                 self.log.append((cycle, f"{sweep.kind} sweep cut, padded"))
                 self._pad(sweep, cycle, capture_now=True)
-            elif sweep is not None and sweep.kind == "long":
-                self._coef_windows[-1][1] = cycle + 64
             self._sweep = self._start_sweep(tuser, cycle)
             sweep = self._sweep
         elif sweep is None:
             self.log.append((cycle, "sample outside a sweep dropped"))
             return
         elif sweep.overflow:
-            # The refusal window of a long sweep runs on to its closing beat
-            if sweep.kind == "long":
-                self._coef_windows[-1][1] = cycle + 64 if tlast else None
             if tlast:
                 self._sweep = None
             return
@@ -805,7 +800,7 @@ class Bru:
 
     def _end_sweep(self, sweep: _Sweep, cycle: int, last_cycle: int, capture_now: bool):
         if sweep.kind == "long":
-            self._coef_windows[-1][1] = None if sweep.overflow else last_cycle + 64
+            self._coef_windows[-1][1] = last_cycle + 64
         pri = sweep.pri
         if pri is None:
             return

@@ -5,7 +5,7 @@
 package bru_pkg;
 
   // Sizing
-  localparam int LANES_DEFAULT = 3;
+  localparam int LANES_DEFAULT = 2;
   localparam int SLOT_CYCLES   = 28;
 
   // Unit latencies in cycles

@@ -43,6 +43,7 @@ import cmath
 import math
 import pathlib
 import random
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -51,7 +52,9 @@ sys.path.insert(0, str(ROOT))
 from model import bru_model as bm  # noqa: E402
 
 SLOT = 28
-LANES = 3
+
+# The lane count follows the RTL's default, so vectors and design agree
+LANES = int(re.search(r"LANES_DEFAULT\s*=\s*(\d+)", (ROOT / "rtl" / "bru_pkg.sv").read_text()).group(1))
 RESET_CYCLES = 16
 LATENCY_ESTIMATE = 130
 RUN_BUDGET = 46000
@@ -854,6 +857,9 @@ def run_protocol(case: Case):
     case.sweep(True, [sample_pair(gaussian(rng, 200.0)) for _ in range(8)], noise_gates(rng, 2, 20.0), gap=300)
     case.write(bm.REG["CTRL"], [0x3], gap=200)
     short_pri(case, typical_scene(rng, 80), gap=200)
+
+    # The write among the dropped beats of a running-over sweep was taken
+    case.read(bm.coefficient_address(0, 7), 1, gap=300)
 
 
 

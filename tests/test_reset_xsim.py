@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# test_reset_xsim.py  Four-state reset check on small cases
+# -----------------------------------------------------------------------------
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "reset_xsim"
+
+
+def run(case, work):
+    files = [CASES / f"{case}.sv", ROOT / "rtl" / "bru_reset_sync.sv", ROOT / "rtl" / "bru_clock_gate.sv"]
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "reset_xsim.py"), "--top", case,
+                           "--work", str(work), "--files"] + [str(path) for path in files],
+                          capture_output=True, text=True, timeout=600)
+
+
+def test_outputs_known_after_reset(tmp_path):
+    result = run("outputs_reset", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "reset_xsim: PASS" in result.stdout
+
+
+def test_valid_without_reset(tmp_path):
+    result = run("valid_without_reset", tmp_path)
+    assert result.returncode == 1
+    assert "m_axis_tvalid_o is x" in result.stdout
+    assert "tvalid x while reset is asserted" in result.stdout
+
+
+def test_missing_source(tmp_path):
+    result = run("absent", tmp_path)
+    assert result.returncode == 2
+    assert "missing files" in result.stderr
+
+
+def test_valid_held_by_its_own_gate(tmp_path):
+    result = run("valid_held_by_gate", tmp_path)
+    assert result.returncode == 1
+    assert "u_valid_gate has enable x" in result.stdout
+    assert "m_axis_tvalid_o is x" in result.stdout
