@@ -22,26 +22,28 @@ The block is one hard macro in IHP SG13G2, implemented flat as the level
 ``bru`` with one clock (``clk`` on ``clk_i``) at 140 MHz. Each input sample
 owns a slot of 28 clock cycles, and all units are scheduled against that slot,
 so the block takes one sample and sends one merged bin every 28 cycles. The
-parameter ``LANES`` sets the matched filter to 28·\ ``LANES`` taps. It is
-planned as 3 (84 taps, a 16.8 us pulse), and 2 to 4 are accepted (section 13).
+parameter ``LANES`` sets the matched filter to 28·\ ``LANES`` taps. The plan
+named 3, and 2 to 4 are accepted. The sizing rule of section 13 set it to 2
+(56 taps, an 11.2 us pulse).
 
 Ports, stream rules, registers, packets and the status word are given in the
 Plateau-BRU Interface Specification.
 
-The block consists of the six units below. Cell counts are the plan's
-estimates for ``LANES`` = 3 before clock tree and repair buffers.
+The block consists of the six units below. Cell counts are those of the
+synthesized netlist at ``LANES`` = 2, without synthesis buffers, before scan,
+clock tree and repair.
 
 =================================  ====================================  ======  ==================================================
 Unit                               Modules                               Cells   Function
 =================================  ====================================  ======  ==================================================
-Packet parser and sweep sequencer  ``bru_parser``, ``bru_sequencer``,    2,000   Input register, beat decode, slot counter, PRI
+Packet parser and sweep sequencer  ``bru_parser``, ``bru_sequencer``,    2,694   Input register, beat decode, slot counter, PRI
                                    ``bru_regs``                                  state, shadow registers, clock enables
-Short-pulse compressor             ``bru_short_comp``                    500     Complex boxcar of 1 to 4 samples
-Long-pulse compressor              ``bru_long_comp``, ``bru_fir_lane``   11,000  ``LANES`` FIR lanes of 28 taps, lane sum
-Overlap statistics                 ``bru_stats``                         6,000   Cross-product and short power per gate, smoothing,
+Short-pulse compressor             ``bru_short_comp``                    1,335   Complex boxcar of 1 to 4 samples
+Long-pulse compressor              ``bru_long_comp``, ``bru_fir_lane``   13,502  ``LANES`` FIR lanes of 28 taps, lane sum
+Overlap statistics                 ``bru_stats``                         6,794   Cross-product and short power per gate, smoothing,
                                                                                  sums, noise power
-Gain solver                        ``bru_solver``                        2,500   Complex gain and blend weight
-Blend and output                   ``bru_blend``, ``bru_out``            5,900   Gain correction, weighted mix, output FIFO
+Gain solver                        ``bru_solver``                        5,072   Complex gain and blend weight
+Blend and output                   ``bru_blend``, ``bru_out``            7,757   Gain correction, weighted mix, output FIFO
 =================================  ====================================  ======  ==================================================
 
 SRAMs, clock gates and the reset synchronizer are instantiated through
@@ -519,23 +521,28 @@ counted as a scan flip-flop, before placement buffers, clock tree and repair,
 which add another 7 to 10 points. H is the positive root of
 A_core = area / 0.53.
 
-The table below is the plan's estimate from its cell mix. The first synthesis
-replaces these figures, and the outline is then frozen with the RTL.
+The table below gives the plan's estimate from its cell mix beside the
+figures of the first synthesis at ``LANES`` = 2 (``make outline``, which runs
+``scripts/outline.py`` on the synthesized netlist). The outline is fixed from
+the synthesized figures and frozen with the RTL (``flow/settings.tcl``).
 
-============================================  ==============
-Item                                          Estimate
-============================================  ==============
-4,800 scan flip-flops at 63.5 um^2            304,800 um^2
-23,100 other logic cells at 10.5 um^2         242,550 um^2
-Macros (50,489 + 93,181 + 2 x 49,488 um^2)    242,647 um^2
-Cells and macros                              790,000 um^2
-L-shaped core at 53%                          1,490,600 um^2
-H (m = 15 um)                                 1,131 um
-Die bounding box W x H                        1,697 x 1,131 um
-Notch                                         679 x 509 um
-Left arm, core width (0.6·W - 2m)             988 um
-Right arm, core height (0.55·H - 2m)          592 um
-============================================  ==============
+============================================  ==============  ====================
+Item                                          Plan estimate   Synthesized netlist
+============================================  ==============  ====================
+Scan flip-flops at 63.5 um^2                  304,800 um^2    318,536 um^2 (5,016)
+Other logic cells                             242,550 um^2    301,547 um^2 (32,300)
+Macros (50,489 + 93,181 + 2 x 49,488 um^2)    242,647 um^2    242,647 um^2
+Cells and macros                              790,000 um^2    862,729 um^2
+L-shaped core at 53%                          1,490,600 um^2  1,627,791 um^2
+H (m = 15 um)                                 1,131 um        1,181 um
+Die bounding box W x H                        1,697 x 1,131   1,771.5 x 1,181 um
+Notch                                         679 x 509 um    708.6 x 531.45 um
+Left arm, core width (0.6·W - 2m)             988 um          1,033 um
+Right arm, core height (0.55·H - 2m)          592 um          620 um
+============================================  ==============  ====================
+
+Synthesis buffers (2,214 cells) are left out of the area, since placement
+removes them and buffers again.
 
 11.2 Placement
 --------------
@@ -548,7 +555,7 @@ below. In orientation R0 a macro's pins face down, and in MX they face up.
 Place                             Contents
 ================================  ==================================================================
 Top edge of the left arm          Coefficient RAM, R0, pins down into the lanes
-Upper left arm                    Lanes 0 to 2 side by side, each under the 20 coefficient bits it
+Upper left arm                    Lanes 0 and 1 side by side, each under the 20 coefficient bits it
                                   reads, lane sum at their lower right
 Left edge, middle                 Input pins, parser, sequencer, registers, short compressor
 Bottom of the left arm            Statistics RAM, MX, flush with the bottom edge, statistics unit
@@ -561,9 +568,9 @@ statistics and short sweep RAMs
 ================================  ==================================================================
 
 The 784 um wide coefficient and statistics RAMs fit the left arm, which is
-about 988 um wide inside the core at the estimated outline. The two 417 um
-wide RAMs of the right arm stack in its 592 um of core height with room for the
-blend and output stage between them. Macros have halos of at least 20 um and
+1,033 um wide inside the core. The two 417 um wide RAMs of the right arm stack
+in its 620 um of core height with room for the blend and output stage between
+them. Macros have halos of at least 20 um and
 channels of at least 40 um.
 
 The sweep input, ``clk_i``, ``rst_ni``, ``test_mode_i``, ``scan_en_i`` and the
@@ -575,9 +582,14 @@ shape lies in the notch.
 --------------------------
 
 Signals are routed on Metal1 to Metal5. The grid has Metal1 rails, Metal5
-horizontal straps, which also cross the SRAMs' Metal4 supply pins, and
+horizontal straps over the SRAMs, which cross their Metal4 supply pins, and
 TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left
-to the chip. Static IR drop must stay within 3% on VDD and on VSS, and DC
+to the chip.
+
+The plan also drew Metal5 straps over the standard cells. They run parallel to
+the Metal1 rails, so they cannot join them, and they blocked the via stacks from
+the rails to TopMetal1 (PDN-0179 in the first grid run). They are therefore
+drawn over the SRAMs only, and the rails reach TopMetal1 directly. Static IR drop must stay within 3% on VDD and on VSS, and DC
 electromigration within the current limits of the technology LEF.
 
 12. Timing budgets
@@ -619,6 +631,11 @@ count per lane, about 3,600 cells, the placed count is estimated for
 nearest 31,000. ``LANES`` = 4 adds a second coefficient RAM, which has no room
 beside the first in the left arm and does not fit the right arm in either
 orientation. If 4 is chosen, the floorplan is redrawn before placement.
+
+The first trial at ``LANES`` = 3 synthesized 43,455 cells (5,728 a lane) and
+placed 49,309, so a lane costs about 6,500 placed cells against the plan's
+3,600. The placed count is then about 42,800 at 2, 49,300 at 3 and 55,800 at
+4, and ``LANES`` is 2. The record of that run gives the figures.
 Placement adds fanout buffers, because a net is limited to a fanout of 8,
 and clock tree, repair and hold buffers add about 15 to 20% of the cell area.
 The cell ceiling of the sign-off limits is 62,000.

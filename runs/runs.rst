@@ -1,0 +1,21 @@
+.. ============================================================================
+.. runs.rst  Table of implementation runs of the bru block
+.. ============================================================================
+
+==========
+Runs table
+==========
+
+Each row is one run of the flow that decided something. Slack is setup at the
+slow corner and hold at the worst corner (ideal clock before the tree), in ns,
+from the flow's own report of the stage reached. Overflow is the global-route
+overflow, DRC the router's violation count, and area the standard-cell area
+(placement buffers included, macros excluded) in um^2. A record of each run
+stands beside this table.
+
+===  =========================  ===============  ======  ======  ======  ========  ====  =======
+Run  Record                     Stage reached    WNS     TNS     Hold    Overflow  DRC   Area
+===  =========================  ===============  ======  ======  ======  ========  ====  =======
+01   ``01_trial_lanes3.rst``    detail placement -0.195  -3.72   -0.54   0         -     797,122
+02   ``02_lanes2_placed.rst``   detail placement -0.283  -5.53   -0.54   0         -     678,533
+===  =========================  ===============  ======  ======  ======  ========  ====  =======
