@@ -53,13 +53,13 @@ R8    The die was taken as the core area over 0.82    medium    Core area 1.23·
       without the 15 um margin, leaving the core 56%            53% taken from the synthesized netlist    (scripts/check_floorplan.py, utilization
       utilized, and 53% was counted after placement.            before buffers and tree.                  over the L), die size in the sign-off
                                                                                                           report
-R9    Fanout buffers for scan_en_i, reset and         low       An allowance of 15 to 20% of the area,    Cell usage by class after synthesis,
-      enables (about 2,000) and SRAM input hold                 and SRAM clock pins tapped about 0.5 ns   placement and clock tree in the first
-      (about 300 delay cells) exceeded the buffer               early.                                    trial's record (runs/), hold on the SRAM
-      allowance.                                                                                          pins at both corners
-R10   At LANES = 4 a second 784 um coefficient RAM    low       None while LANES = 3. If sizing picks 4   Sizing record of the first trial in
-      fits beside the first in neither arm.                     the floorplan is redrawn before           runs/
-                                                                placement.
+R9    Fanout buffers for scan_en_i, reset and         low       An allowance of 15 to 20% of the area,    Cell usage by class in runs 01 and 02
+      enables (about 2,000) and SRAM input hold                 and SRAM clock pins tapped about 0.5 ns   (runs/), hold on the SRAM pins at both
+      (about 300 delay cells) exceeded the buffer               early.                                    corners in the clock-tree run
+      allowance.
+R10   At LANES = 4 a second 784 um coefficient RAM    low       None needed: the sizing rule set LANES    Sizing record of run 01
+      fits beside the first in neither arm.                     to 2. If 4 were chosen, the floorplan     (runs/01_trial_lanes3.rst)
+                                                                would be redrawn before placement.
 S1    Short bins had no defined range alignment with  high      Short bin g is the boxcar output after    test=solver (point targets at B = 4),
       long bins, so with a 4-sample boxcar a point              sample g + B - 1, and a short sweep has   test=workload
       target moved by three bins and the solved gain            n_bins + B - 1 samples.

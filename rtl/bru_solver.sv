@@ -132,6 +132,7 @@ module bru_solver (
   logic       running;
   logic [5:0] cycle;
   logic       launch;
+  logic       accumulate;
   logic       control_clk;
 
   assign launch = start_i && (sum_p_i != '0);
@@ -143,15 +144,19 @@ module bru_solver (
     .gclk_o    (control_clk)
   );
 
+  // The accumulating product cycle is decoded a cycle ahead, which keeps the
+  // counter compare out of the product adder.
   always_ff @(posedge control_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      running   <= 1'b0;
-      cycle     <= '0;
-      done_o    <= 1'b0;
-      sp_zero_o <= 1'b0;
+      running    <= 1'b0;
+      cycle      <= '0;
+      accumulate <= 1'b0;
+      done_o     <= 1'b0;
+      sp_zero_o  <= 1'b0;
     end else begin
-      done_o    <= (start_i && !launch) || (running && (cycle == WEIGHT_LAST_CYCLE));
-      sp_zero_o <= start_i && !launch;
+      accumulate <= running && (cycle == SQUARE_Q_SUM_CYCLE - 6'd1);
+      done_o     <= (start_i && !launch) || (running && (cycle == WEIGHT_LAST_CYCLE));
+      sp_zero_o  <= start_i && !launch;
       if (launch) begin
         running <= 1'b1;
         cycle   <= 6'd1;
@@ -182,8 +187,10 @@ module bru_solver (
   // ---------------------------------------------------------------------------
   // Restoring division on magnitudes. The range check compares |SX| with
   // 2*SP before the first quotient bit, and a part at or beyond it is
-  // saturated instead of divided. The real-part divider is used again for
-  // the weight, where a zero denominator yields all ones and so 0xFFFF.
+  // saturated instead of divided. The check then doubles the remainder, so
+  // every gain step compares 2*R with 2*SP and no select precedes the
+  // subtractor. The real-part divider is used again for the weight, where a
+  // zero denominator yields all ones and so 0xFFFF.
 
   logic [30:0] remainder_i;
   logic [30:0] remainder_q;
@@ -193,20 +200,18 @@ module bru_solver (
   logic        negative_q;
   logic        saturate_i;
   logic        saturate_q;
-  logic [27:0] denominator;
+  logic [28:0] divisor_i;
   logic [23:0] sigma_l;
 
-  logic [30:0] divisor_i;
-  logic [30:0] divisor_q;
+  logic [28:0] divisor_q;
   logic [30:0] difference_i;
   logic [30:0] difference_q;
   logic        take_i;
   logic        take_q;
 
-  assign divisor_i    = weight_step ? 31'(denominator) : (check ? 31'(sum_p_i) << 1 : 31'(sum_p_i));
-  assign divisor_q    = check ? 31'(sum_p_i) << 1 : 31'(sum_p_i);
-  assign difference_i = remainder_i - divisor_i;
-  assign difference_q = remainder_q - divisor_q;
+  assign divisor_q    = {sum_p_i, 1'b0};
+  assign difference_i = remainder_i - 31'(divisor_i);
+  assign difference_q = remainder_q - 31'(divisor_q);
   assign take_i       = !difference_i[30];
   assign take_q       = !difference_q[30];
 
@@ -237,6 +242,7 @@ module bru_solver (
       negative_i  <= sum_xi_i[29];
       quotient_i  <= '0;
     end else if (check) begin
+      remainder_i <= remainder_i << 1;
       saturate_i  <= take_i;
     end else if (weight_load) begin
       remainder_i <= 31'(sigma_l);
@@ -254,6 +260,7 @@ module bru_solver (
       negative_q  <= sum_xq_i[29];
       quotient_q  <= '0;
     end else if (check) begin
+      remainder_q <= remainder_q << 1;
       saturate_q  <= take_q;
     end else begin
       remainder_q <= (take_q ? difference_q : remainder_q) << 1;
@@ -368,7 +375,7 @@ module bru_solver (
   logic [PRODUCT_WIDTH-1:0] partial_carry;
   logic [PRODUCT_WIDTH-1:0] product;
 
-  assign addend        = (cycle == SQUARE_Q_SUM_CYCLE) ? PRODUCT_WIDTH'(square_sum) : '0;
+  assign addend        = accumulate ? PRODUCT_WIDTH'(square_sum) : '0;
   assign partial_sum   = tree[0] ^ tree[1] ^ addend;
   assign partial_carry = carry3(tree[0], tree[1], addend);
   assign product       = partial_sum + partial_carry;
@@ -423,17 +430,19 @@ module bru_solver (
     term <= product[41:14];
   end
 
-  logic denominator_clk;
+  // The weight denominator replaces 2*SP in the real-part divisor once the
+  // gain divisions are done.
+  logic divisor_clk;
 
-  bru_clock_gate u_denominator_gate (
+  bru_clock_gate u_divisor_gate (
     .clk_i     (clk_i),
-    .en_i      (running && (cycle == DENOMINATOR_CYCLE)),
+    .en_i      (launch | weight_load),
     .test_en_i (scan_en_i),
-    .gclk_o    (denominator_clk)
+    .gclk_o    (divisor_clk)
   );
 
-  always_ff @(posedge denominator_clk) begin
-    denominator <= 28'(sigma_l) + term;
+  always_ff @(posedge divisor_clk) begin
+    divisor_i <= launch ? {sum_p_i, 1'b0} : 29'(sigma_l) + 29'(term);
   end
 
   // ---------------------------------------------------------------------------

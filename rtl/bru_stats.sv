@@ -34,6 +34,7 @@ module bru_stats (
 );
 
   localparam int TREE_WIDTH   = 34;
+  localparam int LOW_WIDTH    = 12;
   localparam int SMOOTH_WIDTH = 31;
   localparam int DIGITS       = 8;
   localparam int ROWS         = 19;
@@ -126,16 +127,19 @@ module bru_stats (
     input logic [SMOOTH_WIDTH-1:0] entry,
     input logic [2:0]              k
   );
-    return (entry << k) - entry;
+    logic [SMOOTH_WIDTH-1:0] round;
+    round = (k == '0) ? '0 : (SMOOTH_WIDTH'(1) << (k - 3'd1));
+    return (entry << k) - entry + round;
   endfunction
 
   // ---------------------------------------------------------------------------
   // Control
   // ---------------------------------------------------------------------------
   // A gate enters in cycle 0. One compressor tree forms XI in cycle 1, XQ in
-  // cycle 2 and P in cycle 3, and the add-and-scale and smoothing stages
-  // follow one cycle behind each other, so XI is final in cycle 4, XQ in 5
-  // and P in 6.
+  // cycle 2 and P in cycle 3, together with the rounding term and the low
+  // bits of the final add. The rest of the add with shift and saturation,
+  // and then smoothing, follow one cycle behind each other, so XI is final
+  // in cycle 4, XQ in 5 and P in 6.
   //
   // A noise sample waits in its own register until the tree is free, which
   // is at most three cycles, and then takes one tree cycle for |x|^2. It can
@@ -233,6 +237,7 @@ module bru_stats (
   logic [15:0] multiplicand_2;
   logic [13:0] noise_real;
   logic [13:0] noise_imag;
+  logic [3:0]  stats_shift;
   logic        gate_clk;
   logic        operand_clk;
   logic        noise_clk;
@@ -258,9 +263,11 @@ module bru_stats (
     .gclk_o    (noise_clk)
   );
 
-  // Held operands
+  // Held operands. The shift is taken with the gate, so that the rounding in
+  // the tree cycle and the shift in the next one use the same setting.
   always_ff @(posedge gate_clk) begin
-    short_imag <= short_i[31:16];
+    short_imag  <= short_i[31:16];
+    stats_shift <= stats_shift_i;
   end
 
   always_ff @(posedge noise_clk) begin
@@ -291,23 +298,38 @@ module bru_stats (
     end
   end
 
-  // Smoothing as M + ((v - M + r) >>> k) = (M*2^k - M + v + r) >>> k, with
-  // M*2^k - M formed here from the old entry. A fresh gate uses zero and
-  // k = 0, which writes v.
-  logic [SMOOTH_WIDTH-1:0] base_xi;
-  logic [SMOOTH_WIDTH-1:0] base_xq;
-  logic [SMOOTH_WIDTH-1:0] base_p;
-  logic [2:0]              smooth_k;
-  logic                    first_gate;
-  logic                    last_gate;
+  // Smoothing as M + ((v - M + r) >>> k) = (M*2^k - M + r + v) >>> k. The
+  // old entry waits here, one field after the other moving into means[0],
+  // from which M*2^k - M + r is formed in the cycle ahead of its smoothing.
+  // A fresh gate uses zero and k = 0, which writes v.
+  logic [2:0][21:0] means;
+  logic [2:0]       smooth_k;
+  logic             first_gate;
+  logic             last_gate;
+  logic             mean_clk;
 
   always_ff @(posedge gate_clk) begin
-    base_xi    <= fresh_i ? '0 : smooth_base(SMOOTH_WIDTH'(signed'(entry_i[21:0])), smooth_k_i);
-    base_xq    <= fresh_i ? '0 : smooth_base(SMOOTH_WIDTH'(signed'(entry_i[43:22])), smooth_k_i);
-    base_p     <= fresh_i ? '0 : smooth_base(SMOOTH_WIDTH'(entry_i[63:44]), smooth_k_i);
     smooth_k   <= fresh_i ? '0 : smooth_k_i;
     first_gate <= first_i;
     last_gate  <= last_i;
+  end
+
+  bru_clock_gate u_mean_gate (
+    .clk_i     (clk_i),
+    .en_i      (gate_i | gate_delay[2] | gate_delay[3]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (mean_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
+    if (gate_i) begin
+      means[0] <= fresh_i ? '0 : entry_i[21:0];
+      means[1] <= fresh_i ? '0 : entry_i[43:22];
+      means[2] <= fresh_i ? '0 : {2'b00, entry_i[63:44]};
+    end else begin
+      means[0] <= means[1];
+      means[1] <= means[2];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -329,8 +351,23 @@ module bru_stats (
     rows[18] = xq_phase ? TREE_WIDTH'({~multiplicand_2[15], multiplicand_2[14:0]}) : '0;
   end
 
-  logic [1:0][TREE_WIDTH-1:0] tree;
-  logic                       tree_clk;
+  // The tree cycle has time to spare, so the rounding term and the low bits
+  // of the carry-propagate add are done here, and the scale cycle adds the
+  // rest.
+  logic [1:0][TREE_WIDTH-1:0]      reduced;
+  logic [TREE_WIDTH-1:0]           rounding;
+  logic [TREE_WIDTH-1:0]           partial_sum;
+  logic [TREE_WIDTH-1:0]           partial_carry;
+  logic [LOW_WIDTH:0]              low_sum;
+  logic [TREE_WIDTH-LOW_WIDTH-1:0] high_sum;
+  logic [TREE_WIDTH-LOW_WIDTH-1:0] high_carry;
+  logic                            tree_clk;
+
+  assign reduced       = compress(rows);
+  assign rounding      = (noise_delay[1] || (stats_shift == '0)) ? '0
+                                                                 : (TREE_WIDTH'(1) << (stats_shift - 4'd1));
+  assign partial_sum   = reduced[0] ^ reduced[1] ^ rounding;
+  assign partial_carry = carry3(reduced[0], reduced[1], rounding);
 
   bru_clock_gate u_tree_gate (
     .clk_i     (clk_i),
@@ -340,38 +377,33 @@ module bru_stats (
   );
 
   always_ff @(posedge tree_clk) begin
-    tree <= compress(rows);
+    low_sum    <= (LOW_WIDTH + 1)'(partial_sum[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(partial_carry[LOW_WIDTH-1:0]);
+    high_sum   <= partial_sum[TREE_WIDTH-1:LOW_WIDTH];
+    high_carry <= partial_carry[TREE_WIDTH-1:LOW_WIDTH];
   end
 
   // ---------------------------------------------------------------------------
-  // Add, round and scale to the stored widths
+  // Rest of the add, shift and saturate
   // ---------------------------------------------------------------------------
+  // Saturation is decided from raw beside the shifter, not from its output.
+  // keep marks the bits above the stored width that the shift leaves in
+  // place, and any of them that differs from the sign (XI, XQ) or is set (P,
+  // never negative) saturates the part.
 
-  function automatic logic [21:0] saturate22(input logic [TREE_WIDTH-1:0] value);
-    if (value[TREE_WIDTH-1:21] == {(TREE_WIDTH-21){value[TREE_WIDTH-1]}}) begin
-      return value[21:0];
-    end
-    return value[TREE_WIDTH-1] ? 22'h200000 : 22'h1FFFFF;
-  endfunction
+  logic [TREE_WIDTH-1:0]   raw;
+  logic [TREE_WIDTH-1:0]   shifted;
+  logic [13:0]             keep;
+  logic                    saturate_x;
+  logic                    saturate_p;
+  logic [21:0]             scaled;
+  logic [SMOOTH_WIDTH-1:0] base;
+  logic                    scale_clk;
 
-  // P and its rounding term are never negative
-  function automatic logic [21:0] saturate20(input logic [TREE_WIDTH-1:0] value);
-    if (value[TREE_WIDTH-1:20] == '0) begin
-      return {2'b00, value[19:0]};
-    end
-    return 22'h0FFFFF;
-  endfunction
-
-  logic [TREE_WIDTH-1:0] rounding;
-  logic [TREE_WIDTH-1:0] raw;
-  logic [TREE_WIDTH-1:0] shifted;
-  logic [21:0]           scaled;
-  logic                  scale_clk;
-
-  assign rounding = (noise_delay[2] || (stats_shift_i == '0)) ? '0
-                                                               : (TREE_WIDTH'(1) << (stats_shift_i - 4'd1));
-  assign raw      = (tree[0] ^ tree[1] ^ rounding) + carry3(tree[0], tree[1], rounding);
-  assign shifted  = TREE_WIDTH'(signed'(raw) >>> stats_shift_i);
+  assign raw        = {high_sum + high_carry + (TREE_WIDTH - LOW_WIDTH)'(low_sum[LOW_WIDTH]), low_sum[LOW_WIDTH-1:0]};
+  assign shifted    = TREE_WIDTH'(signed'(raw) >>> stats_shift);
+  assign keep       = 14'h3FFF << stats_shift;
+  assign saturate_x = |((raw[32:21] ^ {12{raw[33]}}) & keep[11:0]);
+  assign saturate_p = |(raw[33:20] & keep);
 
   bru_clock_gate u_scale_gate (
     .clk_i     (clk_i),
@@ -381,7 +413,12 @@ module bru_stats (
   );
 
   always_ff @(posedge scale_clk) begin
-    scaled <= gate_delay[4] ? saturate20(shifted) : saturate22(shifted);
+    if (gate_delay[4]) begin
+      scaled <= saturate_p ? 22'h0FFFFF : {2'b00, shifted[19:0]};
+    end else begin
+      scaled <= saturate_x ? (raw[33] ? 22'h200000 : 22'h1FFFFF) : shifted[21:0];
+    end
+    base <= smooth_base(SMOOTH_WIDTH'(signed'(means[0])), smooth_k);
   end
 
   // ---------------------------------------------------------------------------
@@ -393,17 +430,9 @@ module bru_stats (
     input logic [SMOOTH_WIDTH-1:0] value,
     input logic [2:0]              k
   );
-    logic [SMOOTH_WIDTH-1:0] round;
-    logic [SMOOTH_WIDTH-1:0] sum;
-    logic [SMOOTH_WIDTH-1:0] carry;
-    round = (k == '0) ? '0 : (SMOOTH_WIDTH'(1) << (k - 3'd1));
-    sum   = base ^ value ^ round;
-    carry = ((base & value) | (base & round) | (value & round)) << 1;
-    return 22'(signed'(sum + carry) >>> k);
+    return 22'(signed'(base + value) >>> k);
   endfunction
 
-  logic [SMOOTH_WIDTH-1:0] base;
-  logic [SMOOTH_WIDTH-1:0] value;
   logic [21:0]             smoothed;
   logic [21:0]             new_xi;
   logic [21:0]             new_xq;
@@ -412,9 +441,8 @@ module bru_stats (
   logic                    new_xq_clk;
   logic                    new_p_clk;
 
-  assign base     = gate_delay[3] ? base_xi : (gate_delay[4] ? base_xq : base_p);
-  assign value    = gate_delay[5] ? SMOOTH_WIDTH'(scaled) : SMOOTH_WIDTH'(signed'(scaled));
-  assign smoothed = smooth(base, value, smooth_k);
+  // The scaled P has bit 21 clear, so one sign extension serves all parts
+  assign smoothed = smooth(base, SMOOTH_WIDTH'(signed'(scaled)), smooth_k);
 
   bru_clock_gate u_new_xi_gate (
     .clk_i     (clk_i),
@@ -456,6 +484,8 @@ module bru_stats (
   // Window sums
   // ---------------------------------------------------------------------------
 
+  // The first gate selects behind the adders, which keeps first_gate and its
+  // fanout off the carry paths.
   logic sum_xi_clk;
   logic sum_xq_clk;
   logic sum_p_clk;
@@ -482,15 +512,15 @@ module bru_stats (
   );
 
   always_ff @(posedge sum_xi_clk) begin
-    sum_xi_o <= (first_gate ? '0 : sum_xi_o) + 30'(signed'(new_xi));
+    sum_xi_o <= first_gate ? 30'(signed'(new_xi)) : sum_xi_o + 30'(signed'(new_xi));
   end
 
   always_ff @(posedge sum_xq_clk) begin
-    sum_xq_o <= (first_gate ? '0 : sum_xq_o) + 30'(signed'(new_xq));
+    sum_xq_o <= first_gate ? 30'(signed'(new_xq)) : sum_xq_o + 30'(signed'(new_xq));
   end
 
   always_ff @(posedge sum_p_clk) begin
-    sum_p_o <= (first_gate ? '0 : sum_p_o) + 28'(new_p);
+    sum_p_o <= first_gate ? 28'(new_p) : sum_p_o + 28'(new_p);
   end
 
   assign sums_valid_o = gate_delay[8] & last_gate;
