@@ -200,9 +200,10 @@ class Case:
     # Configuration packets
     # -------------------------------------------------------------------------
 
-    def write(self, address: int, values, gap: int = 0, tlast_at: int = None):
+    def write(self, address: int, values, gap: int = 0, tlast_at: int = None, count: int = None):
         config = bm.TUSER_CONFIG
-        self.beat(bm.config_header(False, address, len(values)), config | bm.TUSER_START, gap=gap)
+        count = len(values) if count is None else count
+        self.beat(bm.config_header(False, address, count), config | bm.TUSER_START, gap=gap)
         for index, value in enumerate(values):
             last = index == len(values) - 1 if tlast_at is None else index == tlast_at
             self.beat(value & 0xFFFFFFFF, config, int(last))
@@ -240,8 +241,8 @@ class Case:
     # -------------------------------------------------------------------------
 
     def sweep(self, long: bool, signal, noise=(), gap: int = 0, tlast: bool = True,
-              end_early: int = 0, extra: int = 0, during=None):
-        """One sweep; during maps a signal sample index to a callable run after it."""
+              end_early: int = 0, extra: int = 0, during=None, noise_during=None):
+        """One sweep; during and noise_during map a signal sample or noise gate index to a callable run after it."""
         kind = bm.TUSER_LONG if long else 0
         beats = [(sample, kind | bm.TUSER_NOISE) for sample in noise]
         beats += [(sample, kind) for sample in signal]
@@ -274,6 +275,8 @@ class Case:
                 self._merged_output(cycle)
             if during and not noise_gate and signal_index in during:
                 during[signal_index]()
+            if noise_during and noise_gate and index in noise_during:
+                noise_during[index]()
         if long:
             self.waiting_pri = None
         settings = self.working
@@ -455,6 +458,39 @@ def window_gain(case: Case, scene: Scene, taps, settings) -> complex:
     return complex(sum_i, sum_q) / sum_p
 
 
+def long_bins(case: Case, scene: Scene, taps, gates, long_shift: int) -> list:
+    """Noise-free long bins at the gates, unrounded and unsaturated."""
+    samples = scene.long_sweep(chirp(case.lanes), 0.0)
+    outputs = [bm.long_filter(samples, taps, g + len(taps) - 1) for g in gates]
+    return [complex(*value) / (1 << long_shift) for value in outputs]
+
+
+def place_echoes(case: Case, scene: Scene, taps, long_shift: int, wanted: dict):
+    """Adds long-only echoes at the wanted gates so the noise-free long bins there take the wanted values."""
+    gates = sorted(wanted)
+    background = dict(zip(gates, long_bins(case, scene, taps, gates, long_shift)))
+    probe = 1000.0
+    responses = []
+    for gate in gates:
+        single = Scene(None, scene.n_bins)
+        single.long[gate] = probe
+        responses.append([value / probe for value in long_bins(case, single, taps, gates, long_shift)])
+
+    # Gauss-Jordan elimination, one equation a gate
+    size = len(gates)
+    matrix = [[responses[column][row] for column in range(size)] + [wanted[gates[row]] - background[gates[row]]]
+              for row in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(matrix[row][column]))
+        matrix[column], matrix[pivot] = matrix[pivot], matrix[column]
+        for row in range(size):
+            if row != column:
+                factor = matrix[row][column] / matrix[column][column]
+                matrix[row] = [a - factor * b for a, b in zip(matrix[row], matrix[column])]
+    for row, gate in enumerate(gates):
+        scene.long[gate] = scene.long.get(gate, 0) + matrix[row][size] / matrix[row][row]
+
+
 def typical_scene(rng, n_bins: int, targets: int = 5, clutter: float = 40.0):
     scene = Scene(rng, n_bins)
     scene.clutter(0, n_bins - 1, clutter)
@@ -587,6 +623,21 @@ def run_reset(case: Case):
     case.wait(200)
     case.read(bm.REG["NOISE_S"], 1)
 
+    # One-cycle reset in test mode while reply words wait behind a stalled
+    # output
+    case.wait(300)
+    case.stall(600)
+    case.read(0x000, 16, gap=20)
+    case.wait(200)
+    case.test_mode(True)
+    case.reset(1)
+    case.test_mode(False)
+    case.wait(400)
+    case.read(bm.REG["ID"], 1)
+
+    # The reset made bank 0 active again, so reads go to bank 1
+    case.read(bm.coefficient_address(0, 0), 2, gap=100)
+
 
 def run_coefficients(case: Case):
     pulse = chirp(case.lanes)
@@ -656,21 +707,27 @@ def run_settings(case: Case):
     setup(case, matched_taps(pulse))
     merged_pri(case, typical_scene(case.rng, 128), pulse)
 
-    # Next PRI short-only with another window while this one is still sent
+    # Next PRI short-only on bank 0 with another window while this one is
+    # still sent
     def change():
-        case.write(bm.REG["CTRL"], [0x1 | 0x2])
+        case.write(bm.REG["CTRL"], [0x1])
         case.write(bm.REG["OV_START"], [40, 80])
         case.registers(out_shift=1)
 
     merged_pri(case, typical_scene(case.rng, 128), pulse, long_during={150: change})
 
-    # Long reply during bins, then back to merged with the new window
+    # Long reply during bins, then back to merged on bank 1 with the new
+    # window, so the long compressor changes its bank with its shift unchanged
     def reply_and_merge():
         case.read(0x000, 64)
         case.control(False, 1)
 
     short_pri(case, typical_scene(case.rng, 128), during={60: reply_and_merge})
-    merged_pri(case, typical_scene(case.rng, 128), pulse)
+
+    # The long sweep pauses after the window, so the output catches up with
+    # the long bins written and waits for each of the rest
+    pause = {140: lambda: case.wait(3000)}
+    merged_pri(case, typical_scene(case.rng, 128), pulse, long_during=pause)
 
 
 def run_window(case: Case):
@@ -713,7 +770,17 @@ def run_statistics(case: Case):
 
     # Widened window: statistics written directly again
     merged_pri(case, weak_scene(), pulse)
-    merged_pri(case, weak_scene(), pulse)
+    merged_pri(case, weak_scene(), pulse, long_during={100: lambda: case.registers(long_shift=8)})
+
+    # Strong clutter in both sweeps, so the cross products reach the top bits
+    # of the multiplier. The noise power is read halfway through 40 noise
+    # gates, where it must still hold the previous sweeps' values.
+    scene = Scene(case.rng, 96)
+    scene.clutter(0, 95, 1500.0, long_ratio=0.18)
+    gates = noise_gates(case.rng, 40, 300.0)
+    case.sweep(False, scene.short_sweep(case.model.shadow.short_len, 20.0), gates,
+               noise_during={20: lambda: case.read(bm.REG["NOISE_S"], 2)})
+    case.sweep(True, scene.long_sweep(pulse, 20.0), noise_gates(case.rng, 4, 20.0))
 
 
 def run_solver(case: Case):
@@ -729,36 +796,49 @@ def run_solver(case: Case):
     scene.target(50, complex(700, -700))
     merged_pri(case, scene, pulse, sigma=4.0)
 
-    # Gains beyond the Q2.14 range, each part saturated once each way
+    # Gains beyond the Q2.14 range, each part saturated once each way, and
+    # read back in the next PRI
+    def read_gain():
+        case.read(bm.REG["GAIN_I"], 3)
+
     for gain in (complex(2.5, -2.5), complex(-2.5, 2.5)):
         scene = Scene(rng, 66)
         scene.target(33, complex(500, 200))
         scene.clutter(20, 45, 10.0)
         ratio = gain / window_gain(case, scene, taps, case.working)
         scene.long = {d: amplitude * ratio for d, amplitude in scene.long.items()}
-        merged_pri(case, scene, pulse, sigma=4.0,
-                   long_during={140: lambda: case.read(bm.REG["GAIN_I"], 2)})
+        merged_pri(case, scene, pulse, sigma=4.0, long_during={20: read_gain})
 
     # All-zero short bins over the window
     scene = typical_scene(rng, 66, targets=2)
     samples = scene.short_sweep(case.working.short_len, 20.0, zero=[(28, 40)])
     case.sweep(False, samples, noise_gates(rng, 4, 20.0))
     case.sweep(True, scene.long_sweep(pulse, 20.0), noise_gates(rng, 4, 20.0),
-               during={100: lambda: case.registers(stats_cfg=0)})
+               during={20: read_gain, 100: lambda: case.registers(stats_cfg=0)})
 
-    # Noise-level short bins, kept by stats_shift 0
+    # Noise-level short bins, kept by stats_shift 0. The next PRI takes
+    # long_shift 7, the only shift in the runs with bit 3 clear.
     scene = Scene(rng, 66)
     scene.clutter(0, 65, 1.5)
-    merged_pri(case, scene, pulse, sigma=1.0)
+    merged_pri(case, scene, pulse, sigma=1.0, long_during={100: lambda: case.registers(long_shift=7)})
 
-    # Saturation at every stage, no short noise and very loud long noise gates
+    # Saturation at every stage, no short noise and very loud long noise gates.
+    # The two window gates saturate XI with opposite signs and XQ negative, so
+    # the gain saturates to -2j and turns the short bins 5 to 25 into output
+    # words saturated each way.
     scene = Scene(rng, 66)
-    scene.short[5] = complex(7000, 7000)
-    scene.short[15] = complex(-7000, -7000)
-    scene.target(33, complex(6000, -6000), long_ratio=1.3)
-    scene.target(58, complex(-5000, 5000), long_ratio=1.5)
+    for bin_index, amplitude in ((5, 7000), (15, -7000), (20, 7000j), (25, -7000j)):
+        scene.short[bin_index] = complex(amplitude)
+    echo = complex(6000, -6000)
+    scene.short[33] = echo
+    scene.long[58] = complex(-700, 700)
+    place_echoes(case, scene, taps, case.model.shadow.long_shift,
+                 {32: cmath.rect(5000.0, cmath.phase(echo) - 0.25 * math.pi),
+                  33: cmath.rect(5000.0, cmath.phase(echo) - 0.75 * math.pi)})
     merged_pri(case, scene, pulse, sigma=0.0, short_noise=[(0, 0)] * 4,
                long_noise=noise_gates(rng, 4, 3000.0))
+    case.wait(600)
+    read_gain()
 
 
 def run_boundary(case: Case):
@@ -802,6 +882,7 @@ def run_protocol(case: Case):
     case.write(bm.REG["GAIN_I"], [0x1111])
     case.write(bm.coefficient_address(0, 28), [0x3FF])
     case.read(0x0F0, 3, gap=50)
+    case.read(bm.coefficient_address(case.lanes, 0), 2, gap=100)
 
     # Read dropped while a long reply is pending
     case.read(0x000, 64, gap=200)
@@ -823,6 +904,15 @@ def run_protocol(case: Case):
     merged_pri(case, typical_scene(rng, 80, clutter=0.0), pulse, sigma=0.0,
                short_noise=quiet, long_noise=quiet, long_extra=20,
                long_during={80 + SLOT * case.lanes - 1 + 9: skipped_access})
+
+    # Write packet that runs over its count, one left open and closed by a
+    # read header without tlast, and a data beat after that header. Only the
+    # beats within a packet are written.
+    case.write(bm.REG["OUT_SHIFT"], [1, 0x0200, 0x0155, 0x0166], count=2, gap=200)
+    case.write(bm.REG["OUT_SHIFT"], [1], count=2, tlast_at=-1, gap=50)
+    case.beat(bm.config_header(True, bm.REG["OUT_SHIFT"], 1), bm.TUSER_CONFIG | bm.TUSER_START, gap=50)
+    case.beat(0x5, bm.TUSER_CONFIG, 1)
+    case.read(bm.REG["OUT_SHIFT"], 4, gap=100)
 
     # Long sweep without noise gates, ended early after the window, coefficients
     # accessed while it is padded
