@@ -28,15 +28,17 @@ endif
 # ------------------------------------------------------------------------------
 
 .PHONY: synth outline floorplan place ci-flow check-floorplan check-constraints test-checks
+.PHONY: cts route finish views signoff
 
 synth:     $(BUILD)/synth/bru.v
 floorplan: $(BUILD)/grid/bru.odb
 place:     $(BUILD)/detail_place/bru.odb $(BUILD)/detail_place/layout.png
+cts:       $(BUILD)/cts/bru.odb
+route:     $(BUILD)/final/bru.odb
+finish:    $(BUILD)/final/bru.gds $(BUILD)/final/layout.png
 
 # Legalization takes seconds, so CI judges the legal placement
 ci-flow: $(BUILD)/detail_place/bru.odb check-constraints check-floorplan test-checks
-
-# Later stages: cts, route, finish and signoff follow detail_place.
 
 # ------------------------------------------------------------------------------
 #  Stage inputs
@@ -54,6 +56,13 @@ grid_inputs         := $(BUILD)/scan/bru.odb flow/pdn.tcl $(SETTINGS)
 global_place_inputs := $(BUILD)/grid/bru.odb flow/place.tcl flow/scan_chains.tcl flow/tie_cells.tcl \
                        $(SETTINGS)
 detail_place_inputs := $(BUILD)/global_place/bru.odb flow/detail_place.tcl $(SETTINGS)
+TREE_SETTINGS       := $(SETTINGS) flow/load_tree.tcl
+cts_inputs          := $(BUILD)/detail_place/bru.odb flow/cts.tcl $(TREE_SETTINGS)
+global_route_inputs := $(BUILD)/cts/bru.odb flow/global_route.tcl $(TREE_SETTINGS)
+final_inputs        := $(BUILD)/global_route/bru.odb flow/detail_route.tcl $(TREE_SETTINGS)
+gds_inputs          := $(BUILD)/final/bru.def
+views_inputs        := $(BUILD)/final/bru.odb flow/views.tcl flow/timing_views.tcl constraints/bru_shift.sdc \
+                       $(TREE_SETTINGS)
 
 # A stage reruns when its stamp changes, and its stamp changes only with the
 # content of its inputs
@@ -110,6 +119,69 @@ $(BUILD)/detail_place/layout.png: $(BUILD)/detail_place/bru.odb scripts/layout_i
 	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/detail_place/shapes.json $@
 
 # ------------------------------------------------------------------------------
+#  Clock tree and routing
+# ------------------------------------------------------------------------------
+
+$(BUILD)/cts/bru.odb:          $(BUILD)/cts/inputs.sha256
+	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/log.txt
+
+# The stage fails on any overflow, and on setup slack below ROUTE_SETUP_LIMIT
+# (-0.10 ns unless given on the command line)
+$(BUILD)/global_route/bru.odb: $(BUILD)/global_route/inputs.sha256
+	$(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route/log.txt
+
+$(BUILD)/final/bru.odb $(BUILD)/final/bru.def &: $(BUILD)/final/inputs.sha256
+	$(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/final/log.txt
+
+# ------------------------------------------------------------------------------
+#  Layout
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+STREAM_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# The SRAM layouts hold empty placeholder cells at their bit-cell edges, which
+# the merge would otherwise report as missing
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# The technology file names its LEFs relative to the DEF's folder. Read from
+# elsewhere, the GDS loses its vias with a warning only.
+$(BUILD)/final/bru.gds: $(BUILD)/gds/inputs.sha256
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(BUILD)/gds/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)/final \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(TIMED) klayout -zz -rd design_name=bru \
+	    -rd in_def=$(BUILD)/final/bru.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd out_file=$@ -rd tech_file=$(BUILD)/gds/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	    2>&1 | tee $(BUILD)/gds/log.txt
+
+$(BUILD)/final/layout.png: $(BUILD)/final/bru.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py layout $< $(PLATFORM_DIR)/sg13g2.lyp $@
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS      := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/,bru.lef bru.v bru.spef bru_slow.lib bru_fast.lib bru_func.sdc bru_shift.sdc)
+
+views: $(VIEW_FILES) $(BUILD)/final/bru.gds
+
+$(VIEWS)/bru.lef $(VIEWS)/bru.v $(VIEWS)/bru.spef &: $(VIEWS)/inputs.sha256
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/log.txt
+
+# One session for each corner and for each mode
+$(VIEWS)/bru_%.lib: $(VIEWS)/inputs.sha256
+	VIEW=lib VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
+
+$(VIEWS)/bru_%.sdc: $(VIEWS)/inputs.sha256
+	VIEW=sdc VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
+
+# ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
 
@@ -163,3 +235,41 @@ own-checks: $(BUILD)/synth/bru.v
 
 # The test command of the project: what every landing must pass
 ci: unit-tests bench ci-flow early own-checks
+
+# ------------------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff/bru
+POWER_OUT   := $(BUILD)/power
+
+.PHONY: final-checks check-ungated check-power check-reset check-scan check-em
+
+# The whole build to GDS and the hand-off views, the sign-off run and the
+# project's own final checks. Every part runs, and the target fails if any
+# part failed.
+signoff: $(BUILD)/final/bru.gds $(BUILD)/final/layout.png views
+	status=0; \
+	$(TIMED) $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	exit $$status
+
+final-checks: check-ungated check-power check-reset check-scan check-em
+
+check-ungated: $(BUILD)/synth/bru.v
+	python3 scripts/ungated_flops.py $< --limit 100
+
+check-power: $(BUILD)/final/bru.odb
+	python3 scripts/power_runs.py --odb $< --clock-tree --extract --work $(POWER_OUT)
+	python3 scripts/power_ratio.py --full $(POWER_OUT)/workload.power --short $(POWER_OUT)/short_only.power \
+	    --idle $(POWER_OUT)/idle.power
+
+check-reset:
+	python3 scripts/reset_xsim.py
+
+check-scan: $(BUILD)/final/bru.odb
+	python3 scripts/scan_shift.py $< --chains $(BUILD)/global_place/scan_chains.txt
+
+# Reads the supply currents of the last sign-off run
+check-em: $(BUILD)/final/bru.odb
+	python3 scripts/em_check.py --odb $< $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)

@@ -6,6 +6,8 @@
 # database reader:
 #   openroad -python -no_init scripts/layout_image.py dump DB SHAPES.json
 #   $PYTHON_EXE scripts/layout_image.py draw SHAPES.json IMAGE.png
+# A streamed layout is drawn in KLayout alone:
+#   $PYTHON_EXE scripts/layout_image.py layout GDS LAYERS.lyp IMAGE.png
 
 import json
 import sys
@@ -150,10 +152,34 @@ def draw(path, image):
         print(f"#{color:06x}  {unit:<24} {len(shapes['cells'][unit]):>7} cells")
 
 
+# ------------------------------------------------------------------------------
+#  Layout, in KLayout
+# ------------------------------------------------------------------------------
+
+
+def layout(gds, properties, image):
+    import klayout.lay as klay
+
+    view = klay.LayoutView()
+    view.load_layout(gds, True)
+    view.load_layer_props(properties)
+    # Cell contents below the standard cells are hidden, so that the picture
+    # shows the macros, the wiring and the grid
+    view.max_hier_levels = 1
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.zoom_fit()
+    view.save_image(image, 1600, 1100)
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "dump":
         dump(sys.argv[2], sys.argv[3])
     elif len(sys.argv) == 4 and sys.argv[1] == "draw":
         draw(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 5 and sys.argv[1] == "layout":
+        layout(sys.argv[2], sys.argv[3], sys.argv[4])
     else:
-        sys.exit("usage: layout_image.py dump DB SHAPES.json | draw SHAPES.json IMAGE.png")
+        sys.exit("usage: layout_image.py dump DB SHAPES.json | draw SHAPES.json IMAGE.png"
+                 " | layout GDS LAYERS.lyp IMAGE.png")

@@ -4,7 +4,9 @@
 
 include = "signoff/bru.limits.toml"
 design  = "design.json"
-patience = 3
+# About 45,000 cells and four macros on 1.8 mm2: the decks, the extraction
+# and the equivalence proofs need longer than a small block's time-outs
+patience = 4
 
 [files]
 synth = "build/bru/synth/bru.v"
@@ -47,6 +49,15 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out_o low"
 
 # --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata_i[30]"]
+reason = "sample beats ignore tdata[31:30], headers use bits 31, 23:16 and 11:0 only, and no register or coefficient is wider than 20 bits (Interface Specification, sections 3.1 and 5)"
+
+# --------------------------------------------------------------------------
 # Reset
 # --------------------------------------------------------------------------
 
@@ -68,3 +79,7 @@ reason = "test_mode_i bypasses the reset synchronizer during scan"
 
 [power]
 workload = "test=workload"
+# The window covers the workload's four merged PRIs and leaves out reset
+# and configuration
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

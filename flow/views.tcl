@@ -1,0 +1,34 @@
+# ==============================================================================
+#  views.tcl               abstract, netlist and parasitics for hand-off
+# ==============================================================================
+
+source [file join [file dirname [info script]] load_tree.tcl]
+
+# Views show the functional mode as it is signed off, with scan_en_i held
+set ::flow_scan_enable_free 0
+set ::clock_tree_built 1
+load_stage $build_dir/final/bru.odb
+
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# ------------------------------------------------------------------------------
+#  Abstract
+# ------------------------------------------------------------------------------
+
+write_abstract_lef -bloat_occupied_layers $views_dir/bru.lef
+
+# ------------------------------------------------------------------------------
+#  Netlist
+# ------------------------------------------------------------------------------
+
+# Scan-inserted netlist with the chains as stitched. Fill cells carry no
+# logic and are left out.
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views_dir/bru.v
+
+# ------------------------------------------------------------------------------
+#  Parasitics
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/bru.spef
