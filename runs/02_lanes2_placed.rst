@@ -2,9 +2,9 @@
 .. 02_lanes2_placed.rst  Second trial: LANES = 2 on its own outline
 .. ============================================================================
 
-========================================
+=========================================
 Run 02: ``LANES`` = 2 to detail placement
-========================================
+=========================================
 
 After the sizing decision of run 01 the RTL was synthesized at ``LANES`` = 2,
 the outline was derived again at 53% (``make outline``) and fixed in

@@ -2,9 +2,9 @@
 .. 03_first_route.rst  First full pass: tree, routing, GDS and sign-off
 .. ============================================================================
 
-==========================================
+===========================================
 Run 03: first full pass to GDS and sign-off
-==========================================
+===========================================
 
 The RTL with the re-pipelined statistics and solver paths went through every
 stage: synthesis, floorplan, scan, grid, placement, clock tree
@@ -72,8 +72,10 @@ Per instance, 1.96 mW of it was in ``sg13g2_buf_8`` clock buffers that toggle
 at idle, about 16 uW each, and 0.34 mW in the 160 clock gates. All 160 unit and
 register-group gates hang on the root net ``clk_i``, so the root tree spans the
 whole die. The tree builder also treated the gates as macro sinks and inserted
-39 delay buffers on the root to balance them against the few ungated
-flip-flops.
+82 delay buffers on the root (39 with top-level names, 43 inside module
+hierarchies) to balance them against the few ungated flip-flops. Measured per
+instance on the idle activity, they drew 1.03 mW and the other root-tree
+buffers 0.86 mW.
 
 Fix that followed
 =================

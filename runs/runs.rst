@@ -13,9 +13,11 @@ overflow, DRC the router's violation count, and area the standard-cell area
 (placement buffers included, macros excluded) in um^2. A record of each run
 stands beside this table.
 
-===  =========================  ===============  ======  ======  ======  ========  ====  =======
-Run  Record                     Stage reached    WNS     TNS     Hold    Overflow  DRC   Area
-===  =========================  ===============  ======  ======  ======  ========  ====  =======
-01   ``01_trial_lanes3.rst``    detail placement -0.195  -3.72   -0.54   0         -     797,122
-02   ``02_lanes2_placed.rst``   detail placement -0.283  -5.53   -0.54   0         -     678,533
-===  =========================  ===============  ======  ======  ======  ========  ====  =======
+===  =========================  =================  ======  ======  ======  ========  ====  =======
+Run  Record                     Stage reached      WNS     TNS     Hold    Overflow  DRC   Area
+===  =========================  =================  ======  ======  ======  ========  ====  =======
+01   ``01_trial_lanes3.rst``    detail placement   -0.195  -3.72   -0.54   0         -     797,122
+02   ``02_lanes2_placed.rst``   detail placement   -0.283  -5.53   -0.54   0         -     678,533
+03   ``03_first_route.rst``     sign-off           +0.293  0       +0.010  0         0     686,964
+04   ``04_signoff.rst``         sign-off           +0.311  0       +0.021  0         0     686,306
+===  =========================  =================  ======  ======  ======  ========  ====  =======
