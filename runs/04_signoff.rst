@@ -55,6 +55,11 @@ Static IR drop                          0.07%           0.07%
 Placed cells                            43,262          43,272
 ======================================  ==============  ==============
 
+A second whole run on the same database, ``signoff run signoff/bru.toml
+--record``, wrote ``runs/signoff.csv`` and ended with::
+
+    SIGNOFF PASS bru: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Own checks
 ==========
 

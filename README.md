@@ -1,0 +1,88 @@
+# Plateau-BRU
+
+Plateau-BRU is the dual-pulse blind-range recovery unit of a solid-state marine
+radar receiver. Every pulse repetition interval it compresses a short CW sweep
+and a long NLFM sweep of 14-bit complex samples, estimates the complex gain of
+the long sweep against the short one over an overlap window, and returns one
+merged sweep of 16-bit I/Q bins: the gain-corrected short sweep in the blind
+range, a noise-weighted mix across the overlap and the long sweep beyond. It is
+a hard block in IHP SG13G2 at 140 MHz (level `bru`, clock `clk` on `clk_i`),
+with two FIR lanes (`LANES` = 2, 56 taps) and four SRAM macros on an L-shaped
+outline of 1,771.5 x 1,181 um. It takes one sample and sends one merged bin
+every 28 cycles.
+
+![Routed layout, run 04](runs/04_signoff_layout_small.png)
+
+## Targets and results
+
+Each target of the specification is listed below with the figure measured on
+the routed database of run 04 (commit 0792f9b, `runs/04_signoff.rst`). Power
+ratios rest on the SRAMs' typical-only view, so they are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Cycles per sample | 28 | 28 | bench `test=workload` |
+| Cycles per merged bin | 28 | 28 | bench `test=workload` |
+| Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
+| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.311 ns | `signoff` slack |
+| Hold slack, worst corner | >= 0 | +0.021 ns (fast) | `signoff` slack |
+| Setup / hold slack, shift mode | >= 0 | +33.15 / +0.028 ns | `signoff` slack |
+| Static IR drop per rail | 3% | 0.07% | `signoff` ir |
+| DC electromigration | LEF limits | within | `scripts/em_check.py` |
+| DRC / LVS | clean | clean | `signoff` drc, lvs |
+| Idle power / full load (cells) | 15% | 11.9% | `scripts/power_ratio.py` |
+| Short-only power / full load (cells) | 40% | 19.2% | `scripts/power_ratio.py` |
+| Cells as placed | 62,000 | 43,272 | `signoff` placement |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
+| Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
+
+The block is signed off on the routed database of run 04: `signoff run
+signoff/bru.toml --record` gave `SIGNOFF PASS bru: 29 passed` (frozen,
+rebuilt, levels, faults and record not applicable), and the project's own
+final checks passed on the same database. Nothing stands in
+`signoff/pending`. That database was built stage by stage in one build folder,
+each stage from the committed files (checked by content hash); a single
+`make signoff` from a clean checkout has not been run yet.
+
+## Tools
+
+The project needs the installed `signoff` command, which is the project's
+sign-off, and OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, the IHP SG13G2
+kit (`$PDK_ROOT`) and Python 3.11 with pytest.
+
+## Build and test
+
+The test command is:
+
+    make ci
+
+It runs the model and script tests (pytest), checks that the test vectors are
+current, runs `signoff` on lock, design, bench, coverage and mutants, runs the
+flow from synthesis to detailed placement with its floorplan and constraint
+checks, `signoff run --early` on the placed database, the ungated flip-flop
+count and the four-state reset simulation. `.ci/run` installs what is missing
+and calls it.
+
+`make signoff` builds the block to GDS and the hand-off views (LEF, Liberty at
+the slow and fast corners, scan-inserted netlist, SPEF, SDC by mode) under
+`build/bru/`, runs the whole `signoff run signoff/bru.toml` and the project's
+own final checks (ungated flip-flops, power ratios, reset simulation, scan
+shift, electromigration). Each stage reruns only when the content of its inputs
+changed. The stages can also be run one by one: `make synth`, `outline`,
+`floorplan`, `place`, `cts`, `route`, `finish`, `views`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | Self-checking testbench |
+| `model/` | Bit-exact Python reference model |
+| `tests/` | Vector generator, vectors and script test inputs (`tests/cases/`), pytest files |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | Synthesis settings and the Tcl stages of the flow |
+| `scripts/` | Own checks and flow helpers |
+| `signoff/` | Sign-off configuration and the locked limits |
+| `doc/` | Specification, interface specification, design review |
+| `runs/` | Runs table, run records, layout pictures and `signoff.csv` |
