@@ -481,12 +481,20 @@ the idle run (``test=idle``) makes register accesses without sweeps.
 10. Clock, reset and test
 =========================
 
-The clock enters at the middle of the left edge and is built as one tree with
-the unit clock gates near its trunk and at most eight sinks a leaf buffer. The
-SRAM clock pins are tapped about 0.5 ns ahead of the logic. This helps the
-read path and the macros' input hold, which at the slow corner is about
-0.96 ns on ``A_DIN`` and 0.76 ns on ``A_ADDR`` against 0.26 ns of flip-flop
-clock-to-output, and saves about 300 hold buffers.
+The clock enters at the middle of the left edge and is built as one tree of
+``sg13g2_buf_8`` with at most eight sinks a leaf buffer. The 160 clock gates
+hang on the root tree, and a subtree below each gate reaches its flip-flops.
+The root tree carries no delay buffers, because every buffer above the gates
+toggles at idle: the tree builder's balancing buffers there drew about 1 mW at
+idle, which broke the idle power target, while the arrival spread of the
+flip-flops stayed about the same without them. Hold repair takes the few
+flip-flops that then clock early.
+
+The SRAM clock pins are tapped about 0.5 ns ahead of the flip-flops' mean
+arrival, and each SRAM capture flip-flop is placed beside its ``A_DOUT`` pin.
+The early tap helps the read path and the macros' input hold, which at the
+slow corner is about 0.96 ns on ``A_DIN`` and 0.76 ns on ``A_ADDR`` against
+0.26 ns of flip-flop clock-to-output.
 
 The block has two modes on the same clock pin, listed below.
 
@@ -498,7 +506,7 @@ Mode       Frequency   Period     ``scan_en_i``    ``test_mode_i``
 =========  ==========  =========  ===============  =================
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) on one of eight
-chains of about 600, stitched after placement. Clock gates take ``scan_en_i``
+chains of 627 or 628, stitched by location after placement. Clock gates take ``scan_en_i``
 on their test enable. The scan ports exist in the RTL with ``scan_out_o`` tied
 low.
 
