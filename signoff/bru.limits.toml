@@ -73,3 +73,8 @@ max = 28
 [[goal]]
 figure = "bench_max_calibration_latency_cycles"
 max = 320
+
+# Outline frozen with the RTL: bounding box of the L, 1,771.5 x 1,181 um
+[[goal]]
+figure = "die_area_um2"
+max = 2092142
