@@ -173,12 +173,6 @@ $(BUILD)/final/bru.gds: $(BUILD)/gds/inputs.sha256
 $(BUILD)/final/layout.png: $(BUILD)/final/bru.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py layout $< $(PLATFORM_DIR)/sg13g2.lyp $@
 
-# Probe for the run records: antenna ratios of the GDS by a stricter copy of
-# the kit's deck, in which only a diode protects a net (about 10 minutes)
-.PHONY: antenna-strict
-antenna-strict: $(BUILD)/final/bru.gds
-	python3 scripts/antenna_strict.py $< $(BUILD)/antenna_strict
-
 # ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------

@@ -151,6 +151,11 @@ does not, and both are within 1.4% of the limit. The probe did not trace at
 which metal each driver joins its net. The nets are left as they are and
 listed as a weakness.
 
+The probe has since been removed from the project, because it judged a
+check that sign-off makes with a changed copy of a kit file. Antennas are
+judged by the sign-off antenna check and the kit's DRC deck, and the
+router's ratio margin of 20% stays as the design's own margin.
+
 Own checks
 ==========
 

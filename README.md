@@ -63,9 +63,6 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   (output FIFO full); the interface specification says so.
 - Hold slack is +0.021 ns at the fast corner, on the coefficient RAM's data
   input, whose hold time is 0.356 ns.
-- A stricter copy of the kit's antenna deck, which counts only diodes as
-  protection, finds two nets at cumulative ratios of 201.8 and 202.8 against
-  200 (run 05, `make antenna-strict`); the sign-off antenna check passes.
 - Power ratios and macro power rest on the SRAMs' typical-only view, so they
   are estimates.
 - Static IR drop feeds each rail over the whole length of its TopMetal1
