@@ -200,6 +200,11 @@ $(VIEWS)/bru_%.lib: $(VIEWS)/inputs.sha256
 $(VIEWS)/bru_%.sdc: $(VIEWS)/inputs.sha256
 	VIEW=sdc VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
 
+# Pin table of the interface specification, from the hand-off abstract
+.PHONY: pin-table
+pin-table: $(VIEWS)/bru.lef
+	python3 scripts/pin_table.py $< doc/pin_table.rst
+
 # ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
