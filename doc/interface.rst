@@ -356,23 +356,139 @@ was open is dropped until the next sweep start.
 10.1 Clock and reset
 --------------------
 
-The block takes one clock, from the SoC clock generator, at 140 MHz (7.142 ns)
-in ``func`` mode and at 25 MHz (40 ns) for scan shift on the same pin. It has
-no other clock and no asynchronous interface besides ``rst_ni``. Input delays
-of up to 2.9 ns and output delays of up to 3.6 ns are budgeted, with the
-down-converter placed next to the left edge and the detector across the die.
+The block takes one clock, from the SoC clock generator, at 140 MHz in
+``func`` mode and at 25 MHz for scan shift on the same pin. It has no other
+clock and no asynchronous interface besides ``rst_ni``. Every port budget
+counts from the mean arrival of the clock at the block's registers (section
+10.3), so the chip's clock tree must take ``clk_i`` as a sink whose insertion
+delay is that mean (section 10.2).
 
-10.2 Test
----------
+10.2 Clock tree
+---------------
 
-Every flip-flop is on one of eight scan chains of about 600 flip-flops, from
-``scan_in_i[n]`` to ``scan_out_o[n]``. For shift, ``scan_en_i`` and
-``test_mode_i`` are 1, and in ``func`` mode both are 0. ``test_mode_i`` also
-bypasses the reset synchronizer, so ``rst_ni`` controls the flip-flops
-directly during test. The SRAMs are disabled while ``scan_en_i`` is high. The
-BIST ports of the SRAMs are tied off inside the block.
+The clock tree is described in the block specification, section 10. Its
+insertion delay from ``clk_i``, the spread of the flip-flops and the advance
+of the SRAM clock pins are listed below for each corner, in ``func`` mode
+with propagated clocks and extracted parasitics.
 
-10.3 Outline, pins and supplies
+=============================================  ===============  ===============  ===============
+Figure                                         Slow             Typical          Fast
+                                               1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
+=============================================  ===============  ===============  ===============
+Mean insertion delay to the flip-flops         TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
+Earliest and latest flip-flop                  TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
+Skew over all flip-flops                       TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
+Largest offset of a port register from mean    TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
+Advance of the SRAM clock pins on the mean     TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
+=============================================  ===============  ===============  ===============
+
+The SRAM clock pins are tapped ahead of the flip-flops on purpose, for the
+read path and the macros' input hold, so their advance is not part of the
+skew budget. The sign-off clock check holds the block's own port registers
+within 0.5 ns of the mean in ``func`` mode and within 1.2 ns in ``shift``
+mode.
+
+Skew between a chip register on a port path and the block's mean arrival is
+taken from the port budgets of section 10.3. A register that drives an input
+and is clocked s ns after the mean leaves 2.9 - s ns for the chip's path to
+the pin, and one clocked s ns before the mean needs a path of at least s ns,
+because hold was checked against an input delay of 0 ns. For an output the
+signs are reversed: a receiving register clocked s ns before the mean leaves
+3.6 - s ns from the pin, and one clocked s ns after the mean needs a path of
+at least s ns.
+
+10.3 Port timing by mode
+------------------------
+
+The ports are timed in both modes against the environment listed below. Every
+delay counts from the mean clock arrival at the block's registers, and the
+block meets these budgets at the slow, typical and fast corners with 5% OCV
+on cells and nets. The budgets are derived in the block specification,
+section 12.
+
+=============================================  ========================  ========================
+Item                                           ``func``                  ``shift``
+=============================================  ========================  ========================
+Clock ``clk`` on ``clk_i``                     7.142 ns (140 MHz)        40 ns (25 MHz)
+Setup and hold uncertainty                     0.21 ns and 0.05 ns       0.21 ns and 0.05 ns
+``scan_en_i`` and ``test_mode_i``              held at 0 and 0           held at 1 and 1
+Input delay, max and min                       2.9 ns and 0.0 ns         2.9 ns and 0.0 ns
+Output delay, max and min                      3.6 ns and 0.0 ns         3.6 ns and 0.0 ns
+Driving cell of every input, ``clk_i`` too     ``sg13g2_buf_4``          ``sg13g2_buf_4``
+Load on every output                           20 fF                     20 fF
+``rst_ni``                                     max delay 7.142 ns,       max delay 40 ns,
+                                               no hold check             no hold check
+=============================================  ========================  ========================
+
+The clock uncertainty must cover the jitter of the clock generator. The input
+delays apply to ``s_axis_t*_i``, ``m_axis_tready_i``, ``scan_in_i``,
+``scan_en_i`` and ``test_mode_i``, and the output delays to
+``s_axis_tready_o``, ``m_axis_t*_o`` and ``scan_out_o``. ``rst_ni`` has no
+port budget. Its assertion is bounded to one period, and its release is
+retimed inside the block in ``func`` mode and applied with the clock stopped
+in test.
+
+``scan_en_i`` and ``test_mode_i`` are held constant in both modes, so no
+sign-off check times a change of either. The flow repairs the ``scan_en_i``
+paths at the functional clock with the input budget of 2.9 ns, but that timing
+is not signed off. The Liberty models are written in ``func`` mode with
+``scan_en_i`` held at 0 and without input drivers, so that the chip's own
+drivers apply. The ``shift`` mode is given by the netlist, its SPEF and
+``bru_shift.sdc``.
+
+10.4 Reset and test
+-------------------
+
+Every flip-flop is a scan flip-flop on one of eight chains, stitched by
+location after placement. Chain n runs from ``scan_in_i[n]`` to
+``scan_out_o[n]``, and the lengths are listed below.
+
+=====  ==========  =====  ==========
+Chain  Flip-flops  Chain  Flip-flops
+=====  ==========  =====  ==========
+0      627         4      627
+1      628         5      628
+2      628         6      628
+3      628         7      628
+=====  ==========  =====  ==========
+
+The chains hold 5,022 flip-flops in all. The hand-off netlist contains them as
+stitched, and the flow lists the order of each chain in
+``build/bru/global_place/scan_chains.txt``. The test pins are set in each
+phase as listed below.
+
+=====================  ===============  =============  ==============  ================================
+Phase                  ``test_mode_i``  ``scan_en_i``  ``rst_ni``      ``clk_i``
+=====================  ===============  =============  ==============  ================================
+Functional             0                0              section 9       140 MHz
+Test reset             1                0 or 1         0               stopped
+Shift                  1                1              1               up to 25 MHz, 628 cycles a load
+Capture                1                0              1               not timed (section 10.11)
+Return to ``func``     1, then 0        0              0, then 1       running at the release
+=====================  ===============  =============  ==============  ================================
+
+With ``test_mode_i`` at 1 the reset synchronizer is bypassed, and ``rst_ni``
+resets every flip-flop directly. It is asserted and released with the clock
+stopped, and it stays high while the chains shift. Every clock gate is open
+while ``scan_en_i`` is high, so every flip-flop shifts on each rising edge. A
+load of 628 cycles fills every chain, and chains 0 and 4 take one leading pad
+bit. The shift was simulated through every chain on the netlist of the routed
+database of run 06 (``scripts/scan_shift.py``, 1,288 cycles, inputs changed
+at the falling edge).
+
+The SRAMs are disabled while ``scan_en_i`` is high and while the block is in
+reset, so neither a shift nor a test reset reads or writes them. In a capture
+cycle they follow the scanned state and may be accessed, so a pattern
+generator must take their outputs as unknown. Their BIST ports are tied off
+inside the block, and the chip has no test access to them.
+
+To return to ``func`` mode, ``rst_ni`` is asserted while ``test_mode_i`` is
+still 1, ``test_mode_i`` is then set to 0, and ``rst_ni`` is released with the
+clock running. Both inputs of the reset multiplexer are low at the switch, and
+the block leaves reset through the synchronizer as in section 9. This order
+follows from the design of the synchronizer and was not simulated.
+
+10.5 Outline, pins and supplies
 -------------------------------
 
 The block is an L-shaped macro: a W by H bounding box (W = 1.5·H) with its
@@ -385,10 +501,9 @@ shapes.
 
 Signals use Metal1 to Metal5. The supply pins VDD and VSS are the TopMetal1
 vertical straps of the block's grid, and TopMetal2 is left to the chip. The
-SRAM array supply is tied to VDD inside the block. The
-block holds its static IR drop within 3% on each rail, so the chip's drop
-adds to it. The hand-off views are the GDS, the LEF, Liberty models at the
-slow and fast corners and the scan-inserted netlist.
+SRAM array supply is tied to VDD inside the block. The hand-off views are the
+GDS, the LEF, Liberty models at the slow and fast corners, the scan-inserted
+netlist, its SPEF and the SDC of each mode.
 
 The LEF abstract (``build/bru/views/bru.lef``, written by
 ``scripts/abstract_lef.py`` from OpenROAD's abstract) gives the L as a polygon
@@ -401,3 +516,154 @@ antenna diodes and output drivers), and the net's metal and cut area on each
 layer, for the chip's cumulative antenna check. The script fails if the
 database holds a shape in the notch, a shape above TopMetal1, or a TopMetal1
 shape that is not a supply pin.
+
+10.6 Pin positions
+------------------
+
+The signal pins of the abstract of run 06 are listed below in their order
+along each edge. A position is the center of the pin shape in um from the
+lower left corner of the block. Left pins are 1 um long in x and bottom pins
+1 um long in y, and both are 0.2 um wide. A bus on one fixed pitch takes one
+row, in which n is the bit. The bottom pins are spread evenly between the two
+RAMs at about 10.9 um and put on the 0.48 um track grid of Metal2, so their
+steps are 10.56 or 11.04 um and each has its own row. The table is written
+from the abstract by ``make pin-table`` (``scripts/pin_table.py``).
+
+.. include:: pin_table.rst
+
+10.7 Supply straps and the chip grid
+------------------------------------
+
+The supply pins are the TopMetal1 straps, which run vertically over the height
+of each arm. Their geometry in the abstract of run 06 is listed below, with x
+the center line of a strap in um from the left edge of the block.
+
+=================  ====================================  ====================================
+Figure             VDD                                   VSS
+=================  ====================================  ====================================
+Width              2.20 um                               2.20 um
+Pitch              75.60 um                              75.60 um
+Center lines       x = 66.76 + 75.60·k                   x = 28.96 + 75.60·k
+Left arm           k = 0 to 13, y = 14.90 to 1,164.46    k = 0 to 13, y = 14.90 to 1,164.46
+Right arm          k = 14 to 22, y = 14.90 to 647.91     k = 14 to 22, y = 14.90 to 647.91
+=================  ====================================  ====================================
+
+The first VSS strap is centered 13.60 um inside the core edge (x = 15.36 um),
+and each VDD strap lies half a pitch to the right of a VSS strap, which leaves
+35.6 um between neighboring straps. Seven VSS straps between x = 860 and
+1,315 um reach 0.41 um further at one or both ends. The abstract gives every
+strap exactly.
+
+TopMetal2 belongs to the chip. Its horizontal straps must cross the block's
+straps of the same net and connect to them through TopVia2, which the block
+leaves free. The straps of the right arm end at y = 647.91 um, under the
+notch, so each net needs at least one TopMetal2 strap between y = 14.9 and
+647.91 um to reach them. The straps of the left arm can be crossed anywhere
+between y = 14.9 and 1,164.46 um.
+
+The drop along a strap grows with the distance between its crossings. With
+the supply current of section 10.9 spread evenly over the core (6.7 nA/um²),
+a strap carries 0.50 uA for every um of its length from a 75.6 um wide
+column, and a strap of TopMetal1 at 0.021 ohm/sq has 9.5 mohm/um. A strap
+crossed every P um then adds at most r·i·P²/8 at the middle between two
+crossings, which is 0.05 mV (0.005%) for P = 300 um. A left-arm strap fed at
+one end only adds r·i·L²/2 = 3.2 mV (0.26%) over its 1,150 um. These figures
+are estimates, since the current is not spread evenly over the core.
+
+10.8 Notch and halo
+-------------------
+
+The notch, 708.6 by 531.45 um at the upper right corner (x from 1,062.9 um and
+y from 649.55 um), is not part of the block. The chip may place cells and
+route on every layer in it. Over the L, Metal1 to Metal5 and their vias up to
+TopVia1 are obstructed, TopMetal1 carries only the supply straps, and TopVia2
+and TopMetal2 are free.
+
+The closest approach of the block's own shapes to each edge of the L, read
+from the routed database of run 06, is listed below in um. Wires are measured
+at their center lines.
+
+=================================  ================  ============  ==============
+Edge                               Cells and macros  Signal wires  Supply shapes
+=================================  ================  ============  ==============
+Left, x = 0                        15.36             at the pins   15.36
+Bottom, y = 0                      15.12             at the pins   14.49
+Right, x = 1,771.5                 15.18             18.06         15.18
+Top, y = 1,181                     16.76             83.96         16.13
+Notch, lower edge, y = 649.55      18.29             2.75          1.64
+Notch, left edge, x = 1,062.9      15.06             4.50          12.24
+=================================  ================  ============  ==============
+
+The block's cells stand at least 15 um inside every edge, so the chip needs no
+placement halo for them and may place its cells against the L, in the notch as
+well. The block's straps come within 1.64 um of the notch edges and its wires
+within 3 um, so every chip shape on Metal1 to TopMetal1 must keep the layer's
+minimum spacing from the L, as from any obstruction. In front of the pins
+(left edge, y = 498 to 919 um, and bottom edge, x = 830 to 1,310 um) the chip
+must leave room to route to 51 pins on Metal3 and 45 pins on Metal2.
+
+10.9 Static IR drop and supply current
+--------------------------------------
+
+The static IR drop and the supply current of each rail, from the sign-off run
+on the routed database of run 06, are listed below. The analysis holds every
+TopMetal1 strap at the supply over its whole length, with the power of each
+cell and macro from the workload testbench run at the typical corner (1.20 V,
+25 C).
+
+======  ================  ============  =================  ========
+Rail    Worst drop        Average drop  Worst point (um)   Current
+======  ================  ============  =================  ========
+VDD     0.81 mV (0.068%)  0.091 mV      105.08, 1,070.19   13.3 mA
+VSS     0.64 mV (0.053%)  0.089 mV      359.00, 1,065.66   13.3 mA
+======  ================  ============  =================  ========
+
+The current is the block's total power of 15.99 mW at 1.20 V, of which the
+SRAMs take 3.61 mW. The limit of 3% (36 mV) applies to the drop at the cells,
+and the chip's drop at the straps adds to the block's. With the block at
+0.07%, the chip's grid may take up to 2.93% at the straps if the sum is held
+to 3%.
+
+10.10 SRAM models by corner
+---------------------------
+
+The kit provides Liberty views of the three SRAM masters at three corners.
+They are listed below with the standard-cell corner that each is used with.
+
+======================  ======================  ============================================
+SRAM view               Standard cells          Used for
+======================  ======================  ============================================
+slow, 1.08 V, 125 C     slow, 1.08 V, 125 C     Setup and hold, ``bru_slow.lib``
+typical, 1.20 V, 25 C   typical, 1.20 V, 25 C   Timing at typical, power, IR drop, EM
+fast, 1.32 V, -55 C     fast, 1.32 V, -40 C     Setup and hold, ``bru_fast.lib``
+======================  ======================  ============================================
+
+Power is analyzed at the typical corner only. The SRAM power, the supply
+current and IR drop of section 10.9 and the idle and short-only power ratios
+therefore rest on the typical view alone and are estimates, and no power figure exists at the
+slow or fast corner. The fast SRAM view is characterized at -55 C and is used
+with standard cells at -40 C, so the fast model mixes two temperatures.
+
+10.11 What was not checked
+--------------------------
+
+The block was signed off on its own. The following were not run for the
+block or with its views:
+
+- Timing of the chip with the hand-off views. The Liberty models, SDC and SPEF
+  were written but read by no chip-level timer, and the Liberty models were
+  not compared with the block's flat timing.
+- Placement and routing of the chip with the abstract. The abstract is checked
+  only by ``scripts/abstract_lef.py`` and its tests.
+- DRC and LVS of the chip. The block's own DRC and LVS pass with the SRAMs as
+  black boxes. Metal density was not checked, and the block holds no metal
+  fill.
+- Dynamic IR drop. Only the static drop of section 10.9 was analyzed.
+- Crosstalk. Neither crosstalk delay nor noise was analyzed.
+- Electromigration of signal and clock nets. The DC check covers the supply
+  grid only.
+- Power at the slow and fast corners (section 10.10).
+- Test patterns. No patterns were generated and the fault coverage is not
+  known. The capture cycle, and a change of ``scan_en_i`` or ``test_mode_i``,
+  are not timed by sign-off, and the return to ``func`` mode of section 10.4
+  was not simulated.
