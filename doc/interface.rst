@@ -393,7 +393,7 @@ taken from the port budgets of section 10.3. A register that drives an input
 and is clocked s ns after the mean leaves 2.9 - s ns for the chip's path to
 the pin, and one clocked s ns before the mean needs a path of at least s ns,
 because hold was checked against an input delay of 0 ns. For an output the
-signs are reversed: a receiving register clocked s ns before the mean leaves
+signs are reversed. A receiving register clocked s ns before the mean leaves
 3.6 - s ns from the pin, and one clocked s ns after the mean needs a path of
 at least s ns.
 

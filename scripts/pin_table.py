@@ -3,10 +3,6 @@
 # pin_table.py  Signal pin table of the LEF abstract
 # -----------------------------------------------------------------------------
 
-# Each signal pin is given by the center of its shape on the outline edge. A
-# bus whose bits follow one fixed pitch on one edge and layer takes one row.
-# Supply pins are left out, since the straps are described with the grid.
-#
 #   python3 scripts/pin_table.py ABSTRACT.lef OUT.rst
 
 import re
@@ -107,6 +103,8 @@ def read_macro(text):
             if words[0] == "LAYER":
                 layer = words[1]
             elif words[0] == "POLYGON" and layer == "OVERLAP":
+                if ";" not in words:
+                    raise PinTableError(f"{where}: the outline polygon continues on the next line, which is not read")
                 values = numbers(words[1:words.index(";")], where)
                 outline = list(zip(values[0::2], values[1::2]))
             elif words[0] == "RECT" and layer == "OVERLAP":
@@ -119,8 +117,6 @@ def read_macro(text):
     else:
         raise PinTableError(f"macro {name} has no END {name}")
 
-    if section != "macro" or pin is not None:
-        raise PinTableError(f"macro {name} ends inside a {section} section")
     if size is None:
         raise PinTableError(f"macro {name} has no SIZE")
     if outline is None:
@@ -170,6 +166,7 @@ def place_pins(pins, outline):
     edges = outline_edges(outline)
     placed = []
     for pin in pins:
+        # Supply straps lie on no edge
         if pin["use"] in SUPPLY_USES:
             continue
         if pin["direction"] not in DIRECTIONS:
@@ -180,10 +177,10 @@ def place_pins(pins, outline):
         on_edge = [shape for shape in on_edge if shape[2]]
         if not on_edge:
             raise PinTableError(f"pin {pin['name']} touches no edge of the outline")
-        if len(on_edge) > 1 or len(on_edge[0][2]) > 1:
-            sides = sorted(set().union(*(shape[2] for shape in on_edge)))
-            raise PinTableError(f"pin {pin['name']} has {len(on_edge)} shapes on the edges {', '.join(sides)}, "
-                                "one is expected")
+        if len(on_edge) > 1:
+            raise PinTableError(f"pin {pin['name']} has {len(on_edge)} shapes on the outline, one is expected")
+        if len(on_edge[0][2]) > 1:
+            raise PinTableError(f"pin {pin['name']} lies on a corner, on the edges {', '.join(sorted(on_edge[0][2]))}")
         layer, box, sides = on_edge[0]
         placed.append({"name": pin["name"], "direction": DIRECTIONS[pin["direction"]], "side": sides.pop(),
                        "layer": layer, "x": (box[0] + box[2]) / 2, "y": (box[1] + box[3]) / 2})
@@ -206,14 +203,14 @@ def fixed_pitch(values):
     return steps[0] if all(abs(step - steps[0]) < TOLERANCE for step in steps) else None
 
 
-def length(value):
+def microns(value):
     text = f"{value:.3f}"
     return text[:-1] if text.endswith("0") else text
 
 
-def along(start, step):
+def progression(start, step):
     sign = "+" if step > 0 else "-"
-    return f"{length(start)} {sign} {length(abs(step))}·n"
+    return f"{microns(start)} {sign} {microns(abs(step))}·n"
 
 
 def rows_of(placed):
@@ -239,8 +236,8 @@ def rows_of(placed):
         if x_step is None or y_step is None or (abs(x_step) < TOLERANCE) == (abs(y_step) < TOLERANCE):
             continue
         first = pins[0]
-        x_text = length(first["x"]) if abs(x_step) < TOLERANCE else along(first["x"], x_step)
-        y_text = length(first["y"]) if abs(y_step) < TOLERANCE else along(first["y"], y_step)
+        x_text = microns(first["x"]) if abs(x_step) < TOLERANCE else progression(first["x"], x_step)
+        y_text = microns(first["y"]) if abs(y_step) < TOLERANCE else progression(first["y"], y_step)
         rows.append({"pin": f"``{bus}[n]``, n = 0 to {len(pins) - 1}", "direction": first["direction"],
                      "side": first["side"], "layer": first["layer"], "x": x_text, "y": y_text,
                      "key": (SIDE_ORDER.index(first["side"]), first["y"] if first["side"] in ("left", "right")
@@ -251,7 +248,7 @@ def rows_of(placed):
         if pin["name"] in compressed:
             continue
         rows.append({"pin": f"``{pin['name']}``", "direction": pin["direction"], "side": pin["side"],
-                     "layer": pin["layer"], "x": length(pin["x"]), "y": length(pin["y"]),
+                     "layer": pin["layer"], "x": microns(pin["x"]), "y": microns(pin["y"]),
                      "key": (SIDE_ORDER.index(pin["side"]), pin["y"] if pin["side"] in ("left", "right")
                              else pin["x"])})
     rows.sort(key=lambda row: row["key"])
