@@ -172,8 +172,8 @@ Address            Name              Access  Fields                             
 0x012              ``WEIGHT``        RO      [15:0] latest w, unsigned Q0.16               0x0000_8000
 0x013              ``NOISE_S``       RO      [15:0] latest N_S                             0x0000_0000
 0x014              ``NOISE_L``       RO      [15:0] latest N_L                             0x0000_0000
-0x015              ``ID``            RO      0x0042_5255 + (``LANES`` << 24)               0x0342_5255
-                                                                                           (``LANES`` = 3)
+0x015              ``ID``            RO      0x0042_5255 + (``LANES`` << 24)               0x0242_5255
+                                                                                           (``LANES`` = 2)
 0x100 + 32·l + k   ``COEF``          RW      [9:0] hI, [19:10] hQ of tap 28·l + k          none
 =================  ================  ======  ============================================  ===============
 

@@ -44,6 +44,35 @@ foreach inst [$block getInsts] {
     }
 }
 puts "$capture_count SRAM capture flip-flops moved to their pins"
+
+# ------------------------------------------------------------------------------
+#  Clock gate placement
+# ------------------------------------------------------------------------------
+
+# Each clock gate goes to the centroid of its flip-flops, so that its gated
+# subtree is short and the root tree ends at evenly spread points. The
+# placer puts a gate near its enable logic instead, up to a few hundred um
+# from its flip-flops.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    if {$sinks == 0} { error "clock gate [$inst getName] drives nothing" }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $sinks - [$master getWidth] / 2}] \
+                      [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+    incr gate_count
+}
+puts "$gate_count clock gates moved to the centroids of their flip-flops"
 detailed_placement
 check_placement
 
@@ -229,14 +258,165 @@ proc mean {values} {
 }
 
 # ------------------------------------------------------------------------------
+#  Subtree balance
+# ------------------------------------------------------------------------------
+
+# The gated subtrees are one to four buffers deep, and the builder's own
+# balancing puts its delay buffers on the root tree, where they toggle at
+# idle. Delay goes instead below each clock gate, between the gate and its
+# subtree, so that it stops with the gate. The six ungated flip-flops have a
+# branch of their own from the root, delayed in the same way. Each branch
+# below the target gets a buffer at its loads and then delay cells in front
+# of it, one a round, until its flip-flops' mean arrival at the slow corner
+# lies within the tolerance of the latest branch.
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc branch_sinks {net} {
+    global clock_gate_cell
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set output [$inst findITerm X]
+        if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+            if {[[$inst getMaster] getName] ne $clock_gate_cell} { lappend pins [get_pins $name] }
+        } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend pins {*}[branch_sinks [$output getNet]]
+        }
+    }
+    return $pins
+}
+
+proc sinks_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins { lappend arrivals [get_property $pin arrival_max_rise] }
+    return [mean $arrivals]
+}
+
+proc net_load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+# A branch is its sinks and the pins at its head. Each round puts one cell
+# in front of the head of every branch that arrives early, a buffer first
+# and delay cells after it, and the new cell's input becomes the head.
+set balance_tolerance 0.06
+set balance_rounds    6
+set branch_buffer     sg13g2_buf_4
+set delay_cells {
+    sg13g2_dlygate4sd3_1 0.75
+    sg13g2_dlygate4sd2_1 0.47
+    sg13g2_dlygate4sd1_1 0.37
+    sg13g2_buf_2         0.18
+}
+set balance_cells 0
+
+proc balance_branches {branches target prefix} {
+    global balance_tolerance balance_rounds branch_buffer delay_cells balance_cells dbu
+    set cells {}
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+        set updated {}
+        set inserted 0
+        foreach branch $branches {
+            lassign $branch sinks head buffered
+            set shortfall [expr {$target - [sinks_arrival $sinks]}]
+            set cell ""
+            if {$shortfall > $balance_tolerance} {
+                if {!$buffered} {
+                    set cell $branch_buffer
+                } else {
+                    foreach {candidate delay} $delay_cells {
+                        if {$delay <= $shortfall + $balance_tolerance / 2} { set cell $candidate; break }
+                    }
+                }
+            }
+            if {$cell eq ""} {
+                lappend updated $branch
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            set pins {}
+            foreach iterm $head {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            set location [list [expr {$sum_x / [llength $head] / $dbu}] [expr {$sum_y / [llength $head] / $dbu}]]
+            insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                -buffer_name ${prefix}_$balance_cells -net_name ${prefix}net_$balance_cells
+            set new_cell [[tree_driver [[lindex $head 0] getNet]] getInst]
+            incr balance_cells
+            incr inserted
+            lappend cells [$new_cell getName]
+            lappend updated [list $sinks [list [$new_cell findITerm A]] 1]
+        }
+        set branches $updated
+        estimate_parasitics -placement
+        puts "$prefix round $round: $inserted cells"
+        if {$inserted == 0} break
+    }
+    return $cells
+}
+
+# Branches: each gate's output net, and the net below the root buffer that
+# feeds the ungated flip-flops
+set branches {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set net [[$inst findITerm GCLK] getNet]
+    lappend branches [list [branch_sinks $net] [net_load_pins $net] 0]
+}
+set ungated_tops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_flop} continue
+    set net [[$inst findITerm CLK] getNet]
+    set top NULL
+    while {1} {
+        set driver [tree_driver $net]
+        if {$driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        if {[[$driver_inst getMaster] getName] eq $clock_gate_cell} { set top NULL; break }
+        set top $net
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    if {$top ne "NULL" && [lsearch -exact $ungated_tops $top] < 0} { lappend ungated_tops $top }
+}
+if {[llength $ungated_tops] != 1} {
+    error "the ungated flip-flops hang on [llength $ungated_tops] root branches, not one"
+}
+set net [lindex $ungated_tops 0]
+lappend branches [list [branch_sinks $net] [net_load_pins $net] 0]
+
+set balance_target 0.0
+foreach branch $branches {
+    set balance_target [expr {max($balance_target, [sinks_arrival [lindex $branch 0]])}]
+}
+puts [format "subtree balance target %.3f ns at the slow corner" $balance_target]
+set subtree_cells [balance_branches $branches $balance_target clkbal]
+puts "[llength $subtree_cells] cells balance the subtrees"
+
+# ------------------------------------------------------------------------------
 #  SRAM taps
 # ------------------------------------------------------------------------------
 
-# The unit clock gates sit at the end of the root tree, one gate delay and
-# one gated subtree ahead of their flip-flops. Each SRAM clock pin joins a
+# The clock gates sit at the end of the root tree, one gate delay and one
+# balanced subtree ahead of their flip-flops. Each SRAM clock pin joins a
 # root-tree net that feeds a clock gate and has a free load: of those within
 # reach of the pin, the one whose arrival at the slow corner lies closest to
-# 0.5 ns ahead of the flip-flops' mean.
+# 0.5 ns ahead of the flip-flops' mean. A tap that is still early gets a
+# buffer at the pin and delay cells in front of it, like a subtree.
 set sram_lead  0.5
 set tap_reach  150.0
 set tap_target [expr {[mean [flop_clock_arrivals $block $scan_flop]] - $sram_lead}]
@@ -278,6 +458,14 @@ foreach pin $sram_clock_pins {
 }
 close $taps
 estimate_parasitics -placement
+
+set tap_branches {}
+foreach pin $sram_clock_pins {
+    set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    lappend tap_branches [list [list $sta_pin] [list $pin] 0]
+}
+set tap_cells [balance_branches $tap_branches $tap_target clktap]
+puts "[llength $tap_cells] cells delay the SRAM taps"
 
 puts "after the tree, before repair"
 report_corner_slack
