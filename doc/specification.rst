@@ -481,20 +481,44 @@ the idle run (``test=idle``) makes register accesses without sweeps.
 10. Clock, reset and test
 =========================
 
-The clock enters at the middle of the left edge and is built as one tree of
-``sg13g2_buf_8`` with at most eight sinks a leaf buffer. The 160 clock gates
-hang on the root tree, and a subtree below each gate reaches its flip-flops.
-The root tree carries no delay buffers, because every buffer above the gates
-toggles at idle: the tree builder's balancing buffers there drew about 1 mW at
-idle, which broke the idle power target, while the arrival spread of the
-flip-flops stayed about the same without them. Hold repair takes the few
-flip-flops that then clock early.
+The clock enters at the middle of the left edge. Its tree has three parts: a
+root tree of ``sg13g2_buf_8`` from ``clk_i`` to the 160 clock gates, a
+subtree below each gate, and one branch of its own for the six flip-flops
+without a gate (the two reset synchronizer stages and the four SRAM read
+flags). Each clock gate is placed at the centroid of its flip-flops, so its
+subtree is short and the root tree ends at evenly spread points. A leaf
+buffer takes at most eight sinks.
+
+The subtrees are one to four buffers deep. They are balanced below their
+gates: a branch that arrives early gets a buffer at its loads and delay
+cells in front of it, until the mean arrival of its flip-flops at the slow
+corner lies within 0.06 ns of the latest branch. That delay stops with its
+gate, so at idle only the root tree and the ungated branch toggle. The root
+tree carries no delay buffers, because the tree builder's balancing buffers
+there drew about 1 mW at idle in the first routed run and broke the idle
+power target.
+
+The skew budget over all flip-flops, latest minus earliest clock arrival, is
+listed below for each corner. It is the sum of the balance tolerance on both
+sides (0.12 ns), the spread inside a subtree as built (0.10 ns), and the
+change from the placement estimate on which the tree is balanced to the
+extracted parasitics (0.15 ns), at the slow corner, and scales with the
+buffer delay at the other corners. The SRAM clock pins are not part of it.
+
+========  ==========  ===================
+Corner    Budget      Share of the period
+========  ==========  ===================
+Slow      0.40 ns     5.6%
+Typical   0.25 ns     3.5%
+Fast      0.20 ns     2.8%
+========  ==========  ===================
 
 The SRAM clock pins are tapped about 0.5 ns ahead of the flip-flops' mean
 arrival, and each SRAM capture flip-flop is placed beside its ``A_DOUT`` pin.
 The early tap helps the read path and the macros' input hold, which at the
 slow corner is about 0.96 ns on ``A_DIN`` and 0.76 ns on ``A_ADDR`` against
-0.26 ns of flip-flop clock-to-output.
+0.26 ns of flip-flop clock-to-output. A tap that is still early on the root
+tree gets a buffer at the macro pin and delay cells in front of it.
 
 The block has two modes on the same clock pin, listed below.
 
