@@ -262,7 +262,7 @@ ci: unit-tests bench ci-flow early own-checks
 SIGNOFF_OUT := build/signoff/bru
 POWER_OUT   := $(BUILD)/power
 
-.PHONY: final-checks check-ungated check-power check-reset check-scan check-em
+.PHONY: final-checks check-ungated check-power check-reset check-scan check-em check-clock
 
 # The whole build to GDS and the hand-off views, the sign-off run and the
 # project's own final checks. Every part runs, and the target fails if any
@@ -273,7 +273,7 @@ signoff: $(BUILD)/final/bru.gds $(BUILD)/final/layout.png views
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	exit $$status
 
-final-checks: check-ungated check-power check-reset check-scan check-em
+final-checks: check-ungated check-power check-reset check-scan check-em check-clock
 
 check-ungated: $(BUILD)/synth/bru.v
 	python3 scripts/ungated_flops.py $< --limit 100
@@ -292,3 +292,21 @@ check-scan: $(BUILD)/final/bru.odb
 # Reads the supply currents of the last sign-off run
 check-em: $(BUILD)/final/bru.odb
 	python3 scripts/em_check.py --odb $< $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
+
+# Flip-flop clock skew at the slow, typical and fast corners, each in a
+# session of its own, with the SRAM taps listed apart
+CLOCK_OUT        := $(BUILD)/clock
+CLOCK_SKEW_LIMIT ?= 0.45
+
+check-clock: $(BUILD)/final/bru.odb
+	mkdir -p $(CLOCK_OUT)
+	rm -f $(CLOCK_OUT)/summary.txt
+	status=0; \
+	for corner in slow typical fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	        CLOCK_REPORT=$(CLOCK_OUT)/skew_$$corner.txt $(OPENROAD) scripts/clock_skew.tcl \
+	        > $(CLOCK_OUT)/log_$$corner.txt 2>&1 || status=1; \
+	    grep '^clock_skew:' $(CLOCK_OUT)/log_$$corner.txt | tee -a $(CLOCK_OUT)/summary.txt \
+	        || { tail -5 $(CLOCK_OUT)/log_$$corner.txt; status=1; }; \
+	done; \
+	exit $$status

@@ -1,0 +1,205 @@
+# ==============================================================================
+#  clock_skew.tcl          clock arrival and skew at one corner
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set corner   $::env(CLOCK_CORNER)
+set limit    $::env(CLOCK_SKEW_LIMIT)
+set sdc_file [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : $func_sdc}]
+set report   [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build_dir/clock/skew_$corner.txt"}]
+set clock    clk
+
+proc fail {message} {
+    global corner
+    puts "clock_skew: $corner FAIL: $message"
+    exit 1
+}
+
+if {![string is double -strict $limit]} { fail "skew limit '$limit' is not a number of ns" }
+
+proc need_file {path} {
+    if {![file isfile $path]} { fail "missing file $path" }
+    return $path
+}
+
+# ------------------------------------------------------------------------------
+#  Libraries of the corner
+# ------------------------------------------------------------------------------
+
+# One corner a session, so that each arrival comes from its own libraries
+set corners [dict merge $corner_libs {typical {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}}]
+if {![dict exists $corners $corner]} { fail "unknown corner '$corner', expected one of [dict keys $corners]" }
+lassign [dict get $corners $corner] cell_lib sram_suffix
+read_liberty [need_file $platform_dir/lib/$cell_lib.lib]
+foreach master $sram_masters {
+    read_liberty [need_file $sram_dir/lib/${master}_$sram_suffix.lib]
+}
+
+# ------------------------------------------------------------------------------
+#  Design
+# ------------------------------------------------------------------------------
+
+# A routed database gets extracted parasitics. A netlist (the test cases) is
+# timed on pin loads alone.
+if {[info exists ::env(CLOCK_NETLIST)]} {
+    set design $::env(CLOCK_NETLIST)
+    read_lef [need_file $platform_dir/lef/sg13g2_tech.lef]
+    read_lef [need_file $platform_dir/lef/sg13g2_stdcell.lef]
+    foreach master $sram_masters {
+        read_lef [need_file $sram_dir/lef/$master.lef]
+    }
+    read_verilog [need_file $design]
+    link_design $::env(CLOCK_TOP)
+    set parasitics "none, netlist without layout"
+} else {
+    set design [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final/bru.odb"}]
+    read_db [need_file $design]
+    source [need_file $platform_dir/setRC.tcl]
+    extract_parasitics -ext_model_file [need_file $platform_dir/rcx_patterns.rules]
+
+    # The timer sees pin loads alone until the extracted parasitics are read
+    # back from a SPEF file
+    file mkdir [file dirname $report]
+    set spef [file rootname $report].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set parasitics "extracted with rcx_patterns.rules, nominal RC"
+}
+
+# Functional mode as signed off: tree built, scan_en_i held at 0
+set ::clock_tree_built 1
+set ::flow_scan_enable_free 0
+read_sdc [need_file $sdc_file]
+if {![llength [get_clocks -quiet $clock]]} { fail "no clock $clock in $sdc_file" }
+
+# ------------------------------------------------------------------------------
+#  Clock pins
+# ------------------------------------------------------------------------------
+
+proc clocked_by {pin clock} {
+    foreach found [get_property $pin clocks] {
+        if {[get_name $found] eq $clock} { return 1 }
+    }
+    return 0
+}
+
+# The cell that ends the pin's chain of buffers and inverters, or "port"
+# when the chain starts at a port with no clock gate on the way
+proc clock_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    while {[llength $net]} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $drivers]} {
+            return [expr {[llength [get_ports -quiet -of_objects $net]] ? "port" : "undriven"}]
+        }
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        set master [get_lib_cells -of_objects $cell]
+        if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+            return [get_property $cell ref_name]
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return "undriven"
+}
+
+# Arrival is the late rising arrival, with the derates of the constraints
+set flops {}
+set unclocked {}
+set ungated {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+    set name [get_full_name $pin]
+    if {![clocked_by $pin $clock]} {
+        lappend unclocked $name
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend flops [list $name $arrival]
+    if {[clock_driver $pin] eq "port"} { lappend ungated [list $name $arrival] }
+}
+
+set srams {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] ne "A_CLK"} continue
+        set name [get_full_name $pin]
+        if {![clocked_by $pin $clock]} {
+            lappend unclocked $name
+            continue
+        }
+        lappend srams [list $name [get_property $pin arrival_max_rise]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Figures
+# ------------------------------------------------------------------------------
+
+set faults {}
+if {[llength $unclocked]} {
+    lappend faults "clock pins without an arrival of $clock: [llength $unclocked] ([lrange $unclocked 0 4])"
+}
+if {![llength $flops]} {
+    lappend faults "no flip-flop clocked by $clock"
+    set figures "no flip-flops"
+} else {
+    set flops [lsort -real -index 1 $flops]
+    lassign [lindex $flops 0] first_name first
+    lassign [lindex $flops end] last_name last
+    set sum 0.0
+    foreach flop $flops { set sum [expr {$sum + [lindex $flop 1]}] }
+    set mean [expr {$sum / [llength $flops]}]
+    set skew [expr {$last - $first}]
+    if {$skew > $limit} {
+        lappend faults [format "skew %.3f ns over the limit %.3f ns" $skew $limit]
+    }
+    set figures [format "%d flip-flops from %.3f to %.3f ns, mean %.3f ns" [llength $flops] $first $last $mean]
+    if {[llength $srams]} {
+        set leads [lmap sram $srams { expr {$mean - [lindex $sram 1]} }]
+        append figures [format ", %d SRAM taps %.3f to %.3f ns ahead" [llength $srams] \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Report
+# ------------------------------------------------------------------------------
+
+file mkdir [file dirname $report]
+set out [open $report w]
+puts $out "Clock $clock at the $corner corner ($cell_lib, SRAM $sram_suffix)"
+puts $out "Design      $design"
+puts $out "Parasitics  $parasitics"
+puts $out "Constraints $sdc_file"
+puts $out "Arrival     late, rising edge, from the clock port, in ns"
+puts $out ""
+if {[llength $flops]} {
+    puts $out [format "%-12s %6d" "Flip-flops" [llength $flops]]
+    puts $out [format "%-12s %9.3f  %s" "Min" $first $first_name]
+    puts $out [format "%-12s %9.3f" "Mean" $mean]
+    puts $out [format "%-12s %9.3f  %s" "Max" $last $last_name]
+    puts $out [format "%-12s %9.3f" "Skew" $skew]
+    puts $out [format "%-12s %9.3f" "Limit" $limit]
+    puts $out ""
+    puts $out "SRAM clock pins, with their lead on the flip-flops' mean"
+    foreach sram $srams {
+        lassign $sram name arrival
+        puts $out [format "  %-60s %9.3f %9.3f" $name $arrival [expr {$mean - $arrival}]]
+    }
+}
+puts $out ""
+puts $out "Flip-flops without a clock gate"
+foreach flop $ungated { puts $out [format "  %-60s %9.3f" {*}$flop] }
+puts $out ""
+puts $out "Clock pins without an arrival"
+foreach name $unclocked { puts $out "  $name" }
+puts $out ""
+puts $out "Every flip-flop"
+foreach flop $flops { puts $out [format "  %-60s %9.3f" {*}$flop] }
+close $out
+
+if {[llength $faults]} { fail "[join $faults {; }]; $figures" }
+puts [format "clock_skew: %s PASS: skew %.3f ns within the limit %.3f ns; %s" $corner $skew $limit $figures]
