@@ -108,7 +108,7 @@ proc clock_driver {pin} {
 set flops {}
 set unclocked {}
 set ungated {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
     set name [get_full_name $pin]
@@ -143,8 +143,8 @@ if {[llength $unclocked]} {
     lappend faults "clock pins without an arrival of $clock: [llength $unclocked] ([lrange $unclocked 0 4])"
 }
 if {![llength $flops]} {
-    lappend faults "no flip-flop clocked by $clock"
-    set figures "no flip-flops"
+    lappend faults "no register clocked by $clock"
+    set figures "no registers"
 } else {
     set flops [lsort -real -index 1 $flops]
     lassign [lindex $flops 0] first_name first
@@ -156,7 +156,7 @@ if {![llength $flops]} {
     if {$skew > $limit} {
         lappend faults [format "skew %.3f ns over the limit %.3f ns" $skew $limit]
     }
-    set figures [format "%d flip-flops from %.3f to %.3f ns, mean %.3f ns" [llength $flops] $first $last $mean]
+    set figures [format "%d registers from %.3f to %.3f ns, mean %.3f ns" [llength $flops] $first $last $mean]
     if {[llength $srams]} {
         set leads [lmap sram $srams { expr {$mean - [lindex $sram 1]} }]
         append figures [format ", %d SRAM taps %.3f to %.3f ns ahead" [llength $srams] \
@@ -177,27 +177,27 @@ puts $out "Constraints $sdc_file"
 puts $out "Arrival     late, rising edge, from the clock port, in ns"
 puts $out ""
 if {[llength $flops]} {
-    puts $out [format "%-12s %6d" "Flip-flops" [llength $flops]]
+    puts $out [format "%-12s %6d" "Registers" [llength $flops]]
     puts $out [format "%-12s %9.3f  %s" "Min" $first $first_name]
     puts $out [format "%-12s %9.3f" "Mean" $mean]
     puts $out [format "%-12s %9.3f  %s" "Max" $last $last_name]
     puts $out [format "%-12s %9.3f" "Skew" $skew]
     puts $out [format "%-12s %9.3f" "Limit" $limit]
     puts $out ""
-    puts $out "SRAM clock pins, with their lead on the flip-flops' mean"
+    puts $out "SRAM clock pins, with their lead on the registers' mean"
     foreach sram $srams {
         lassign $sram name arrival
         puts $out [format "  %-60s %9.3f %9.3f" $name $arrival [expr {$mean - $arrival}]]
     }
 }
 puts $out ""
-puts $out "Flip-flops without a clock gate"
+puts $out "Registers without a clock gate"
 foreach flop $ungated { puts $out [format "  %-60s %9.3f" {*}$flop] }
 puts $out ""
 puts $out "Clock pins without an arrival"
 foreach name $unclocked { puts $out "  $name" }
 puts $out ""
-puts $out "Every flip-flop"
+puts $out "Every register"
 foreach flop $flops { puts $out [format "  %-60s %9.3f" {*}$flop] }
 close $out
 

@@ -25,9 +25,9 @@ def test_balanced_tree(tmp_path):
     result, report = run("balanced", tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "clock_skew: slow PASS: skew" in result.stdout
-    assert "3 flip-flops" in result.stdout
+    assert "3 registers" in result.stdout
     assert "1 SRAM taps" in result.stdout
-    ungated = report.split("Flip-flops without a clock gate\n")[1].split("\n\n")[0]
+    ungated = report.split("Registers without a clock gate\n")[1].split("\n\n")[0]
     assert [line.split()[0] for line in ungated.splitlines()] == ["third/CLK"]
 
 
@@ -48,7 +48,7 @@ def test_unclocked_flop(tmp_path):
 def test_no_flops(tmp_path):
     result, _ = run("no_flops", tmp_path)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "no flip-flop clocked by clk" in result.stdout
+    assert "no register clocked by clk" in result.stdout
 
 
 def test_missing_netlist(tmp_path):
