@@ -105,7 +105,7 @@ proc clock_driver {pin} {
 }
 
 # Arrival is the late rising arrival, with the derates of the constraints
-set flops {}
+set registers {}
 set unclocked {}
 set ungated {}
 foreach pin [all_registers -clock_pins] {
@@ -117,7 +117,7 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    lappend flops [list $name $arrival]
+    lappend registers [list $name $arrival]
     if {[clock_driver $pin] eq "port"} { lappend ungated [list $name $arrival] }
 }
 
@@ -142,21 +142,21 @@ set faults {}
 if {[llength $unclocked]} {
     lappend faults "clock pins without an arrival of $clock: [llength $unclocked] ([lrange $unclocked 0 4])"
 }
-if {![llength $flops]} {
+if {![llength $registers]} {
     lappend faults "no register clocked by $clock"
     set figures "no registers"
 } else {
-    set flops [lsort -real -index 1 $flops]
-    lassign [lindex $flops 0] first_name first
-    lassign [lindex $flops end] last_name last
+    set registers [lsort -real -index 1 $registers]
+    lassign [lindex $registers 0] first_name first
+    lassign [lindex $registers end] last_name last
     set sum 0.0
-    foreach flop $flops { set sum [expr {$sum + [lindex $flop 1]}] }
-    set mean [expr {$sum / [llength $flops]}]
+    foreach register $registers { set sum [expr {$sum + [lindex $register 1]}] }
+    set mean [expr {$sum / [llength $registers]}]
     set skew [expr {$last - $first}]
     if {$skew > $limit} {
         lappend faults [format "skew %.3f ns over the limit %.3f ns" $skew $limit]
     }
-    set figures [format "%d registers from %.3f to %.3f ns, mean %.3f ns" [llength $flops] $first $last $mean]
+    set figures [format "%d registers from %.3f to %.3f ns, mean %.3f ns" [llength $registers] $first $last $mean]
     if {[llength $srams]} {
         set leads [lmap sram $srams { expr {$mean - [lindex $sram 1]} }]
         append figures [format ", %d SRAM taps %.3f to %.3f ns ahead" [llength $srams] \
@@ -174,10 +174,10 @@ puts $out "Clock $clock at the $corner corner ($cell_lib, SRAM $sram_suffix)"
 puts $out "Design      $design"
 puts $out "Parasitics  $parasitics"
 puts $out "Constraints $sdc_file"
-puts $out "Arrival     late, rising edge, from the clock port, in ns"
+puts $out "Arrival     late, rising edge, from the clock port, OCV derates of the constraints, in ns"
 puts $out ""
-if {[llength $flops]} {
-    puts $out [format "%-12s %6d" "Registers" [llength $flops]]
+if {[llength $registers]} {
+    puts $out [format "%-12s %6d" "Registers" [llength $registers]]
     puts $out [format "%-12s %9.3f  %s" "Min" $first $first_name]
     puts $out [format "%-12s %9.3f" "Mean" $mean]
     puts $out [format "%-12s %9.3f  %s" "Max" $last $last_name]
@@ -192,13 +192,13 @@ if {[llength $flops]} {
 }
 puts $out ""
 puts $out "Registers without a clock gate"
-foreach flop $ungated { puts $out [format "  %-60s %9.3f" {*}$flop] }
+foreach register $ungated { puts $out [format "  %-60s %9.3f" {*}$register] }
 puts $out ""
 puts $out "Clock pins without an arrival"
 foreach name $unclocked { puts $out "  $name" }
 puts $out ""
 puts $out "Every register"
-foreach flop $flops { puts $out [format "  %-60s %9.3f" {*}$flop] }
+foreach register $registers { puts $out [format "  %-60s %9.3f" {*}$register] }
 close $out
 
 if {[llength $faults]} { fail "[join $faults {; }]; $figures" }
