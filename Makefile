@@ -294,15 +294,19 @@ check-em: $(BUILD)/final/bru.odb
 
 # Flip-flop clock skew at the slow, typical and fast corners, each in a
 # session of its own, with the SRAM taps listed apart
+# Budgets of the block specification, section 10, in ns
 CLOCK_OUT        := $(BUILD)/clock
-CLOCK_SKEW_LIMIT ?= 0.45
+SKEW_BUDGET_slow    := 0.40
+SKEW_BUDGET_typical := 0.25
+SKEW_BUDGET_fast    := 0.16
 
 check-clock: $(BUILD)/final/bru.odb
 	mkdir -p $(CLOCK_OUT)
 	rm -f $(CLOCK_OUT)/summary.txt
 	status=0; \
-	for corner in slow typical fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	for budget in slow:$(SKEW_BUDGET_slow) typical:$(SKEW_BUDGET_typical) fast:$(SKEW_BUDGET_fast); do \
+	    corner=$${budget%%:*}; \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SKEW_LIMIT=$${budget#*:} \
 	        CLOCK_REPORT=$(CLOCK_OUT)/skew_$$corner.txt $(OPENROAD) scripts/clock_skew.tcl \
 	        > $(CLOCK_OUT)/log_$$corner.txt 2>&1 || status=1; \
 	    grep '^clock_skew:' $(CLOCK_OUT)/log_$$corner.txt | tee -a $(CLOCK_OUT)/summary.txt \
