@@ -62,9 +62,13 @@ global_route_inputs := $(BUILD)/cts/bru.odb flow/global_route.tcl $(TREE_SETTING
 final_inputs        := $(BUILD)/global_route/bru.odb flow/detail_route.tcl $(TREE_SETTINGS)
 gds_inputs          := $(BUILD)/final/bru.def
 congestion_inputs   := $(BUILD)/global_route/bru.odb scripts/congestion_map.tcl flow/settings.tcl
-views_inputs        := $(BUILD)/final/bru.odb flow/views.tcl flow/timing_views.tcl constraints/bru_shift.sdc \
-                       scripts/abstract_lef.py \
+views_inputs        := $(BUILD)/final/bru.odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
+                       constraints/bru_shift.sdc scripts/abstract_lef.py \
                        $(TREE_SETTINGS)
+power_inputs        := $(BUILD)/final/bru.odb constraints/bru_func.sdc design.json $(wildcard tb/*) \
+                       scripts/power_runs.py scripts/power_netlist.tcl scripts/power_report.tcl \
+                       scripts/power_trace.sv scripts/gate_sim.py scripts/sg13g2_clock_gates.v \
+                       $(wildcard tests/cases/workload/* tests/cases/short_only/* tests/cases/idle/*)
 
 # A stage reruns when its stamp changes, and its stamp changes only with the
 # content of its inputs
@@ -184,11 +188,12 @@ antenna-strict: $(BUILD)/final/bru.gds
 # ------------------------------------------------------------------------------
 
 VIEWS      := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/,bru.lef bru.v bru.spef bru_slow.lib bru_fast.lib bru_func.sdc bru_shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/,bru.lef bru.v bru_max.spef bru_min.spef bru_slow.lib bru_fast.lib \
+                bru_func.sdc bru_shift.sdc)
 
 views: $(VIEW_FILES) $(BUILD)/final/bru.gds
 
-$(VIEWS)/bru.lef $(VIEWS)/bru.v $(VIEWS)/bru.spef &: $(VIEWS)/inputs.sha256
+$(VIEWS)/bru.lef $(VIEWS)/bru.v &: $(VIEWS)/inputs.sha256
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/log.txt
 	$(OPENROAD_PY) scripts/abstract_lef.py $(BUILD)/final/bru.odb $(VIEWS)/bru_raw.lef $(VIEWS)/bru.lef \
 	    2>&1 | tee -a $(VIEWS)/log.txt
@@ -199,6 +204,36 @@ $(VIEWS)/bru_%.lib: $(VIEWS)/inputs.sha256
 
 $(VIEWS)/bru_%.sdc: $(VIEWS)/inputs.sha256
 	VIEW=sdc VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
+
+$(VIEWS)/bru_%.spef: $(VIEWS)/inputs.sha256
+	VIEW_RC=$* $(OPENROAD) flow/spef_view.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
+
+# ------------------------------------------------------------------------------
+#  Views read back
+# ------------------------------------------------------------------------------
+
+.PHONY: views-check
+
+READ_BACK   := python3 scripts/read_back.py --work $(VIEWS)/read_back
+CELL_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell
+SRAM_LIBS    = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(1).lib)
+
+# The abstract and each model in a test floorplan, the netlist in Yosys, and
+# the netlist with each mode's SDC and each corner's SPEF in OpenSTA. The slow
+# cells go with max RC and the fast cells with min RC.
+views-check: $(VIEW_FILES)
+	$(READ_BACK) lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(VIEWS)/bru.lef --liberty $(CELL_LIB)_slow_1p08V_125C.lib --model $(VIEWS)/bru_slow.lib
+	$(READ_BACK) lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(VIEWS)/bru.lef --liberty $(CELL_LIB)_fast_1p32V_m40C.lib --model $(VIEWS)/bru_fast.lib
+	$(READ_BACK) netlist --netlist $(VIEWS)/bru.v --top bru \
+	    --liberty $(CELL_LIB)_slow_1p08V_125C.lib $(call SRAM_LIBS,slow_1p08V_125C)
+	for mode in func shift; do \
+	    $(READ_BACK) sta --netlist $(VIEWS)/bru.v --top bru --sdc $(VIEWS)/bru_$$mode.sdc --spef $(VIEWS)/bru_max.spef \
+	        --liberty $(CELL_LIB)_slow_1p08V_125C.lib $(call SRAM_LIBS,slow_1p08V_125C); \
+	    $(READ_BACK) sta --netlist $(VIEWS)/bru.v --top bru --sdc $(VIEWS)/bru_$$mode.sdc --spef $(VIEWS)/bru_min.spef \
+	        --liberty $(CELL_LIB)_fast_1p32V_m40C.lib $(call SRAM_LIBS,fast_1p32V_m55C); \
+	done
 
 # ------------------------------------------------------------------------------
 #  Checks
@@ -261,16 +296,17 @@ ci: unit-tests bench ci-flow early own-checks
 
 SIGNOFF_OUT := build/signoff/bru
 POWER_OUT   := $(BUILD)/power
+POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.power)
 
-.PHONY: final-checks check-ungated check-power check-reset check-scan check-em
+.PHONY: final-checks check-ungated power check-power check-reset check-scan check-em
 
-# The whole build to GDS and the hand-off views, the sign-off run and the
-# project's own final checks. Every part runs, and the target fails if any
-# part failed.
+# The whole build to GDS and the hand-off views, the sign-off run, the views
+# read back and the project's own final checks. Every part runs, and the
+# target fails if any part failed.
 signoff: $(BUILD)/final/bru.gds $(BUILD)/final/layout.png views
 	status=0; \
 	$(TIMED) $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	$(MAKE) --no-print-directory -k views-check final-checks || status=1; \
 	exit $$status
 
 final-checks: check-ungated check-power check-reset check-scan check-em
@@ -278,8 +314,16 @@ final-checks: check-ungated check-power check-reset check-scan check-em
 check-ungated: $(BUILD)/synth/bru.v
 	python3 scripts/ungated_flops.py $< --limit 100
 
-check-power: $(BUILD)/final/bru.odb
-	python3 scripts/power_runs.py --odb $< --clock-tree --extract --work $(POWER_OUT)
+# Full-load, short-only and idle power of the routed netlist, with activity
+# from its own gate-level bench and parasitics extracted from the database
+power: $(POWER_RUNS)
+	python3 scripts/power_groups.py $(POWER_RUNS)
+
+$(POWER_RUNS) &: $(POWER_OUT)/inputs.sha256
+	python3 scripts/power_runs.py --odb $(BUILD)/final/bru.odb --clock-tree --extract --work $(POWER_OUT) \
+	    --jobs $(THREADS)
+
+check-power: power
 	python3 scripts/power_ratio.py --full $(POWER_OUT)/workload.power --short $(POWER_OUT)/short_only.power \
 	    --idle $(POWER_OUT)/idle.power
 

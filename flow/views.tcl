@@ -1,5 +1,5 @@
 # ==============================================================================
-#  views.tcl               abstract, netlist and parasitics for hand-off
+#  views.tcl               abstract and netlist for hand-off
 # ==============================================================================
 
 source [file join [file dirname [info script]] load_tree.tcl]
@@ -29,10 +29,3 @@ write_abstract_lef -bloat_occupied_layers $views_dir/bru_raw.lef
 # Scan-inserted netlist with the chains as stitched. Fill cells carry no
 # logic and are left out.
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views_dir/bru.v
-
-# ------------------------------------------------------------------------------
-#  Parasitics
-# ------------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/bru.spef
