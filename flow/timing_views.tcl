@@ -25,8 +25,12 @@ foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
 read_db $build_dir/final/bru.odb
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# The timer uses extracted parasitics only once they are read as SPEF, so
+# each model reads its corner's hand-off SPEF: max RC with the slow cells and
+# min RC with the fast ones
+set rc_corner [dict get {slow max fast min} $corner]
+read_spef $views_dir/bru_$rc_corner.spef
 
 # ------------------------------------------------------------------------------
 #  Constraints
