@@ -198,6 +198,7 @@ $(VIEWS)/bru_fast.lib: $(VIEWS)/bru_min.spef
 $(VIEWS)/bru_%.lib: $(VIEWS)/inputs.sha256
 	VIEW=lib VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
 
+$(VIEWS)/bru_func.sdc $(VIEWS)/bru_shift.sdc: $(VIEWS)/bru_max.spef
 $(VIEWS)/bru_%.sdc: $(VIEWS)/inputs.sha256
 	VIEW=sdc VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
 
