@@ -34,6 +34,7 @@ module bru_tb;
   localparam int MAX_CYCLES_PER_SAMPLE = 28;
   localparam int MAX_CYCLES_PER_BIN    = 28;
   localparam int MAX_LATENCY_CYCLES    = 320;
+  localparam int SYNC_STAGES           = 2;
 
   localparam int RUN_CYCLES        = 50000;
   localparam int RESET_CYCLES      = 16;
@@ -166,6 +167,11 @@ module bru_tb;
   logic [34:0] word_previous = '0;
   int          present_since = 0;
   int          released_cycles = 0;
+  bit          release_pending = 1'b0;
+  bit          release_test = 1'b0;
+  bit          release_mixed = 1'b0;
+  int          release_edges = 0;
+  int          release_reference = -1;
 
   always @(posedge clk_i) begin
     cycle <= cycle + 1;
@@ -223,6 +229,30 @@ module bru_tb;
               status_per_segment[segment]++;
             end
           end
+        end
+      end
+    end
+
+    // Edges from the release to tready. Test mode bypasses the synchronizer,
+    // so tready rises SYNC_STAGES edges sooner than after a release in func
+    // mode. A release during which test mode changed is not judged.
+    if (!rst_ni) begin
+      release_pending <= reset_applied;
+      release_mixed <= release_pending && (test_mode_i != release_test);
+      release_test <= test_mode_i;
+      release_edges <= 0;
+    end else if (release_pending && !s_axis_tready_o) begin
+      release_mixed <= release_mixed || (test_mode_i != release_test);
+      release_edges <= release_edges + 1;
+    end else if (release_pending) begin
+      release_pending <= 1'b0;
+      if (!release_mixed && test_mode_i == release_test) begin
+        if (!release_test && release_reference < 0) begin
+          release_reference <= release_edges;
+        end else if (release_reference < 0
+                     || release_edges != release_reference - (release_test ? SYNC_STAGES : 0)) begin
+          report_failure($sformatf("cycle %0d: tready rose %0d edges after a release with test_mode_i at %0d, %0d after the first in func mode",
+                                   cycle, release_edges, release_test, release_reference));
         end
       end
     end
