@@ -121,6 +121,44 @@ foreach pin [all_registers -clock_pins] {
     if {[clock_driver $pin] eq "port"} { lappend ungated [list $name $arrival] }
 }
 
+# Registers on port paths, which the chip's clock tree must meet
+set port_exclude {rst_ni scan_en_i test_mode_i scan_in_i* scan_out_o*}
+proc excluded {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+set data_inputs {}
+set clock_ports [lmap port [get_property [get_clocks $clock] sources] { get_full_name $port }]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    if {[excluded $name $port_exclude]} continue
+    lappend data_inputs $port
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {[excluded [get_full_name $port] $port_exclude]} continue
+    lappend data_outputs $port
+}
+set port_cells {}
+if {[llength $data_inputs]} {
+    foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        dict set port_cells [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]] 1
+    }
+}
+if {[llength $data_outputs]} {
+    foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        dict set port_cells [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]] 1
+    }
+}
+set port_registers {}
+foreach register $registers {
+    set cell [file dirname [lindex $register 0]]
+    if {[dict exists $port_cells $cell]} { lappend port_registers $register }
+}
+
 set srams {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     foreach pin [get_pins -of_objects $cell] {
@@ -157,6 +195,12 @@ if {![llength $registers]} {
         lappend faults [format "skew %.3f ns over the limit %.3f ns" $skew $limit]
     }
     set figures [format "%d registers from %.3f to %.3f ns, mean %.3f ns" [llength $registers] $first $last $mean]
+    if {[llength $port_registers]} {
+        set offsets [lmap register $port_registers { expr {[lindex $register 1] - $mean} }]
+        set port_span [format "%d port registers %+.3f to %+.3f ns from the mean" [llength $port_registers] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        append figures ", $port_span"
+    }
     if {[llength $srams]} {
         set leads [lmap sram $srams { expr {$mean - [lindex $sram 1]} }]
         append figures [format ", %d SRAM taps %.3f to %.3f ns ahead" [llength $srams] \
@@ -189,6 +233,12 @@ if {[llength $registers]} {
         lassign $sram name arrival
         puts $out [format "  %-60s %9.3f %9.3f" $name $arrival [expr {$mean - $arrival}]]
     }
+}
+puts $out ""
+puts $out "Registers on port paths, with their offset from the registers' mean"
+foreach register [lsort -real -index 1 $port_registers] {
+    lassign $register name arrival
+    puts $out [format "  %-60s %9.3f %+9.3f" $name $arrival [expr {$arrival - $mean}]]
 }
 puts $out ""
 puts $out "Registers without a clock gate"

@@ -29,6 +29,9 @@ def test_balanced_tree(tmp_path):
     assert "1 SRAM taps" in result.stdout
     ungated = report.split("Registers without a clock gate\n")[1].split("\n\n")[0]
     assert [line.split()[0] for line in ungated.splitlines()] == ["third/CLK"]
+    ported = report.split("Registers on port paths, with their offset from the registers' mean\n")[1].split("\n\n")[0]
+    assert sorted(line.split()[0] for line in ported.splitlines()) == ["first/CLK", "third/CLK"]
+    assert "2 port registers" in result.stdout
 
 
 def test_skewed_flop(tmp_path):
