@@ -345,7 +345,7 @@ check-em: $(BUILD)/final/bru.odb
 CLOCK_OUT        := $(BUILD)/clock
 SKEW_BUDGET_slow    := 0.40
 SKEW_BUDGET_typical := 0.25
-SKEW_BUDGET_fast    := 0.16
+SKEW_BUDGET_fast    := 0.17
 
 check-clock: $(BUILD)/final/bru.odb
 	mkdir -p $(CLOCK_OUT)

@@ -502,15 +502,17 @@ The skew budget over all flip-flops, latest minus earliest clock arrival, is
 listed below for each corner. It is the sum of the balance tolerance on both
 sides (0.12 ns), the spread inside a subtree as built (0.10 ns), and the
 change from the placement estimate on which the tree is balanced to the
-extracted parasitics (0.15 ns), at the slow corner, and scales with the
-buffer delay at the other corners. The SRAM clock pins are not part of it.
+extracted parasitics (0.15 ns), at the slow corner. At the other corners it
+scales with the tree's insertion delay, which is 0.64 of the slow figure at
+typical and 0.44 at fast, rounded down. The SRAM clock pins are not part of
+it.
 
 ========  ==========  ===================
 Corner    Budget      Share of the period
 ========  ==========  ===================
 Slow      0.40 ns     5.6%
 Typical   0.25 ns     3.5%
-Fast      0.20 ns     2.8%
+Fast      0.17 ns     2.4%
 ========  ==========  ===================
 
 The SRAM clock pins are tapped about 0.5 ns ahead of the flip-flops' mean
