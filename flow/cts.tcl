@@ -490,7 +490,9 @@ estimate_parasitics -placement
 
 # Both corners are loaded, so hold is repaired at slow and fast together.
 # The margin covers the placement estimate against extracted parasitics.
-set hold_margin 0.05
+# At 0.05 ns, the SRAM data pins kept 1.6 ps of hold at the fast corner once
+# the routed database was extracted (run 08): the margin is 0.10 ns.
+set hold_margin 0.10
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
 detailed_placement

@@ -68,6 +68,11 @@ foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $final_dir/bru.spef
 }
 report_corner_slack
+# Worst hold slack with its sign: the margin left over the repair's estimate
+foreach corner [dict keys $corner_libs] {
+    puts [format "%-5s worst hold slack %7.3f ns" $corner [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
+}
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -49,7 +49,9 @@ global_route -end_incremental -congestion_report_file $build_dir/global_route/co
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffering
 estimate_parasitics -global_routing
-set hold_margin 0.05
+# At 0.05 ns, the SRAM data pins kept 1.6 ps of hold at the fast corner once
+# the routed database was extracted (run 08): the margin is 0.10 ns.
+set hold_margin 0.10
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement

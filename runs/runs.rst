@@ -22,4 +22,6 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 04   ``04_signoff.rst``         sign-off           +0.311  0       +0.021  0         0     686,306
 05   ``05_clean_signoff.rst``   sign-off           +0.311  0       +0.021  0         0     686,306
 06   ``06_final_clean.rst``     sign-off           +0.311  0       +0.021  0         0     686,306
+08   ``08_balanced_tree.rst``   sign-off           +0.351  0       +0.002  0         0     689,490
+09   ``08_balanced_tree.rst``   sign-off           +0.382  0       +0.030  0         0     694,720
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
