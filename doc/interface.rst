@@ -369,17 +369,21 @@ delay is that mean (section 10.2).
 The clock tree is described in the block specification, section 10. Its
 insertion delay from ``clk_i``, the spread of the flip-flops and the advance
 of the SRAM clock pins are listed below for each corner, in ``func`` mode
-with propagated clocks and extracted parasitics.
+with propagated clocks, the OCV derates of the constraints and extracted
+parasitics at nominal RC. They were read on the routed database of run 10 by
+``make check-clock``. A port register is one on a timed path from or to a
+stream port.
 
 =============================================  ===============  ===============  ===============
 Figure                                         Slow             Typical          Fast
                                                1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
 =============================================  ===============  ===============  ===============
-Mean insertion delay to the flip-flops         TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
-Earliest and latest flip-flop                  TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
-Skew over all flip-flops                       TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
-Largest offset of a port register from mean    TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
-Advance of the SRAM clock pins on the mean     TBD-CLOCK        TBD-CLOCK        TBD-CLOCK
+Mean insertion delay to the flip-flops         1.999 ns         1.281 ns         0.871 ns
+Earliest and latest flip-flop                  1.889, 2.142 ns  1.203, 1.370 ns  0.820, 0.931 ns
+Skew over all flip-flops                       0.253 ns         0.167 ns         0.111 ns
+Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Port registers, offset from the mean           -0.039, +0.026   -0.029, +0.018   -0.021, +0.016
+Advance of the SRAM clock pins on the mean     0.422 to 0.535   0.264 to 0.332   0.180 to 0.222
 =============================================  ===============  ===============  ===============
 
 The SRAM clock pins are tapped ahead of the flip-flops on purpose, for the
@@ -473,7 +477,7 @@ stopped, and it stays high while the chains shift. Every clock gate is open
 while ``scan_en_i`` is high, so every flip-flop shifts on each rising edge. A
 load of 628 cycles fills every chain, and chains 0 and 4 take one leading pad
 bit. The shift was simulated through every chain on the netlist of the routed
-database of run 06 (``scripts/scan_shift.py``, 1,288 cycles, inputs changed
+database of run 10 (``scripts/scan_shift.py``, 1,288 cycles, inputs changed
 at the falling edge).
 
 The SRAMs are disabled while ``scan_en_i`` is high and while the block is in
@@ -520,7 +524,7 @@ shape that is not a supply pin.
 10.6 Pin positions
 ------------------
 
-The signal pins of the abstract of run 06 are listed below in their order
+The signal pins of the abstract of run 10 are listed below in their order
 along each edge. A position is the center of the pin shape in um from the
 lower left corner of the block. Left pins are 1 um long in x and bottom pins
 1 um long in y, and both are 0.2 um wide. A bus on one fixed pitch takes one
@@ -535,7 +539,7 @@ from the abstract by ``make pin-table`` (``scripts/pin_table.py``).
 ------------------------------------
 
 The supply pins are the TopMetal1 straps, which run vertically over the height
-of each arm. Their geometry in the abstract of run 06 is listed below, with x
+of each arm. Their geometry in the abstract of run 10 is listed below, with x
 the center line of a strap in um from the left edge of the block.
 
 =================  ====================================  ====================================
@@ -581,7 +585,9 @@ and TopMetal2 are free.
 
 The closest approach of the block's own shapes to each edge of the L, read
 from the routed database of run 06, is listed below in um. Wires are measured
-at their center lines.
+at their center lines. Runs 08 to 10 kept the rows, pins and grid of run 06
+but rebuilt the clock tree and the routing, and their wires were not measured
+again.
 
 =================================  ================  ============  ==============
 Edge                               Cells and macros  Signal wires  Supply shapes
@@ -606,7 +612,7 @@ must leave room to route to 51 pins on Metal3 and 45 pins on Metal2.
 --------------------------------------
 
 The static IR drop and the supply current of each rail, from the sign-off run
-on the routed database of run 06, are listed below. The analysis holds every
+on the routed database of run 10, are listed below. The analysis holds every
 TopMetal1 strap at the supply over its whole length, with the power of each
 cell and macro from the workload testbench run at the typical corner (1.20 V,
 25 C).
@@ -614,11 +620,11 @@ cell and macro from the workload testbench run at the typical corner (1.20 V,
 ======  ================  ============  =================  ========
 Rail    Worst drop        Average drop  Worst point (um)   Current
 ======  ================  ============  =================  ========
-VDD     0.81 mV (0.068%)  0.091 mV      105.08, 1,070.19   13.3 mA
-VSS     0.64 mV (0.053%)  0.089 mV      359.00, 1,065.66   13.3 mA
+VDD     0.81 mV (0.067%)  0.092 mV      105.08, 1,070.19   13.4 mA
+VSS     0.64 mV (0.053%)  0.090 mV      359.00, 1,065.66   13.4 mA
 ======  ================  ============  =================  ========
 
-The current is the block's total power of 15.99 mW at 1.20 V, of which the
+The current is the block's total power of 16.11 mW at 1.20 V, of which the
 SRAMs take 3.61 mW. The limit of 3% (36 mV) applies to the drop at the cells,
 and the chip's drop at the straps adds to the block's. With the block at
 0.07%, the chip's grid may take up to 2.93% at the straps if the sum is held
@@ -650,11 +656,12 @@ with standard cells at -40 C, so the fast model mixes two temperatures.
 The block was signed off on its own. The following were not run for the
 block or with its views:
 
-- Timing of the chip with the hand-off views. The Liberty models, SDC and SPEF
-  were written but read by no chip-level timer, and the Liberty models were
-  not compared with the block's flat timing.
-- Placement and routing of the chip with the abstract. The abstract is checked
-  only by ``scripts/abstract_lef.py`` and its tests.
+- Timing of a chip with the hand-off views. ``make views-check`` reads the
+  Liberty models, SDC and SPEF back in OpenSTA and times one input and one
+  output of each model in a small test floorplan, but the models were not
+  compared with the block's flat timing.
+- Routing of a chip with the abstract. The test floorplan places the block
+  and a cell in its notch, and routes nothing.
 - DRC and LVS of the chip. The block's own DRC and LVS pass with the SRAMs as
   black boxes. Metal density was not checked, and the block holds no metal
   fill.
