@@ -271,7 +271,7 @@ test-checks: $(CHECK_DB)
 
 SIGNOFF := signoff run signoff/bru.toml -j $(THREADS)
 
-.PHONY: ci cases-current unit-tests bench early own-checks
+.PHONY: ci cases-current unit-tests bench checkers early own-checks
 
 cases-current:
 	python3 tests/gen_cases.py --check
@@ -282,6 +282,11 @@ unit-tests:
 bench: cases-current
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+# The bench with the bound checkers of tb/checkers, one build for every run.
+# The sign-off never reads it, because its benches may not reach inside.
+checkers: cases-current
+	$(TIMED) python3 scripts/checker_bench.py --work build/checkers --jobs 4
+
 early: $(BUILD)/detail_place/bru.odb
 	$(SIGNOFF) --early $(BUILD)/detail_place/bru.odb --out build/signoff_early
 
@@ -290,7 +295,7 @@ own-checks: $(BUILD)/synth/bru.v
 	python3 scripts/reset_xsim.py
 
 # The test command of the project: what every landing must pass
-ci: unit-tests bench ci-flow early own-checks
+ci: unit-tests bench checkers ci-flow early own-checks
 
 # ------------------------------------------------------------------------------
 #  Sign-off
