@@ -57,8 +57,11 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   no output in any run (the short compressor started in long slots, the
   short RAM's clock pin inverted, the statistics RAM's capture enable
   inverted, the padding state in the long compressor's run enable, and
-  `in_noise` without reset). The margin is one mutant over the 26 of 30
-  needed; other draws (seed 4) fell to 25 of 30.
+  `in_noise` without reset). The checker bench (`make checkers`) catches
+  all five, but the sign-off cannot run it, so its figures stay as they are.
+  The margin is one mutant over the 26 of 30 needed, and seed 4 gives
+  exactly 26. Nine survivors of seeds 2 to 4 pass both benches
+  (`runs/07_mutants.rst`).
 - A status word is lost when a detector stall lasts longer than a whole PRI
   (output FIFO full); the interface specification says so.
 - Hold slack is +0.021 ns at the fast corner, on the coefficient RAM's data
@@ -87,6 +90,7 @@ The test command is:
 
 It runs the model and script tests (pytest), checks that the test vectors are
 current, runs `signoff` on lock, design, bench, coverage and mutants, runs the
+bench with the white-box checkers of `tb/checkers` (`make checkers`), runs the
 flow from synthesis to detailed placement with its floorplan and constraint
 checks, `signoff run --early` on the placed database, the ungated flip-flop
 count and the four-state reset simulation. `.ci/run` installs what is missing
@@ -109,7 +113,7 @@ congestion map of the routed netlist for the run records.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | Self-checking testbench |
+| `tb/` | Self-checking testbench, and checkers bound into the design (`tb/checkers`) |
 | `model/` | Bit-exact Python reference model |
 | `tests/` | Vector generator, vectors and script test inputs (`tests/cases/`), pytest files |
 | `constraints/` | SDC of the `func` and `shift` modes |
