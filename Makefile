@@ -65,7 +65,7 @@ congestion_inputs   := $(BUILD)/global_route/bru.odb scripts/congestion_map.tcl 
 views_inputs        := $(BUILD)/final/bru.odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
                        constraints/bru_shift.sdc scripts/abstract_lef.py \
                        $(TREE_SETTINGS)
-power_inputs        := $(BUILD)/final/bru.odb constraints/bru_func.sdc design.json $(wildcard tb/*) \
+power_inputs        := $(BUILD)/final/bru.odb constraints/bru_func.sdc design.json $(wildcard tb/*.sv) \
                        scripts/power_runs.py scripts/power_netlist.tcl scripts/power_report.tcl \
                        scripts/power_trace.sv scripts/gate_sim.py scripts/sg13g2_clock_gates.v \
                        $(wildcard tests/cases/workload/* tests/cases/short_only/* tests/cases/idle/*)
