@@ -11,13 +11,11 @@ Release record
 
 The hand-off views are build products of ``make views`` under
 ``build/bru/views/`` (the GDS under ``build/bru/final/``), and none is
-committed. They were built here from the routed database of run 06, copied
-into an empty build folder. Placement and routing were not rerun, because
-make was told to hold ``final/bru.odb`` and ``final/bru.def`` as current. The
-views took 127 s in all, the GDS 8.6 s of it. The abstract, netlist, Liberty
-models and SDC files came out byte for byte as in run 06. The GDS has the
-length of run 06's and differs from it in 1,256 bytes, the first of which are
-the stream's date fields. No layout comparison was made.
+committed. Those of release 1.0 were built by run 10 (``10_release.rst``),
+``make signoff`` on a fresh clone of commit fe3b946 with an empty build
+folder. The abstract, netlist, Liberty models and SDC files came out byte for
+byte as in run 09, and the SPEF files differ from run 09's only in their date
+line.
 
 The views are listed below with the script that writes each.
 
@@ -44,7 +42,8 @@ in both modes), which holds at every corner.
 The SPEF corners scale the flow's nominal extraction with ``adjust_rc``. The
 factors are the median spread of the kit's own OpenRCX max and min rules over
 its nominal rules on Metal2 to Metal5, and the table below gives the
-resulting medians per net against the nominal SPEF of run 06.
+resulting medians per net against the nominal SPEF of run 06. The factors
+did not change, and the medians were not measured again on run 10.
 
 =======  ==========  ========  ==========  ==========  ================
 Corner   Resistance  Ground C  Coupling C  Total C     Sum of net C
@@ -62,26 +61,26 @@ nominal, so the slack read back in section 2 is not the signed-off figure.
 
 ``make views-check`` (``scripts/read_back.py``) reads each view once with
 the tool that consumes it, and fails on any warning or error from that tool.
-It ran in 62 s and passed every step, as shown below.
+In run 10 it passed every step, as shown below.
 
-======================================  ==========  ===============================================
-Read-back                               Time        Result
-======================================  ==========  ===============================================
-OpenROAD: tech and cell LEF,            0.5 s       98 pins in both views, block placed and locked,
-``bru.lef``, ``bru_slow.lib``                       cell in the notch kept, placement check clean
-OpenROAD: the same with                 0.5 s       as above
+======================================  ===============================================
+Read-back                               Result
+======================================  ===============================================
+OpenROAD: tech and cell LEF,            98 pins in both views, block placed and locked,
+``bru.lef``, ``bru_slow.lib``           cell in the notch kept, placement check clean
+OpenROAD: the same with                 as above
 ``bru_fast.lib``
-Yosys: ``bru.v`` with cell and SRAM     4.4 s       43,276 cells, ``hierarchy -check`` and
-Liberty                                             ``check -assert`` clean
-OpenSTA: func, max RC, slow Liberty     15.0 s      every loaded net annotated; setup WNS +0.259 ns,
-                                                    hold WNS +0.112 ns
-OpenSTA: func, min RC, fast Liberty     11.6 s      every loaded net annotated; setup WNS +2.780 ns,
-                                                    hold WNS +0.019 ns
-OpenSTA: shift, max RC, slow Liberty    14.6 s      every loaded net annotated; setup WNS +33.256 ns,
-                                                    hold WNS +0.149 ns
-OpenSTA: shift, min RC, fast Liberty    13.5 s      every loaded net annotated; setup WNS +35.638 ns,
-                                                    hold WNS +0.047 ns
-======================================  ==========  ===============================================
+Yosys: ``bru.v`` with cell and SRAM     43,895 cells, ``hierarchy -check`` and
+Liberty                                 ``check -assert`` clean
+OpenSTA: func, max RC, slow Liberty     every loaded net annotated; setup WNS +0.335 ns,
+                                        hold WNS +0.129 ns
+OpenSTA: func, min RC, fast Liberty     every loaded net annotated; setup WNS +2.713 ns,
+                                        hold WNS +0.026 ns
+OpenSTA: shift, max RC, slow Liberty    every loaded net annotated; setup WNS +33.193 ns,
+                                        hold WNS +0.215 ns
+OpenSTA: shift, min RC, fast Liberty    every loaded net annotated; setup WNS +35.571 ns,
+                                        hold WNS +0.055 ns
+======================================  ===============================================
 
 The test floorplan is the block with 100 um of room on each side, a
 flip-flop that drives ``s_axis_tvalid_i`` from the left and one that captures
@@ -92,10 +91,12 @@ OVERLAP layer. The abstract's pins and the model's pins match one for one
 (supply pins VDD and VSS on TopMetal1). With the clock propagated, the paths
 through the model read::
 
-    path through block/s_axis_tvalid_i to block/s_axis_tvalid_i, slack 7.106 ns
-    path through block/m_axis_tvalid_o to capture/D, slack 5.765 ns
+    path through block/s_axis_tvalid_i to block/s_axis_tvalid_i, slack 6.063 ns
+    path through block/m_axis_tvalid_o to capture/D, slack 3.707 ns
 
-for the slow model, and 7.141 ns and 6.560 ns for the fast one. In OpenSTA,
+for the slow model, and 6.847 ns and 5.846 ns for the fast one. The models
+now carry the extracted wires of their corner's SPEF, so these slacks are
+smaller than those of the run 06 models, which had none. In OpenSTA,
 212 drivers have no load and so nothing to annotate: the 211 clock-tree load
 cells (``clkload*``, output unconnected) and the unread input
 ``s_axis_tdata_i[30]``. They are counted apart, and every other driver is
@@ -112,28 +113,28 @@ that sources a file, and a SPEF with one net left out.
 ``make power`` simulates the netlist of ``final/bru.odb`` (written from the
 database, with the hierarchy's slashes turned into dots so that the activity
 names match) in its gate-level bench for each workload, and reports power in
-OpenROAD with parasitics extracted from the same database at nominal RC. It
-took 315 s at 2 jobs, of which the bench build was 208 s. The totals by
-group, printed by ``scripts/power_groups.py``, are shown below in mW.
+OpenROAD with parasitics extracted from the same database at nominal RC. In
+run 10 it took 185 s at 8 jobs. The totals by group, printed by
+``scripts/power_groups.py``, are shown below in mW.
 
 ==============  ==========  ==========  ==========
 Group           Full load   Short-only  Idle
 ==============  ==========  ==========  ==========
 Sequential      4.020       0.421       0.066
 Combinational   3.130       0.121       0.007
-Clock           2.440       1.300       1.060
+Clock           2.540       1.380       1.110
 Macro           3.320 (e)   0.439 (e)   0.178 (e)
 Pad             0           0           0
-Total           12.900 (e)  2.280 (e)   1.310 (e)
+Total           13.000 (e)  2.360 (e)   1.360 (e)
 ==============  ==========  ==========  ==========
 
 Cells and SRAMs are at the typical corner. SRAM power comes from the macros'
 typical view, so the figures marked (e) are estimates. ``make check-power``
 then gave the ratios of standard-cell power to full load::
 
-    short      short_only       1.840      0.439     2.279      19.2       40   30664         98.3
-    idle       idle             1.136      0.178     1.314      11.9       15   24783         98.3
-    power_ratio: PASS: short-only 19.2%, idle 11.9% of full load
+    short      short_only       1.923      0.439     2.362      19.8       40   30664         98.3
+    idle       idle             1.179      0.178     1.357      12.2       15   24783         98.3
+    power_ratio: PASS: short-only 19.8%, idle 12.2% of full load
 
 4. Not read back
 ================
@@ -141,7 +142,7 @@ then gave the ratios of standard-cell power to full load::
 These parts of the hand-off were not read back or were left unchecked:
 
 - The GDS is read by no consumer here. It is judged by the sign-off's DRC and
-  LVS, and neither was rerun on this copy.
+  LVS of run 10.
 - The abstract's antenna figures and obstructions are read by OpenROAD, but
   no chip-level antenna check or route over the block was run.
 - The Liberty models exist for the func mode only, so the shift mode is
@@ -151,4 +152,3 @@ These parts of the hand-off were not read back or were left unchecked:
   flat timing of the netlist.
 - The netlist ``views/bru.v`` was not simulated. The power runs simulate the
   netlist written from the same database, with renamed nets.
-- ``make signoff`` as a whole was not run for this record.

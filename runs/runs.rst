@@ -11,7 +11,8 @@ slow corner and hold at the worst corner (ideal clock before the tree), in ns,
 from the flow's own report of the stage reached. Overflow is the global-route
 overflow, DRC the router's violation count, and area the standard-cell area
 (placement buffers included, macros excluded) in um^2. A record of each run
-stands beside this table.
+stands beside this table. The mutant study (``07_mutants.rst``) ran no flow
+and has no row.
 
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
 Run  Record                     Stage reached      WNS     TNS     Hold    Overflow  DRC   Area
@@ -24,4 +25,5 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 06   ``06_final_clean.rst``     sign-off           +0.311  0       +0.021  0         0     686,306
 08   ``08_balanced_tree.rst``   sign-off           +0.351  0       +0.002  0         0     689,490
 09   ``08_balanced_tree.rst``   sign-off           +0.382  0       +0.030  0         0     694,720
+10   ``10_release.rst``         sign-off, release  +0.382  0       +0.030  0         0     694,720
 ===  =========================  =================  ======  ======  ======  ========  ====  =======

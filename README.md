@@ -11,43 +11,46 @@ with two FIR lanes (`LANES` = 2, 56 taps) and four SRAM macros on an L-shaped
 outline of 1,771.5 x 1,181 um. It takes one sample and sends one merged bin
 every 28 cycles.
 
-![Routed layout, run 04](runs/04_signoff_layout_small.png)
+![Routed layout of run 09, which run 10 rebuilt byte for byte](runs/09_layout.png)
+
+This is release 1.0 of the block. Its contents and known limitations are
+listed in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Each target of the specification is listed below with the figure measured on
-the routed database of run 04 (commit 0792f9b, `runs/04_signoff.rst`), which
-runs 05 and 06 rebuilt byte for byte from clean checkouts. Power ratios rest
-on the SRAMs' typical-only view, so they are estimates.
+Each target of the specification is listed below with the figure of run 10,
+the release run (`runs/10_release.rst`): one `make signoff` on a fresh clone
+of commit fe3b946 with an empty build folder, followed by `signoff run
+signoff/bru.toml --release`. Later commits add the checker bench, tests and
+documents, and name the power stage's bench files as `tb/*.sv` (the same
+files). Run 10 rebuilt the netlist, the routed DEF and the views of run 09
+byte for byte. Power ratios rest on the SRAMs' typical-only view, so they are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per sample | 28 | 28 | bench `test=workload` |
 | Cycles per merged bin | 28 | 28 | bench `test=workload` |
 | Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
-| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.311 ns | `signoff` slack |
-| Hold slack, worst corner | >= 0 | +0.021 ns (fast) | `signoff` slack |
-| Setup / hold slack, shift mode | >= 0 | +33.15 / +0.028 ns | `signoff` slack |
-| Static IR drop per rail | 3% | 0.07% | `signoff` ir |
+| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.382 ns | `signoff` slack |
+| Hold slack, worst corner | >= 0 | +0.030 ns (fast) | `signoff` slack |
+| Setup / hold slack, shift mode | >= 0 | +33.24 / +0.056 ns | `signoff` slack |
+| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.253 / 0.167 / 0.111 ns | `make check-clock` |
+| Die area (bounding box of the L) | 2,092,142 um^2 | 2,092,142 um^2 | `signoff` goals |
+| Static IR drop per rail | 3% | 0.067% | `signoff` ir |
 | DC electromigration | LEF limits | within | `scripts/em_check.py` |
 | DRC / LVS | clean | clean | `signoff` drc, lvs |
-| Idle power / full load (cells) | 15% | 11.9% | `scripts/power_ratio.py` |
-| Short-only power / full load (cells) | 40% | 19.2% | `scripts/power_ratio.py` |
-| Cells as placed | 62,000 | 43,272 | `signoff` placement |
+| Idle power / full load (cells) | 15% | 12.2% | `scripts/power_ratio.py` |
+| Short-only power / full load (cells) | 40% | 19.8% | `scripts/power_ratio.py` |
+| Cells, buffers and ties aside | 62,000 planned | 36,982 | `signoff` size |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
 
-The block is signed off on the routed database of run 04: `signoff run
-signoff/bru.toml --record` gave `SIGNOFF PASS bru: 29 passed` (frozen,
-rebuilt, levels, faults and record not applicable), and the project's own
-final checks passed on the same database. Nothing stands in
-`signoff/pending`. Runs 05 and 06 (`runs/05_clean_signoff.rst`,
-`runs/06_final_clean.rst`) were each one `make signoff` on a fresh clone with
-an empty build folder, of commits 69295c8 and 44b9e61 (the latter with the
-rewritten LEF abstract).
-Both rebuilt the same netlist and routed DEF byte for byte in under an hour
-at 8 threads, ended with `SIGNOFF PASS bru: 30 passed` (record included) and
-passed every own final check.
+Run 10's sign-off run ended `SIGNOFF PASS bru: 30 passed` (frozen, rebuilt,
+levels and faults not applicable), the release run passed, every view was
+read back (`make views-check`), and every own final check passed. The clock
+tree and the hold margin of runs 08 and 09 are described in
+`runs/08_balanced_tree.rst`.
 
 ## Open items and known weaknesses
 
@@ -62,18 +65,21 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   The margin is one mutant over the 26 of 30 needed, and seed 4 gives
   exactly 26. Nine survivors of seeds 2 to 4 pass both benches
   (`runs/07_mutants.rst`).
+- The checker bench runs on the RTL in Verilator only, with every register
+  starting at 0.
 - A status word is lost when a detector stall lasts longer than a whole PRI
   (output FIFO full); the interface specification says so.
-- Hold slack is +0.021 ns at the fast corner, on the coefficient RAM's data
-  input, whose hold time is 0.356 ns.
+- Hold slack is +0.030 ns at the fast corner, on the coefficient RAM's data
+  input, whose hold time is 0.34 ns there. The flow keeps a hold margin of
+  0.10 ns on its own estimate.
+- The worst setup paths end at clock gate enables, whose clock pins sit on
+  the root tree about 0.8 ns ahead of the flip-flops.
 - Power ratios and macro power rest on the SRAMs' typical-only view, so they
   are estimates.
 - Static IR drop feeds each rail over the whole length of its TopMetal1
   straps; the chip's drop through its TopMetal2 grid adds to it.
-- Clock skew reads 1.20 ns: the six ungated flip-flops and a few shallow
-  gated branches clock about 1 ns ahead of the mean, since the root tree
-  carries no delay buffers (removed for idle power, run 04). Every timing
-  check passes with it.
+- What was not checked for chip integration is listed in the interface
+  specification, section 10.11.
 
 ## Tools
 
@@ -99,14 +105,22 @@ and calls it.
 `make signoff` builds the block to GDS and the hand-off views (LEF abstract
 with the L outline and antenna figures, Liberty at the slow and fast corners,
 scan-inserted netlist, SPEF, SDC by mode) under `build/bru/`, runs the whole
-`signoff run signoff/bru.toml` and the project's own final checks (ungated
-flip-flops, power ratios, reset simulation, scan shift, electromigration).
+`signoff run signoff/bru.toml`, reads each view back with the tool that
+consumes it (`make views-check`), and runs the project's own final checks
+(ungated flip-flops, power ratios, reset simulation, scan shift,
+electromigration, clock skew by corner).
 The power reports of the full, short-only and idle loads are
-`build/bru/power/workload.power`, `short_only.power` and `idle.power`. Each
+`build/bru/power/workload.power`, `short_only.power` and `idle.power`, and
+`make power` prints their totals by group. Each
 stage reruns only when the content of its inputs changed. The stages can also
 be run one by one: `make synth`, `outline`, `floorplan`, `place`, `cts`,
 `route`, `finish`, `views`. `make congestion` draws the global router's
-congestion map of the routed netlist for the run records.
+congestion map of the routed netlist for the run records, and `make
+pin-table` writes `doc/pin_table.rst` from the abstract.
+
+To rebuild release 1.0, run `make signoff` on a fresh clone with an empty
+build folder, and then `signoff run signoff/bru.toml --release`. At 8
+threads these take about 53 and 17 minutes.
 
 ## Contents
 
@@ -120,5 +134,5 @@ congestion map of the routed netlist for the run records.
 | `flow/` | Synthesis settings and the Tcl stages of the flow |
 | `scripts/` | Own checks, probes and flow scripts |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification, interface specification, design review |
+| `doc/` | Specification, interface specification with its pin table, design review, release notes |
 | `runs/` | Runs table, run records, layout pictures and `signoff.csv` |
