@@ -62,6 +62,12 @@ tolerance. The release run took 492 s and ended with::
 Its report gives the release as passed, with no check left out. Its figures
 equal those of the run above.
 
+Setup slack moved by 23% and hold slack by 40% from the figures recorded in
+run 04, so ``signoff run signoff/bru.toml --record`` was run again on the
+routed database of run 09, which run 10 matched byte for byte. It ended
+``SIGNOFF PASS bru: 29 passed`` and wrote run 10's figures to
+``signoff.csv``.
+
 3. Own checks
 =============
 

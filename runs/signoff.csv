@@ -5,16 +5,16 @@ bru,bench_cycles_per_bin,28
 bru,bench_cycles_per_sample,28
 bru,bench_window_end_ns,257824
 bru,bench_window_start_ns,634
-bru,cell_area_um2,686306
+bru,cell_area_um2,694717
 bru,core_area_um2,2.00057e+06
 bru,die_area_um2,2.09214e+06
 bru,excepted_endpoints,1428
 bru,exceptions,8
-bru,hold_slack_ns,0.021366
+bru,hold_slack_ns,0.029893
 bru,max_delays_ns,47.142
 bru,period_ns,7.142
-bru,power_mw,15.9942
-bru,setup_slack_ns,0.311354
+bru,power_mw,16.1068
+bru,setup_slack_ns,0.382165
 bru,synth_cells,39193
 bru,timed_endpoints,22364
-bru,wire_length_um,1.95477e+06
+bru,wire_length_um,1.96691e+06
