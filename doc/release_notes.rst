@@ -15,7 +15,8 @@ Release 1.0 is the block ``bru`` at ``LANES`` = 2 in IHP SG13G2, 140 MHz in
 (``runs/10_release.rst``), one ``make signoff`` on a fresh clone of commit
 fe3b946 followed by ``signoff run signoff/bru.toml --release``. Commits after
 fe3b946 add documents, tests and the checker bench, and change no flow
-script, constraint or RTL file.
+script, constraint or RTL file. Run 11 repeated the build and both sign-off
+runs on commit 800f61b with the same results.
 
 2. Contents
 ===========

@@ -91,7 +91,17 @@ The views were read back and the own final checks passed, as printed::
 
 The views and the read-back are described in ``release.rst``.
 
-4. Not run
+4. Repeat on the landing commit
+===============================
+
+Run 11 repeated both steps on a fresh clone of commit 800f61b, which adds
+the checker bench, its tests and the release documents to fe3b946. The make
+exited with status 0 after 3,143 s, its sign-off run and the release run
+each ended ``SIGNOFF PASS bru: 30 passed``, and every read-back and own final
+check passed. The netlist, the routed DEF and the views other than SPEF were
+byte for byte those of run 10.
+
+5. Not run
 ==========
 
 The checker bench and the mutant study (``07_mutants.rst``) were merged

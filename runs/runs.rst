@@ -26,4 +26,5 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 08   ``08_balanced_tree.rst``   sign-off           +0.351  0       +0.002  0         0     689,490
 09   ``08_balanced_tree.rst``   sign-off           +0.382  0       +0.030  0         0     694,720
 10   ``10_release.rst``         sign-off, release  +0.382  0       +0.030  0         0     694,720
+11   ``10_release.rst``         sign-off, release  +0.382  0       +0.030  0         0     694,720
 ===  =========================  =================  ======  ======  ======  ========  ====  =======

@@ -24,7 +24,8 @@ of commit fe3b946 with an empty build folder, followed by `signoff run
 signoff/bru.toml --release`. Later commits add the checker bench, tests and
 documents, and name the power stage's bench files as `tb/*.sv` (the same
 files). Run 10 rebuilt the netlist, the routed DEF and the views of run 09
-byte for byte. Power ratios rest on the SRAMs' typical-only view, so they are
+byte for byte. Run 11 repeated run 10 on commit 800f61b, with the
+same netlist, DEF, views and verdicts. Power ratios rest on the SRAMs' typical-only view, so they are
 estimates.
 
 | Target | Limit | Measured | Source |
