@@ -211,6 +211,7 @@ module bru_out
   logic        head_status;
   logic [7:0]  dropped;
   logic        port_free;
+  logic        status_lost;
   logic        fifo_en;
   logic        fifo_clk;
 
@@ -218,7 +219,8 @@ module bru_out
   assign bin_drop    = word_valid_i & ~bin_accept;
   assign status_push = status_due & (fifo_count < 3'd5);
   assign push        = bin_accept | status_push;
-  assign push_word   = status_due ? {1'b1, record_i[17:10], 6'd0, record_i[9:0], dropped} : {1'b0, word_i};
+  assign push_word   = status_due ? {1'b1, record_i[17:10], 5'd0, status_lost, record_i[9:0], dropped}
+                                  : {1'b0, word_i};
   assign port_free   = ~m_axis_tvalid_o | m_axis_tready_i;
   assign pop         = port_free & (fifo_count != 3'd0);
   assign head_status = fifo_word[fifo_read][32];
@@ -252,6 +254,18 @@ module bru_out
       end else if (bin_drop && dropped != 8'd255) begin
         dropped <= dropped + 8'd1;
       end
+    end
+  end
+
+  // STATUS_LOST: a status word that finds all five places taken is lost, and
+  // the next status word that enters the FIFO carries the flag and clears it.
+  // One status word is due at a time, so a loss and an entry never fall in
+  // the same cycle. The PRI gate runs in every cycle with a status word due.
+  always_ff @(posedge pri_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      status_lost <= 1'b0;
+    end else if (status_due) begin
+      status_lost <= ~status_push;
     end
   end
 
