@@ -16,6 +16,13 @@ OPENROAD_PY := openroad -python -no_init -threads $(THREADS)
 TIMED       := /usr/bin/time -f '%e s elapsed, %M kB peak'
 export BUILD_DIR := $(BUILD)
 
+# Release 1.1 is a functional ECO on the routed layout of release 1.0, which
+# is built again from the sources of the 1.0 release commit
+BASE_COMMIT := 800f61be78191a3c9a9dbdc90fb3a2f188c0a690
+BASE        := build/base_1.0
+BASE_BUILD  := $(BASE)/src/build/bru
+LAYOUT      := $(BUILD)/eco
+
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow directory of OpenROAD-flow-scripts)
 endif
@@ -28,14 +35,16 @@ endif
 # ------------------------------------------------------------------------------
 
 .PHONY: synth outline floorplan place ci-flow check-floorplan check-constraints test-checks
-.PHONY: cts route finish views signoff congestion
+.PHONY: cts route finish views signoff congestion base eco
 
 synth:     $(BUILD)/synth/bru.v
 floorplan: $(BUILD)/grid/bru.odb
 place:     $(BUILD)/detail_place/bru.odb $(BUILD)/detail_place/layout.png
 cts:       $(BUILD)/cts/bru.odb
 route:     $(BUILD)/final/bru.odb
-finish:    $(BUILD)/final/bru.gds $(BUILD)/final/layout.png
+base:      $(BASE_BUILD)/final/bru.odb
+eco:       $(LAYOUT)/bru.odb
+finish:    $(LAYOUT)/bru.gds $(LAYOUT)/layout.png
 
 # Legalization takes seconds, so CI judges the legal placement
 ci-flow: $(BUILD)/detail_place/bru.odb check-constraints check-floorplan test-checks
@@ -60,12 +69,15 @@ TREE_SETTINGS       := $(SETTINGS) flow/load_tree.tcl
 cts_inputs          := $(BUILD)/detail_place/bru.odb flow/cts.tcl $(TREE_SETTINGS)
 global_route_inputs := $(BUILD)/cts/bru.odb flow/global_route.tcl $(TREE_SETTINGS)
 final_inputs        := $(BUILD)/global_route/bru.odb flow/detail_route.tcl $(TREE_SETTINGS)
-gds_inputs          := $(BUILD)/final/bru.def
+eco_inputs          := $(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $(BASE_BUILD)/synth/bru.v \
+                       $(BASE_BUILD)/global_place/scan_chains.txt \
+                       $(BUILD)/synth/bru.v flow/eco.tcl scripts/eco_patch.py $(TREE_SETTINGS)
+gds_inputs          := $(LAYOUT)/bru.def
 congestion_inputs   := $(BUILD)/global_route/bru.odb scripts/congestion_map.tcl flow/settings.tcl
-views_inputs        := $(BUILD)/final/bru.odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
+views_inputs        := $(LAYOUT)/bru.odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
                        constraints/bru_shift.sdc scripts/abstract_lef.py \
                        $(TREE_SETTINGS)
-power_inputs        := $(BUILD)/final/bru.odb constraints/bru_func.sdc design.json $(wildcard tb/*.sv) \
+power_inputs        := $(LAYOUT)/bru.odb constraints/bru_func.sdc design.json $(wildcard tb/*.sv) \
                        scripts/power_runs.py scripts/power_netlist.tcl scripts/power_report.tcl \
                        scripts/power_trace.sv scripts/gate_sim.py scripts/sg13g2_clock_gates.v \
                        $(wildcard tests/cases/workload/* tests/cases/short_only/* tests/cases/idle/*)
@@ -139,6 +151,33 @@ $(BUILD)/global_route/bru.odb: $(BUILD)/global_route/inputs.sha256
 $(BUILD)/final/bru.odb $(BUILD)/final/bru.def &: $(BUILD)/final/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/final/log.txt
 
+# ------------------------------------------------------------------------------
+#  Release 1.0 base and functional ECO
+# ------------------------------------------------------------------------------
+
+# The base's own Makefile runs every time and rebuilds a stage only when the
+# content of that stage's inputs changed
+$(BASE)/src/Makefile: FORCE
+	@if [[ "$$(cat $(BASE)/commit.txt 2>/dev/null)" != $(BASE_COMMIT) ]]; then \
+	    rm -rf $(BASE)/src && mkdir -p $(BASE)/src && \
+	    git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src && \
+	    echo $(BASE_COMMIT) > $(BASE)/commit.txt; \
+	fi
+
+$(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $(BASE_BUILD)/synth/bru.v \
+$(BASE_BUILD)/global_place/scan_chains.txt &: $(BASE)/src/Makefile
+	$(MAKE) --no-print-directory -C $(BASE)/src route THREADS=$(THREADS)
+
+# The patch is the changed registers' cones of the new netlist, written as
+# OpenROAD commands, and the stage places and routes it with the spares
+$(LAYOUT)/bru.odb $(LAYOUT)/bru.def $(LAYOUT)/scan_chains.txt &: $(LAYOUT)/inputs.sha256
+	python3 scripts/eco_patch.py $(BASE_BUILD)/synth/bru.v $(BUILD)/synth/bru.v --liberty $(LIBERTY) \
+	    --layout $(BASE_BUILD)/final/bru.def --output $(LAYOUT)/patch.json --tcl $(LAYOUT)/patch.tcl \
+	    2>&1 | tee $(LAYOUT)/log.txt
+	ECO_BASE=$(BASE_BUILD)/final/bru.odb ECO_PATCH=$(LAYOUT)/patch.tcl \
+	    ECO_CHAINS_IN=$(BASE_BUILD)/global_place/scan_chains.txt \
+	    $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(LAYOUT)/log.txt
+
 # The router's congestion map of a second global route of the stage's
 # database, for the run records. The heat map is filled only in a GUI
 # session, so it runs under an offscreen display.
@@ -165,16 +204,16 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 
 # The technology file names its LEFs relative to the DEF's folder. Read from
 # elsewhere, the GDS loses its vias with a warning only.
-$(BUILD)/final/bru.gds: $(BUILD)/gds/inputs.sha256
+$(LAYOUT)/bru.gds: $(BUILD)/gds/inputs.sha256
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	    --output $(BUILD)/gds/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)/final \
+	    --output $(BUILD)/gds/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(LAYOUT) \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(TIMED) klayout -zz -rd design_name=bru \
-	    -rd in_def=$(BUILD)/final/bru.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd in_def=$(LAYOUT)/bru.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
 	    -rd out_file=$@ -rd tech_file=$(BUILD)/gds/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	    2>&1 | tee $(BUILD)/gds/log.txt
 
-$(BUILD)/final/layout.png: $(BUILD)/final/bru.gds scripts/layout_image.py
+$(LAYOUT)/layout.png: $(LAYOUT)/bru.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py layout $< $(PLATFORM_DIR)/sg13g2.lyp $@
 
 # ------------------------------------------------------------------------------
@@ -185,11 +224,11 @@ VIEWS      := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/,bru.lef bru.v bru_max.spef bru_min.spef bru_slow.lib bru_fast.lib \
                 bru_func.sdc bru_shift.sdc)
 
-views: $(VIEW_FILES) $(BUILD)/final/bru.gds
+views: $(VIEW_FILES) $(LAYOUT)/bru.gds
 
 $(VIEWS)/bru.lef $(VIEWS)/bru.v &: $(VIEWS)/inputs.sha256
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/log.txt
-	$(OPENROAD_PY) scripts/abstract_lef.py $(BUILD)/final/bru.odb $(VIEWS)/bru_raw.lef $(VIEWS)/bru.lef \
+	$(OPENROAD_PY) scripts/abstract_lef.py $(LAYOUT)/bru.odb $(VIEWS)/bru_raw.lef $(VIEWS)/bru.lef \
 	    2>&1 | tee -a $(VIEWS)/log.txt
 
 # One session for each corner and for each mode
@@ -310,7 +349,7 @@ POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.po
 # The whole build to GDS and the hand-off views, the sign-off run, the views
 # read back and the project's own final checks. Every part runs, and the
 # target fails if any part failed.
-signoff: $(BUILD)/final/bru.gds $(BUILD)/final/layout.png views
+signoff: $(LAYOUT)/bru.gds $(LAYOUT)/layout.png views
 	status=0; \
 	$(TIMED) $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k views-check final-checks || status=1; \
@@ -327,7 +366,7 @@ power: $(POWER_RUNS)
 	python3 scripts/power_groups.py $(POWER_RUNS)
 
 $(POWER_RUNS) &: $(POWER_OUT)/inputs.sha256
-	python3 scripts/power_runs.py --odb $(BUILD)/final/bru.odb --clock-tree --extract --work $(POWER_OUT) \
+	python3 scripts/power_runs.py --odb $(LAYOUT)/bru.odb --clock-tree --extract --work $(POWER_OUT) \
 	    --jobs $(THREADS)
 
 check-power: power
@@ -337,11 +376,11 @@ check-power: power
 check-reset:
 	python3 scripts/reset_xsim.py
 
-check-scan: $(BUILD)/final/bru.odb
-	python3 scripts/scan_shift.py $< --chains $(BUILD)/global_place/scan_chains.txt
+check-scan: $(LAYOUT)/bru.odb
+	python3 scripts/scan_shift.py $< --chains $(LAYOUT)/scan_chains.txt
 
 # Reads the supply currents of the last sign-off run
-check-em: $(BUILD)/final/bru.odb
+check-em: $(LAYOUT)/bru.odb
 	python3 scripts/em_check.py --odb $< $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
 
 # Flip-flop clock skew at the slow, typical and fast corners, each in a
@@ -352,7 +391,7 @@ SKEW_BUDGET_slow    := 0.40
 SKEW_BUDGET_typical := 0.25
 SKEW_BUDGET_fast    := 0.17
 
-check-clock: $(BUILD)/final/bru.odb
+check-clock: $(LAYOUT)/bru.odb
 	mkdir -p $(CLOCK_OUT)
 	rm -f $(CLOCK_OUT)/summary.txt
 	status=0; \

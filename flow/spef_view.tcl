@@ -9,7 +9,7 @@ set rc_corner $::env(VIEW_RC)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-read_db $build_dir/final/bru.odb
+read_db $layout_dir/bru.odb
 
 # ------------------------------------------------------------------------------
 #  RC corner

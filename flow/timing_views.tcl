@@ -24,7 +24,7 @@ read_liberty $platform_dir/lib/$cell_lib.lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
-read_db $build_dir/final/bru.odb
+read_db $layout_dir/bru.odb
 
 # The timer uses extracted parasitics only once they are read as SPEF, so
 # each model reads its corner's hand-off SPEF: max RC with the slow cells and

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load_tree.tcl]
 # Views show the functional mode as it is signed off, with scan_en_i held
 set ::flow_scan_enable_free 0
 set ::clock_tree_built 1
-load_stage $build_dir/final/bru.odb
+load_stage $layout_dir/bru.odb
 
 set views_dir $build_dir/views
 file mkdir $views_dir

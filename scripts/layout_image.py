@@ -4,11 +4,14 @@
 
 # Two steps, since OpenROAD's Python has no drawing and KLayout's has no
 # database reader:
-#   openroad -python -no_init scripts/layout_image.py dump DB SHAPES.json
+#   openroad -python -no_init scripts/layout_image.py dump DB SHAPES.json [LABEL=PATTERN,...]
 #   $PYTHON_EXE scripts/layout_image.py draw SHAPES.json IMAGE.png
+# Cells whose names match a marked pattern are drawn in the marks' colors,
+# with a frame around each.
 # A streamed layout is drawn in KLayout alone:
 #   $PYTHON_EXE scripts/layout_image.py layout GDS LAYERS.lyp IMAGE.png
 
+import fnmatch
 import json
 import sys
 
@@ -17,7 +20,7 @@ import sys
 # ------------------------------------------------------------------------------
 
 
-def dump(database, path):
+def dump(database, path, marks=()):
     import openroad
 
     tech = openroad.Tech()
@@ -30,13 +33,22 @@ def dump(database, path):
         return [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale]
 
     shapes = {"die": [[p.getX() / scale, p.getY() / scale] for p in block.getDieAreaPolygon().getPoints()],
-              "macros": [], "cells": {}, "straps": [], "pins": []}
+              "macros": [], "cells": {}, "straps": [], "pins": [], "marks": {}}
+    patterns = []
+    for mark in marks:
+        label, names = mark.split("=", 1)
+        shapes["marks"][label] = []
+        patterns += [(label, pattern) for pattern in names.split(",")]
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             shapes["macros"].append([inst.getName()] + microns(inst.getBBox()))
         elif master.isCore():
             name = inst.getName()
+            label = next((label for label, pattern in patterns if fnmatch.fnmatchcase(name, pattern)), None)
+            if label:
+                shapes["marks"][label].append(microns(inst.getBBox()))
+                continue
             unit = name.split("/")[0] if "/" in name else "top level and repair"
             shapes["cells"].setdefault(unit, []).append(microns(inst.getBBox()))
     for net in block.getNets():
@@ -60,6 +72,7 @@ def dump(database, path):
 # ------------------------------------------------------------------------------
 
 
+MARK_COLORS = [0xff0000, 0x000000, 0x00c000]
 PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
            0x17becf, 0xbcbd22, 0x393b79, 0x637939, 0x8c6d31, 0x843c39, 0x7b4173]
 
@@ -112,6 +125,11 @@ def draw(path, image):
     pin_layer = layout.layer(5, 0, "pins")
     for values in shapes["pins"]:
         top.shapes(pin_layer).insert(box(values).enlarged(3, 3))
+    marks = sorted(shapes.get("marks", {}))
+    for number, label in enumerate(marks):
+        layer = layout.layer(40 + number, 0, label)
+        for values in shapes["marks"][label]:
+            top.shapes(layer).insert(box(values).enlarged(6, 6))
 
     with tempfile.TemporaryDirectory() as folder:
         layout_path = os.path.join(folder, "bru.oas")
@@ -136,6 +154,8 @@ def draw(path, image):
         show(2, 0x606060, dither=2, width=2)
         show(4, 0xc8a000, dither=1)
         show(5, 0xff0000)
+        for number, label in enumerate(marks):
+            show(40 + number, MARK_COLORS[number % len(MARK_COLORS)], dither=1, width=3)
         show(1, 0x000000, dither=1, width=2)
         show(3, 0x000000)
         show(6, 0x000000)
@@ -150,6 +170,9 @@ def draw(path, image):
     for number, (layer, unit) in enumerate(layers):
         color = 0xa0a0a0 if unit == "top level and repair" else PALETTE[number % len(PALETTE)]
         print(f"#{color:06x}  {unit:<24} {len(shapes['cells'][unit]):>7} cells")
+    for number, label in enumerate(marks):
+        color = MARK_COLORS[number % len(MARK_COLORS)]
+        print(f"#{color:06x}  {label:<24} {len(shapes['marks'][label]):>7} cells, framed")
 
 
 # ------------------------------------------------------------------------------
@@ -174,12 +197,12 @@ def layout(gds, properties, image):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 4 and sys.argv[1] == "dump":
-        dump(sys.argv[2], sys.argv[3])
+    if len(sys.argv) >= 4 and sys.argv[1] == "dump":
+        dump(sys.argv[2], sys.argv[3], sys.argv[4:])
     elif len(sys.argv) == 4 and sys.argv[1] == "draw":
         draw(sys.argv[2], sys.argv[3])
     elif len(sys.argv) == 5 and sys.argv[1] == "layout":
         layout(sys.argv[2], sys.argv[3], sys.argv[4])
     else:
-        sys.exit("usage: layout_image.py dump DB SHAPES.json | draw SHAPES.json IMAGE.png"
+        sys.exit("usage: layout_image.py dump DB SHAPES.json [LABEL=PATTERN,...] | draw SHAPES.json IMAGE.png"
                  " | layout GDS LAYERS.lyp IMAGE.png")

@@ -10,8 +10,26 @@ patience = 4
 
 [files]
 synth = "build/bru/synth/bru.v"
-odb   = "build/bru/final/bru.odb"
-gds   = "build/bru/final/bru.gds"
+odb   = "build/bru/eco/bru.odb"
+gds   = "build/bru/eco/bru.gds"
+
+# --------------------------------------------------------------------------
+# Functional ECO on release 1.0
+# --------------------------------------------------------------------------
+
+# The layout is the routed release 1.0 layout with the STATUS_LOST patch
+# and the spare cells. Exceptions, by group:
+#   eco_*                           patch gates, copied from the new netlist
+#   u_out/status_lost*              the new register, clocked from a leaf of
+#                                   the PRI gate's tree and put on a chain
+#   spare_*                         spare gates, flip-flops and tie cells
+#   u_out/_*                        gates of the 1.0 status bit 18 logic that
+#                                   the patch leaves without a load
+[frozen]
+start  = "build/base_1.0/src/build/bru/final/bru.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_*", "u_out/status_lost*", "spare_*"]
+reason = "functional ECO for STATUS_LOST on the release 1.0 layout: the patch's new gates and register, the gates it leaves without a load, and the spare cells placed in the same change"
 
 # --------------------------------------------------------------------------
 # Modes
