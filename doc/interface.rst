@@ -126,20 +126,35 @@ nothing.
 4.2 Order and flow control
 --------------------------
 
-Bins and status words pass through an output FIFO of five entries and leave in
-PRI order. A reply word is sent only in a cycle in which no FIFO word is
-waiting, so reply words may fall between the bins of a PRI. A word presented
-with ``m_axis_tvalid_o`` high stays on the port, with its ``tuser`` and
-``tlast``, until it is accepted.
+Bins and status words pass through an output FIFO of five entries into the
+port register and leave in PRI order. A reply word is sent only in a cycle in
+which no FIFO word is waiting, so reply words may fall between the bins of a
+PRI. A word presented with ``m_axis_tvalid_o`` high stays on the port, with its
+``tuser`` and ``tlast``, until it is accepted.
 
 The bins of a PRI are read from the RAMs on a fixed slot schedule whatever
 ``m_axis_tready_i`` does. A bin that arrives while four bins are already queued
 is dropped, and the PRI's status word counts it (bits [7:0]). The fifth entry
-is kept for a status word, so a stall of up to four slots loses nothing and a
-bins cannot displace a status word. A status word that finds all five
-places taken is lost, which takes a stall that outlasts both the status word
-of one PRI and every bin of the next. With ``m_axis_tready_i`` high, one bin is
+is kept for a status word, so a stall of up to four slots loses nothing and
+bins cannot displace a status word. With ``m_axis_tready_i`` high, one bin is
 sent every 28 cycles.
+
+A status word that finds all five places taken is lost, which takes a stall
+that outlasts both the status word of one PRI and every bin of the next. The
+loss sets STATUS_LOST (bit 18 of the status word), which is kept until the next
+status word enters the FIFO. That status word carries the flag, and its entry
+clears it. The flag does not count losses, so status words lost in a row give
+one flagged status word. Status words are due one at a time, each in the cycle
+after the last bin of its PRI, so a loss and the entry of a status word never
+fall in the same cycle, and a loss is always reported by a later status word.
+A reset clears the flag.
+
+For example, when ``m_axis_tready_i`` falls while the port is idle before PRI
+n and rises after the status word of PRI n + 1 is due but before the first
+bin of PRI n + 2, PRI n sends bins 0 to 4 and its status word with
+``n_bins`` - 5 dropped, PRI n + 1 sends nothing, and the status word of PRI
+n + 2 carries STATUS_LOST. The status word of PRI n + 3 has it clear again,
+unless another status word was lost in between.
 
 5. Registers and packets
 ========================
@@ -251,7 +266,9 @@ Bits     Field             Meaning
 15       NOISE_MISS        A sweep of this PRI had no noise gates
 16       PRI_DROP          An earlier PRI was abandoned, or a long sweep was dropped
 17       READ_DROP         A read header was dropped
-[23:18]  (reserved)        0
+18       STATUS_LOST       A status word was lost at the output FIFO since the previous
+                           status word entered it (section 4.2)
+[23:19]  (reserved)        0
 [31:24]  sequence          PRI starts since reset, modulo 256, abandoned PRIs included
 =======  ================  ============================================================
 
@@ -263,7 +280,9 @@ its last long sample. The end is the acceptance of that sample, or the slot of
 the last padding sample when the sweep was padded. An event within two slots
 of the end of padding may go to either PRI. Flags 14 and 15 belong to the PRI
 whose sweep had the fault, flag 16 for an abandoned PRI to the PRI that
-replaced it, and flag 11 to the PRI at whose start the set was refused.
+replaced it, and flag 11 to the PRI at whose start the set was refused. Flag 18
+records a loss at the output FIFO and goes to the first status word that enters
+the FIFO after it.
 
 7. Configuration timing
 =======================
@@ -324,8 +343,10 @@ Short and delay RAM, read and write     Fixed slot phases (block specification, 
 Bins, status words and replies          Bins and status words keep PRI order in the FIFO. A reply word goes
                                         out only when no FIFO word waits. A word on the port is held until
                                         accepted.
-Bin and full FIFO                       The bin is dropped and counted in its PRI's status word. A
-                                        status word that finds five words queued is lost.
+Bin and full FIFO                       The bin is dropped and counted in its PRI's status word.
+Status word and full FIFO               The status word is lost, and the next status word that enters the
+                                        FIFO carries STATUS_LOST. One status word is due at a time, so a
+                                        loss and an entry never fall in the same cycle.
 Read header and pending reply           The header is dropped and READ_DROP is set.
 Reset and open packet                   The packet ends, and its remaining data beats are dropped with
                                         CFG_DROP. Registers written before the reset return to their reset
@@ -345,10 +366,10 @@ beat offered after the release is accepted in the first cycle in which
 ``s_axis_tready_o`` is high.
 
 After a reset every register holds its reset value, the active bank is 0, the
-PRI sequence number starts at 0 and the first merged PRI writes the statistics
-directly. The coefficient RAM keeps its taps. A data beat of a packet that was
-open at the reset is dropped with CFG_DROP, and a sample beat of a sweep that
-was open is dropped until the next sweep start.
+PRI sequence number starts at 0, STATUS_LOST is clear and the first merged PRI
+writes the statistics directly. The coefficient RAM keeps its taps. A data
+beat of a packet that was open at the reset is dropped with CFG_DROP, and a
+sample beat of a sweep that was open is dropped until the next sweep start.
 
 10. Integration notes
 =====================

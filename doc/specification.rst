@@ -293,8 +293,10 @@ X + 11  Status word into the output FIFO, after the last bin            Output s
 
 The output stage picks the read phase X when it starts a PRI and keeps it
 until the status word. X is the phase at the start plus 2 when that lies in 9
-to 25, and 9 otherwise, so X avoids phases 4, 8 and 27. All accesses are
-issued from flip-flops that are set one cycle earlier.
+to 25, and 9 otherwise, so X avoids phases 4, 8 and 27. A PRI's status word is
+due once, at phase X + 11 of the frame of its last bin, and the output stage
+starts the next PRI only after that, so one status word is due at a time. All
+accesses are issued from flip-flops that are set one cycle earlier.
 
 The accesses of each memory in a frame are listed below.
 
@@ -339,9 +341,13 @@ data is lost, and the new PRI's output cannot be delayed behind an earlier one
 beyond the latency bound.
 
 The RAM reads keep their slot schedule whatever the detector does, and a bin
-that finds four bins queued in the output FIFO is dropped and counted. The RTL asserts the
-read-before-write order on every address of the short sweep and delay RAMs,
-and that no statistics RAM read returns an unknown value.
+that finds four bins queued in the output FIFO is dropped and counted. A
+status word that finds the FIFO's five places taken is lost, and the next
+status word that enters the FIFO carries STATUS_LOST and clears it. Because
+one status word is due at a time (section 4.2), a loss and an entry never fall
+in the same cycle. The RTL asserts the read-before-write order on every address
+of the short sweep and delay RAMs, and that no statistics RAM read returns an
+unknown value.
 
 5. Configuration
 ================
@@ -384,8 +390,9 @@ write packet is open
 Read header while a reply is         Header dropped, no reply                                    READ_DROP
 pending
 Bin finds four bins queued           Bin dropped and counted in status bits [7:0]                (count)
-Status word finds five words         Status word lost (a stall past one PRI's status word and    none
-queued                               all bins of the next)
+Status word finds five words         Status word lost (a stall past one PRI's status word and    STATUS_LOST
+queued                               all bins of the next)                                       (next status
+                                                                                                 word)
 ΣP = 0                               Previous G and w kept                                       SP_ZERO
 Weight denominator 0                 w = 0xFFFF                                                  none
 Sweep without noise gates            Previous noise power kept                                   NOISE_MISS
@@ -412,11 +419,11 @@ so no port accepts or offers a transfer.
 
 A reset returns every control and configuration register, shadow and working,
 to its reset value, sets the active coefficient bank to 0, sets G, w and the
-noise powers to their reset values, restarts the PRI sequence number at 0 and
-sets ``fresh``. PRIs in progress and words not yet sent are lost,
-including an open packet and a pending reply. SRAM contents are not changed.
-The coefficient RAM keeps its taps, and the statistics RAM is treated as
-unwritten. The block has one clock domain, so a reset always covers the whole
+noise powers to their reset values, restarts the PRI sequence number at 0,
+clears STATUS_LOST and sets ``fresh``. PRIs in progress and words not yet sent
+are lost, including an open packet and a pending reply. SRAM contents are not
+changed. The coefficient RAM keeps its taps, and the statistics RAM is treated
+as unwritten. The block has one clock domain, so a reset always covers the whole
 block.
 
 8. Throughput and latency
