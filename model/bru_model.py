@@ -276,6 +276,7 @@ STATUS_BITS = {
     "NOISE_MISS":   15,
     "PRI_DROP":     16,
     "READ_DROP":    17,
+    "STATUS_LOST":  18,
 }
 
 
@@ -291,6 +292,77 @@ def status_fields(word: int) -> dict:
     fields["dropped"] = word & 0xFF
     fields["sequence"] = word >> 24
     return fields
+
+
+# ==============================================================================
+# Output FIFO
+# ==============================================================================
+
+FIFO_PLACES = 5
+FIFO_BIN_PLACES = 4
+
+
+class LostStatus(NamedTuple):
+    """A status word that found the output FIFO full, as it would have been sent."""
+    tdata: int
+
+
+def detector_output(words, stalls=()):
+    """Bins and status words as the detector receives them when it stalls over whole PRIs.
+
+    words holds one reset epoch's bins and status words in PRI order. Each stall (first,
+    last) counts PRIs from 0 in that list: m_axis_tready_i falls while the port is idle
+    before the first bin of PRI first, and rises after the status word of PRI last is due
+    and before the next bin arrives. A lost status word is listed as LostStatus where it
+    would have been sent.
+    """
+    stalled = set()
+    for first, last in stalls:
+        if first > last:
+            raise ValueError(f"stall from PRI {first} to PRI {last}")
+        stalled.update(range(first, last + 1))
+    starts = {first for first, _ in stalls}
+
+    received = []
+    held = []
+    dropped = 0
+    lost = False
+    pri = 0
+    pri_open = False
+    for word in words:
+        # The port register comes first in held, then the FIFO
+        if pri not in stalled or (pri in starts and not pri_open):
+            held = []
+        pri_open = True
+        queued = held[1:]
+        full = len(queued) >= FIFO_PLACES
+        if word.tuser == 0:
+            bins = sum(1 for entry in queued if entry.tuser == 0)
+            if held and (full or bins >= FIFO_BIN_PLACES):
+                dropped += 1
+                continue
+            if pri in stalled:
+                held.append(word)
+            received.append(word)
+            continue
+
+        tdata = word.tdata | min(dropped, 255) | (int(lost) << STATUS_BITS["STATUS_LOST"])
+        if held and full:
+            received.append(LostStatus(tdata))
+            lost = True
+        else:
+            sent = word._replace(tdata=tdata)
+            if pri in stalled:
+                held.append(sent)
+            received.append(sent)
+            lost = False
+        dropped = 0
+        pri += 1
+        pri_open = False
+
+    if stalled and max(stalled) >= pri:
+        raise ValueError(f"stall reaches PRI {max(stalled)}, but only {pri} PRIs were sent")
+    return received
 
 
 # ==============================================================================
@@ -454,6 +526,7 @@ class Epoch(NamedTuple):
     reset_cycle: int | None
     bins: list
     replies: list
+    stalls: list
 
 
 @dataclass
@@ -484,7 +557,8 @@ class Bru:
 
     Every input beat is passed in order with the cycle in which it was accepted. The model
     returns the expected bins and status words of every PRI, and the reply words, as two
-    ordered streams. Bins dropped at a full output FIFO are not modelled.
+    ordered streams. Bins dropped at a full output FIFO are modelled only for the detector
+    stalls given to detector_stall, which cover whole PRIs.
 
     Beat order decides every result except the rules below, which depend on time. A beat
     near one of their edges raises AmbiguousTiming instead of a guess, so a test generator
@@ -525,7 +599,7 @@ class Bru:
         self.lanes = lanes
         self.coef = {}
         self.log = []
-        self._epochs = [Epoch(None, [], [])]
+        self._epochs = [Epoch(None, [], [], [])]
         self._words = []
         self._cycle = None
         self._power_on()
@@ -551,13 +625,22 @@ class Bru:
         return result
 
     def words(self) -> list:
+        """Every word as the output stage forms it, ahead of the output FIFO and its stalls."""
         return self._words + self._pending_words()
 
     def epochs(self) -> list:
-        result = [Epoch(epoch.reset_cycle, list(epoch.bins), list(epoch.replies))
+        result = [Epoch(epoch.reset_cycle, list(epoch.bins), list(epoch.replies), list(epoch.stalls))
                   for epoch in self._epochs]
         result[-1].bins.extend(self._pending_words())
-        return result
+        return [epoch._replace(bins=detector_output(epoch.bins, epoch.stalls)) for epoch in result]
+
+    def detector_stall(self, first: int, last: int):
+        """m_axis_tready_i low over the whole output of PRIs first to last of this reset epoch.
+
+        PRIs are counted from 0 among those of the epoch that send words, abandoned PRIs
+        left out. The stall starts with the port idle and ends before the next PRI's first bin.
+        """
+        self._epochs[-1].stalls.append((first, last))
 
     @property
     def shadow(self) -> Settings:
@@ -602,7 +685,7 @@ class Bru:
         coefficients = self.coef
         self._power_on()
         self.coef = coefficients
-        self._epochs.append(Epoch(cycle, [], []))
+        self._epochs.append(Epoch(cycle, [], [], []))
         self._words.append(ResetMark(cycle))
 
     def _emit_partial(self):

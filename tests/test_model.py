@@ -309,6 +309,100 @@ def test_status_word():
     word = bm.status_word({"SHORT_ONLY", "READ_DROP"}, 257, dropped=300)
     assert word == 0x01_02_01_FF
     assert bm.status_fields(word)["READ_DROP"] == 1
+    assert bm.status_word({"STATUS_LOST"}, 3) == 0x03_04_00_00
+    assert bm.status_fields(0x03_04_00_00)["STATUS_LOST"] == 1
+
+
+# ==============================================================================
+# Output FIFO
+# ==============================================================================
+
+def pri_words(count, bins=10):
+    words = []
+    for sequence in range(count):
+        words += [bm.Word(0, 0, 16 * sequence + b) for b in range(bins)]
+        words.append(bm.Word(1, 1, bm.status_word({"SHORT_ONLY"}, sequence)))
+    return words
+
+
+def received_status(received):
+    return [(type(word).__name__, word.tdata >> 24, (word.tdata >> 18) & 1, word.tdata & 0xFF)
+            for word in received if isinstance(word, bm.LostStatus) or word.tuser == 1]
+
+
+def test_fifo_without_stall_passes_every_word():
+    words = pri_words(3)
+    assert bm.detector_output(words) == words
+
+
+def test_stall_over_one_pri_drops_bins_and_keeps_its_status_word():
+    received = bm.detector_output(pri_words(3), [(1, 1)])
+    assert [word.tdata for word in received if word.tuser == 0][10:] == [16, 17, 18, 19, 20] + list(range(32, 42))
+    assert received_status(received) == [("Word", 0, 0, 0), ("Word", 1, 0, 5), ("Word", 2, 0, 0)]
+
+
+def test_one_lost_status_word_flags_the_next_and_clears():
+    received = bm.detector_output(pri_words(5), [(1, 2)])
+    assert received_status(received) == [("Word", 0, 0, 0), ("Word", 1, 0, 5), ("LostStatus", 2, 0, 10),
+                                          ("Word", 3, 1, 0), ("Word", 4, 0, 0)]
+    assert sum(1 for word in received if isinstance(word, bm.Word) and 32 <= word.tdata < 48) == 0
+
+
+def test_two_lost_status_words_give_one_flag():
+    received = bm.detector_output(pri_words(6), [(1, 3)])
+    assert received_status(received) == [("Word", 0, 0, 0), ("Word", 1, 0, 5), ("LostStatus", 2, 0, 10),
+                                          ("LostStatus", 3, 1, 10), ("Word", 4, 1, 0), ("Word", 5, 0, 0)]
+
+
+def test_stalls_back_to_back_each_lose_a_status_word():
+    received = bm.detector_output(pri_words(5), [(0, 1), (2, 3)])
+    assert received_status(received) == [("Word", 0, 0, 5), ("LostStatus", 1, 0, 10), ("Word", 2, 1, 5),
+                                          ("LostStatus", 3, 0, 10), ("Word", 4, 1, 0)]
+
+
+def test_stall_outside_the_words_raises():
+    with pytest.raises(ValueError):
+        bm.detector_output(pri_words(2), [(1, 2)])
+    with pytest.raises(ValueError):
+        bm.detector_output(pri_words(3), [(2, 1)])
+
+
+def short_only_driver():
+    driver = Driver()
+    driver.register("CTRL", 1)
+    driver.register("N_BINS", 64)
+    return driver
+
+
+def test_lost_status_word_through_the_stream():
+    rng = random.Random(7)
+    driver = short_only_driver()
+    for _ in range(5):
+        driver.sweep("short", random_samples(rng, 67), noise=[(1, 1)])
+    driver.model.detector_stall(1, 2)
+    statuses = driver.statuses()
+    assert [status["sequence"] for status in statuses] == [0, 1, 3, 4]
+    assert [status["STATUS_LOST"] for status in statuses] == [0, 0, 1, 0]
+    assert [status["dropped"] for status in statuses] == [0, 59, 0, 0]
+    lost = [word for word in driver.model.bins() if isinstance(word, bm.LostStatus)]
+    assert [bm.status_fields(word.tdata)["sequence"] for word in lost] == [2]
+    assert len(driver.words(0)) == 64 + 5 + 64 + 64
+
+
+def test_reset_clears_the_flag():
+    rng = random.Random(8)
+    driver = short_only_driver()
+    for _ in range(3):
+        driver.sweep("short", random_samples(rng, 67), noise=[(1, 1)])
+    driver.model.detector_stall(1, 2)
+    driver.model.reset(driver.cycle)
+    driver.cycle += 100
+    driver.register("CTRL", 1)
+    driver.register("N_BINS", 64)
+    driver.sweep("short", random_samples(rng, 67), noise=[(1, 1)])
+    epochs = driver.model.epochs()
+    assert [word.tdata >> 24 for word in epochs[0].bins if isinstance(word, bm.LostStatus)] == [2]
+    assert [bm.status_fields(word.tdata)["STATUS_LOST"] for word in epochs[1].bins if word.tuser == 1] == [0]
 
 
 # ==============================================================================
