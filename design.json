@@ -53,7 +53,8 @@
       "+test=statistics",
       "+test=solver",
       "+test=boundary",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=lost"
     ]
   },
   "spec": "doc/specification.rst",

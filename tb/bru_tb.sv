@@ -29,12 +29,14 @@ module bru_tb;
   localparam logic [3:0] KIND_REPLY  = 4'h2;
   localparam logic [3:0] KIND_RESET  = 4'h8;
   localparam logic [3:0] KIND_LOSSY  = 4'h9;
+  localparam logic [3:0] KIND_LOST   = 4'ha;
   localparam logic [3:0] KIND_END    = 4'hf;
 
   localparam int MAX_CYCLES_PER_SAMPLE = 28;
   localparam int MAX_CYCLES_PER_BIN    = 28;
   localparam int MAX_LATENCY_CYCLES    = 320;
   localparam int SYNC_STAGES           = 2;
+  localparam int STATUS_LOST_BIT       = 18;
 
   localparam int RUN_CYCLES        = 50000;
   localparam int RESET_CYCLES      = 16;
@@ -489,6 +491,8 @@ module bru_tb;
 
   int worst_latency = -1;
   int worst_bin_interval = -1;
+  int status_lost_count = 0;
+  int status_flag_count = 0;
 
   function automatic string word_text(input logic [3:0] kind, input logic last, input logic [31:0] data);
     return $sformatf("%0d/%0d/%08x", kind, last, data);
@@ -531,6 +535,7 @@ module bru_tb;
     int reply_received_total;
     int reply_position;
     int segment_marker;
+    bit lost_before;
 
     // Expected main stream of this segment
     expect_total = 0;
@@ -544,7 +549,7 @@ module bru_tb;
           reply_expected[reply_expected_total] = index;
           reply_expected_total++;
         end else if (expect_memory[index][39:36] == KIND_BIN || expect_memory[index][39:36] == KIND_STATUS
-                     || expect_memory[index][39:36] == KIND_LOSSY) begin
+                     || expect_memory[index][39:36] == KIND_LOSSY || expect_memory[index][39:36] == KIND_LOST) begin
           expect_index[expect_total] = index;
           expect_total++;
         end else begin
@@ -575,6 +580,7 @@ module bru_tb;
     ri = 0;
     pri = 0;
     merged_seen = 0;
+    lost_before = 1'b0;
     while (ei < expect_total) begin
       lossy = 1'b0;
       while (ei < expect_total && expect_memory[expect_index[ei]][39:36] == KIND_LOSSY) begin
@@ -585,7 +591,8 @@ module bru_tb;
         break;
       end
       es = ei;
-      while (es < expect_total && expect_memory[expect_index[es]][39:36] != KIND_STATUS) begin
+      while (es < expect_total && expect_memory[expect_index[es]][39:36] != KIND_STATUS
+             && expect_memory[expect_index[es]][39:36] != KIND_LOST) begin
         es++;
       end
       // PRI whose input a reset cut short
@@ -606,6 +613,35 @@ module bru_tb;
         end
         break;
       end
+
+      // PRI whose status word the FIFO lost: the bins that got through, and
+      // the flag is due in the next status word received
+      if (expect_memory[expect_index[es]][39:36] == KIND_LOST) begin
+        if (lossy) begin
+          report_failure($sformatf("segment %0d PRI %0d: expected stream marks a lost PRI as lossy", level, pri));
+        end
+        for (int k = 0; k < es - ei; k++) begin
+          if (ri + k >= receive_total) begin
+            report_failure($sformatf("segment %0d PRI %0d: %0d of %0d bins before the lost status word received",
+                                     level, pri, k, es - ei));
+            break;
+          end
+          if (!same_word(expect_index[ei + k], receive_index[ri + k])) begin
+            report_mismatch(level, pri, k, expect_index[ei + k], receive_index[ri + k]);
+            break;
+          end
+        end
+        ri = (receive_total - ri > es - ei) ? ri + es - ei : receive_total;
+        if (!expect_memory[expect_index[es]][8]) begin
+          merged_seen++;
+        end
+        lost_before = 1'b1;
+        status_lost_count++;
+        ei = es + 1;
+        pri++;
+        continue;
+      end
+
       rs = ri;
       while (rs < receive_total && main_kind[receive_index[rs]] != KIND_STATUS) begin
         rs++;
@@ -693,6 +729,17 @@ module bru_tb;
                                  level, pri, received_status, main_last[receive_index[rs]],
                                  {expected_status[31:8], dropped}, dropped));
       end
+
+      // STATUS_LOST in the first status word after a loss and in no other
+      if (received_status[STATUS_LOST_BIT] != lost_before) begin
+        report_failure($sformatf("segment %0d PRI %0d: STATUS_LOST is %0d in status word %08x, but %0s",
+                                 level, pri, received_status[STATUS_LOST_BIT], received_status,
+                                 lost_before ? "a status word was lost before it" : "none was lost since the last"));
+      end
+      if (received_status[STATUS_LOST_BIT]) begin
+        status_flag_count++;
+      end
+      lost_before = 1'b0;
 
       // Bin spacing with the detector ready
       if (received_bins >= 2 && !expected_status[8]) begin
@@ -788,6 +835,10 @@ module bru_tb;
     end
 
     $display("run %s: %0d words and %0d replies received in %0d cycles", test_name, main_count, reply_count, cycle);
+    if (status_lost_count > 0 || status_flag_count > 0) begin
+      $display("run %s: %0d status words lost at the output FIFO, %0d received with STATUS_LOST",
+               test_name, status_lost_count, status_flag_count);
+    end
     $display("FIGURE cycles %0d", cycle);
 
     // Throughput

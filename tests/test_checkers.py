@@ -70,7 +70,7 @@ def test_every_check_has_a_case():
 
 def test_clean_design_passes(outcomes):
     results = outcomes["clean"]
-    assert len(results) == 11
+    assert len(results) == len(checker_bench.design()["bench"]["plusargs"])
     assert all(result.passed for result in results), describe(results)
 
 
