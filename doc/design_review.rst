@@ -12,9 +12,10 @@ Plateau-BRU Design Review
 The plan was worked through concrete cases against the requirements, and a
 second pass did the same after the first fixes. Every finding below came with
 a failing case, and the plan was changed for every finding but one. Findings
-R1 to R10 are from the first pass and S1 to S5 from the second. The last
-column names the testbench run (``+test=`` plusarg), or the flow run or script,
-that covers the finding.
+R1 to R10 are from the first pass and S1 to S5 from the second. L1 is the
+status word loss that release 1.0 lists among its limitations, and release
+1.1 reports it with STATUS_LOST. The last column names the testbench run
+(``+test=`` plusarg), or the flow run or script, that covers the finding.
 
 The findings are listed in the following table.
 
@@ -76,4 +77,10 @@ S4    A four-slot stall across a PRI boundary lost a  medium    A FIFO of four b
 S5    A new long_shift or bank reached the long       medium    Both are taken at PRI start and applied   test=coefficients (bank and long_shift
       compressor before the previous PRI's last long            from that PRI's own long sweep.           change)
       bin was done.
+L1    A detector stall from before PRI n to after     medium    Status word bit 18, STATUS_LOST, is set   test=lost (one and two status words
+      the status word of PRI n + 1 lost that status             by the loss and carried and cleared by    lost, flag cleared in the next status
+      word, and the detector saw only a gap in the              the next status word that enters the      word and by reset, four-slot stalls at
+      sequence field, which an abandoned PRI also               FIFO. One status word is due at a time,   every phase of the slot),
+      makes.                                                    so a loss and an entry never share a      tests/test_bench_lost.py
+                                                                cycle.
 ====  ==============================================  ========  ========================================  ========================================
