@@ -11,8 +11,9 @@ slow corner and hold at the worst corner (ideal clock before the tree), in ns,
 from the flow's own report of the stage reached. Overflow is the global-route
 overflow, DRC the router's violation count, and area the standard-cell area
 (placement buffers included, macros excluded) in um^2. A record of each run
-stands beside this table. The mutant study (``07_mutants.rst``) ran no flow
-and has no row.
+stands beside this table. The mutant study (``07_mutants.rst``) and the
+study of lost status words (``12_status_lost.rst``) ran no flow and have no
+row.
 
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
 Run  Record                     Stage reached      WNS     TNS     Hold    Overflow  DRC   Area
