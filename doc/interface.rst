@@ -144,10 +144,11 @@ that outlasts both the status word of one PRI and every bin of the next. The
 loss sets STATUS_LOST (bit 18 of the status word), which is kept until the next
 status word enters the FIFO. That status word carries the flag, and its entry
 clears it. The flag does not count losses, so status words lost in a row give
-one flagged status word. Status words are due one at a time, each in the cycle
-after the last bin of its PRI, so a loss and the entry of a status word never
-fall in the same cycle, and a loss is always reported by a later status word.
-A reset clears the flag.
+one flagged status word, and the dropped count and other flags of a lost
+status word are not passed on. Status words are due one at a time, each in
+the cycle after the last bin of its PRI, so a loss and the entry of a status
+word never fall in the same cycle, and a loss is always reported by a later
+status word. A reset clears the flag.
 
 For example, when ``m_axis_tready_i`` falls while the port is idle before PRI
 n and rises after the status word of PRI n + 1 is due but before the first
