@@ -44,7 +44,7 @@ cts:       $(BUILD)/cts/bru.odb
 route:     $(BUILD)/final/bru.odb
 base:      $(BASE_BUILD)/final/bru.odb
 eco:       $(LAYOUT)/bru.odb
-finish:    $(LAYOUT)/bru.gds $(LAYOUT)/layout.png
+finish:    $(LAYOUT)/bru.gds $(LAYOUT)/layout.png $(LAYOUT)/patch.png
 
 # Legalization takes seconds, so CI judges the legal placement
 ci-flow: $(BUILD)/detail_place/bru.odb check-constraints check-floorplan test-checks
@@ -216,6 +216,12 @@ $(LAYOUT)/bru.gds: $(BUILD)/gds/inputs.sha256
 $(LAYOUT)/layout.png: $(LAYOUT)/bru.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py layout $< $(PLATFORM_DIR)/sg13g2.lyp $@
 
+# Placement picture with the patch and the spare cells framed
+$(LAYOUT)/patch.png: $(LAYOUT)/bru.odb scripts/layout_image.py
+	$(OPENROAD_PY) scripts/layout_image.py dump $< $(LAYOUT)/shapes.json 'patch=eco_*,u_out/status_lost*' \
+	    'spares=spare_*'
+	$(PYTHON_EXE) scripts/layout_image.py draw $(LAYOUT)/shapes.json $@
+
 # ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------
@@ -349,7 +355,7 @@ POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.po
 # The whole build to GDS and the hand-off views, the sign-off run, the views
 # read back and the project's own final checks. Every part runs, and the
 # target fails if any part failed.
-signoff: $(LAYOUT)/bru.gds $(LAYOUT)/layout.png views
+signoff: $(LAYOUT)/bru.gds $(LAYOUT)/layout.png $(LAYOUT)/patch.png views
 	status=0; \
 	$(TIMED) $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k views-check final-checks || status=1; \

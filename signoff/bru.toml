@@ -18,18 +18,17 @@ gds   = "build/bru/eco/bru.gds"
 # --------------------------------------------------------------------------
 
 # The layout is the routed release 1.0 layout with the STATUS_LOST patch
-# and the spare cells. Exceptions, by group:
-#   eco_*                           patch gates, copied from the new netlist
-#   u_out/status_lost*              the new register, clocked from a leaf of
-#                                   the PRI gate's tree and put on a chain
-#   spare_*                         spare gates, flip-flops and tie cells
-#   u_out/_*                        gates of the 1.0 status bit 18 logic that
-#                                   the patch leaves without a load
+# and the spare cells. New gates are no change to the kept items. The
+# exceptions, by group:
+#   u_out/status_lost*   the new register, a new sink of the PRI gate's tree
+#   spare_*              spare flip-flops, new sinks held at a tie cell
+#   u_out._1084_         the 1.0 gate of status bit 18, left without a load
+#                        by the patch and removed
 [frozen]
 start  = "build/base_1.0/src/build/bru/final/bru.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "u_out/status_lost*", "spare_*"]
-reason = "functional ECO for STATUS_LOST on the release 1.0 layout: the patch's new gates and register, the gates it leaves without a load, and the spare cells placed in the same change"
+except = ["u_out/status_lost*", "spare_*", "u_out._1084_"]
+reason = "functional ECO for STATUS_LOST on the release 1.0 layout: the new register, the 1.0 gate that the patch leaves without a load, and the spare cells placed in the same change"
 
 # --------------------------------------------------------------------------
 # Modes
