@@ -680,3 +680,88 @@ placed 49,309, so a lane costs about 6,500 placed cells against the plan's
 Placement adds fanout buffers, because a net is limited to a fanout of 8,
 and clock tree, repair and hold buffers add about 15 to 20% of the cell area.
 The cell ceiling of the sign-off limits is 62,000.
+
+14. Spare cells and engineering changes
+=======================================
+
+14.1 Spare cells
+----------------
+
+Release 1.1 adds 27 clusters of spare cells to the layout, so that a later
+fix can be made in the metal layers alone. The clusters lie on a lattice of
+8 columns by 6 rows over the core, 217.7 um by 191.8 um apart, with the first
+point half a pitch in from the core's lower left corner. A lattice point in
+the notch, off the rows or within 30 um of a macro (its 20 um halo and 10 um
+more) gets no cluster. Legalization places each cell on the nearest free
+sites, so a cluster spreads over about 50 by 50 um around its point. The
+clusters are numbered from the bottom row up and from left to right within a
+row, and their flip-flops are placed as listed below (ECO database of run 13).
+
+=======  ===================  =======  ===================  =======  ===================
+Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
+=======  ===================  =======  ===================  =======  ===================
+00       994.6, 132.3         09       1,690.6, 317.5       18       587.5, 703.1
+01       1,212.5, 109.6       10       124.3, 491.4         19       798.7, 680.4
+02       124.3, 321.3         11       301.0, 514.1         20       1,027.7, 699.3
+03       324.5, 321.3         12       549.6, 502.7         21       150.7, 892.1
+04       559.2, 272.2         13       796.3, 495.2         22       341.8, 858.1
+05       777.1, 340.2         14       1,042.6, 495.2       23       534.2, 873.2
+06       994.6, 306.2         15       1,203.8, 480.1       24       777.1, 888.3
+07       1,214.4, 294.8       16       124.3, 718.2         25       1,002.7, 888.3
+08       1,395.4, 298.6       17       349.4, 695.5         26       994.6, 1,069.7
+=======  ===================  =======  ===================  =======  ===================
+
+Each cluster holds the cells below, 432 gates and flip-flops in all, about
+1% of the 43,900 cells of the release 1.0 layout without fill. Every cell is named
+``spare_NN_KIND``, where NN is the cluster number and KIND is given in the
+table.
+
+===================  ====================  ==================================================
+Kind                 Cell                  Use
+===================  ====================  ==================================================
+inv_a to inv_c       ``sg13g2_inv_1``      Inversion
+nand2_a to nand2_c   ``sg13g2_nand2_1``    Two-input logic
+nor2_a to nor2_c     ``sg13g2_nor2_1``     Two-input logic
+mux2_a, mux2_b       ``sg13g2_mux2_1``     Select
+a21oi                ``sg13g2_a21oi_1``    AND-OR-invert
+o21ai                ``sg13g2_o21ai_1``    OR-AND-invert
+buf_a, buf_b         ``sg13g2_buf_4``      Drive for a long net or a fanout
+flop                 ``sg13g2_sdfrbpq_1``  Register, the scan flip-flop of the block
+===================  ====================  ==================================================
+
+Every input of a spare cell, the flip-flop's ``CLK``, ``SCE``, ``SCD`` and
+``RESET_B`` included, is tied low. The tie cells are ``sg13g2_tielo`` named
+``spare_NN_tie_K`` and driving nets ``spare_NN_low_K``, at most 8 inputs each,
+so a cluster has five. No output is connected. The spare cells and their tie
+cells are marked dont_touch, so that no repair step sizes, moves or removes
+them. A spare flip-flop is held in reset and is on no scan chain.
+
+14.2 Metal-only changes
+-----------------------
+
+A metal-only fix connects spare cells to the logic in the metal and via
+layers, with every cell of the base layers left where it is. For each spare
+cell used, its inputs are taken off the tie net, which is left with fewer
+loads, and joined to the logic's nets, and its output is joined to the loads
+that it must drive. A load is taken off its old driver in the same way. Every
+net whose pins change then loses its wires and is routed again by an
+incremental global route and a detailed route on the routed database. A spare
+flip-flop also needs a clock, taken from the nearest leaf net of the clock
+tree that its function needs, and ``RESET_B`` joined to the block's reset
+net. It is left off the scan chains unless the fix puts it on one, and the
+scan shift check must then be run with the new chain.
+
+14.3 Functional changes in the base layers
+------------------------------------------
+
+A change that needs new cells, like the ``STATUS_LOST`` flag of release 1.1,
+is made on the routed database of the release before it by ``make eco``. The
+new RTL is synthesized with the same settings, and the register, clock gate,
+macro and port inputs whose function differs from the old netlist are found
+by random simulation, with the registers, clock gates, macros and ports as
+named leaves. The cones of those inputs are copied from the new netlist, and
+a gate whose function the layout already computes is reused. Gates left
+without a load are removed. Only the new cells are placed, with every other
+cell locked, and only the nets whose pins changed are routed again. The
+``equiv`` check of the sign-off then proves the patched layout against the
+new netlist, and ``rtl`` against the RTL.

@@ -295,14 +295,19 @@ close $chain_file
 set spare_cells {
     inv_a    sg13g2_inv_1
     inv_b    sg13g2_inv_1
+    inv_c    sg13g2_inv_1
     nand2_a  sg13g2_nand2_1
     nand2_b  sg13g2_nand2_1
+    nand2_c  sg13g2_nand2_1
     nor2_a   sg13g2_nor2_1
     nor2_b   sg13g2_nor2_1
-    mux2     sg13g2_mux2_1
+    nor2_c   sg13g2_nor2_1
+    mux2_a   sg13g2_mux2_1
+    mux2_b   sg13g2_mux2_1
     a21oi    sg13g2_a21oi_1
     o21ai    sg13g2_o21ai_1
-    buf      sg13g2_buf_4
+    buf_a    sg13g2_buf_4
+    buf_b    sg13g2_buf_4
     flop     sg13g2_sdfrbpq_1
 }
 set spare_columns 8

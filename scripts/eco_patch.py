@@ -322,6 +322,8 @@ def build_patch(old, new, library, placed):
                 connections[cell_pin] = resolve(bit)
         return {"net": net_name}
 
+    # A new register is clocked like the old registers of the same cell type
+    # and clock source
     rewire = []
     for name in changed:
         cell_name, pin = name.rsplit("/", 1) if not name.startswith("port:") else ("", name[5:])
@@ -413,9 +415,9 @@ def main():
     parser.add_argument("--tcl", required=True, help="patch as OpenROAD commands")
     arguments = parser.parse_args()
 
-    library = liberty_cells(arguments.liberty)
-    placed = layout_instances(arguments.layout)
     try:
+        library = liberty_cells(arguments.liberty)
+        placed = layout_instances(arguments.layout)
         with tempfile.TemporaryDirectory() as work:
             for side in ("old", "new"):
                 (Path(work) / side).mkdir()

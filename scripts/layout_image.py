@@ -13,6 +13,7 @@
 
 import fnmatch
 import json
+import re
 import sys
 
 # ------------------------------------------------------------------------------
@@ -43,13 +44,15 @@ def dump(database, path, marks=()):
         master = inst.getMaster()
         if master.isBlock():
             shapes["macros"].append([inst.getName()] + microns(inst.getBBox()))
-        elif master.isCore():
+        elif master.isCore() and master.getType() != "CORE_SPACER":
             name = inst.getName()
             label = next((label for label, pattern in patterns if fnmatch.fnmatchcase(name, pattern)), None)
             if label:
                 shapes["marks"][label].append(microns(inst.getBBox()))
                 continue
-            unit = name.split("/")[0] if "/" in name else "top level and repair"
+            # Clock tree cells carry an escaped '/' of the net they drive
+            parts = re.split(r"(?<!\\)/", name)
+            unit = parts[0] if len(parts) > 1 else "top level and repair"
             shapes["cells"].setdefault(unit, []).append(microns(inst.getBBox()))
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
@@ -72,7 +75,8 @@ def dump(database, path, marks=()):
 # ------------------------------------------------------------------------------
 
 
-MARK_COLORS = [0xff0000, 0x000000, 0x00c000]
+MARK_COLORS = [0xff00ff, 0x000000, 0x00c000]
+MARK_MARGINS = [12, 2, 2]
 PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
            0x17becf, 0xbcbd22, 0x393b79, 0x637939, 0x8c6d31, 0x843c39, 0x7b4173]
 
@@ -128,8 +132,9 @@ def draw(path, image):
     marks = sorted(shapes.get("marks", {}))
     for number, label in enumerate(marks):
         layer = layout.layer(40 + number, 0, label)
+        margin = MARK_MARGINS[number % len(MARK_MARGINS)]
         for values in shapes["marks"][label]:
-            top.shapes(layer).insert(box(values).enlarged(6, 6))
+            top.shapes(layer).insert(box(values).enlarged(margin, margin))
 
     with tempfile.TemporaryDirectory() as folder:
         layout_path = os.path.join(folder, "bru.oas")
@@ -155,7 +160,7 @@ def draw(path, image):
         show(4, 0xc8a000, dither=1)
         show(5, 0xff0000)
         for number, label in enumerate(marks):
-            show(40 + number, MARK_COLORS[number % len(MARK_COLORS)], dither=1, width=3)
+            show(40 + number, MARK_COLORS[number % len(MARK_COLORS)], dither=1, width=2, transparent=True)
         show(1, 0x000000, dither=1, width=2)
         show(3, 0x000000)
         show(6, 0x000000)

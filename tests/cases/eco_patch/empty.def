@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN bru ;
+END DESIGN
