@@ -374,6 +374,8 @@ for {set row 0} {$row < $spare_rows} {incr row} {
         }
     }
 }
+# global_connect leaves dont_touch cells alone, so the supplies come first
+global_connect
 foreach inst $spare_insts { $inst setDoNotTouch 1 }
 puts "spare cells: $cluster clusters, [llength $spare_insts] cells with their tie cells"
 
