@@ -730,9 +730,10 @@ flop                 ``sg13g2_sdfrbpq_1``  Register, the scan flip-flop of the b
 ===================  ====================  ==================================================
 
 Every input of a spare cell, the flip-flop's ``CLK``, ``SCE``, ``SCD`` and
-``RESET_B`` included, is tied low. The tie cells are ``sg13g2_tielo`` named
-``spare_NN_tie_K`` and driving nets ``spare_NN_low_K``, at most 8 inputs each,
-so a cluster has five. No output is connected. The spare cells and their tie
+``RESET_B`` included, is tied low by a tie cell of its own, an
+``sg13g2_tielo`` named ``spare_NN_KIND_tie`` driving the net
+``spare_NN_KIND_low``. A change that uses one spare cell then touches no
+other spare's net. No output is connected. The spare cells and their tie
 cells are marked dont_touch, so that no repair step sizes, moves or removes
 them. A spare flip-flop is held in reset and is on no scan chain.
 
@@ -741,9 +742,9 @@ them. A spare flip-flop is held in reset and is on no scan chain.
 
 A metal-only fix connects spare cells to the logic in the metal and via
 layers, with every cell of the base layers left where it is. For each spare
-cell used, its inputs are taken off the tie net, which is left with fewer
-loads, and joined to the logic's nets, and its output is joined to the loads
-that it must drive. A load is taken off its old driver in the same way. Every
+cell used, its inputs are taken off its tie net, which leaves the tie cell
+without a load, and joined to the logic's nets, and its output is joined to
+the loads that it must drive. A load is taken off its old driver in the same way. Every
 net whose pins change then loses its wires and is routed again by an
 incremental global route and a detailed route on the routed database. A spare
 flip-flop also needs a clock, taken from the nearest leaf net of the clock

@@ -194,7 +194,6 @@ proc centre_of {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getName] eq [$::block findNet $::scan_enable_port]} continue
         foreach other [$net getITerms] {
             set peer [$other getInst]
             if {$peer eq $inst || ![$peer isPlaced]} continue
@@ -226,7 +225,8 @@ foreach inst $patch_insts {
 # ------------------------------------------------------------------------------
 
 # A new register takes the clock net of its nearest peer, a leaf of the same
-# gated tree, and goes into the scan chain just ahead of that peer
+# gated tree, and the peer's branch of the scan enable tree, and goes into
+# the scan chain just ahead of that peer
 proc distance {one two} {
     lassign [$one getLocation] x1 y1
     lassign [$two getLocation] x2 y2
@@ -236,7 +236,6 @@ proc distance {one two} {
 set chain_file [open $::env(ECO_CHAINS_IN)]
 set chain_text [read $chain_file]
 close $chain_file
-set scan_enable [$block findNet $scan_enable_port]
 
 foreach entry $patch_registers {
     lassign $entry register peers
@@ -254,6 +253,7 @@ foreach entry $patch_registers {
     lappend patch_nets [$clock getName]
 
     set scan_in [[$nearest findITerm SCD] getNet]
+    set scan_enable [[$nearest findITerm SCE] getNet]
     [$nearest findITerm SCD] disconnect
     [$register findITerm SCD] connect $scan_in
     [$register findITerm SCE] connect $scan_enable
@@ -290,8 +290,10 @@ close $chain_file
 # ------------------------------------------------------------------------------
 
 # Clusters on a lattice over the L, clear of the macros and their halos. Each
-# cluster holds the gates below and one scan flip-flop, every input tied low
-# by a tie cell of its own, no output connected, and all of it dont_touch.
+# cluster holds the gates below and one scan flip-flop. Every spare cell has
+# a tie cell of its own, which ties all its inputs low, so that a metal-only
+# change that uses one spare leaves the others' nets alone. No output is
+# connected, and all of it is dont_touch.
 set spare_cells {
     inv_a    sg13g2_inv_1
     inv_b    sg13g2_inv_1
@@ -348,29 +350,22 @@ for {set row 0} {$row < $spare_rows} {incr row} {
 
         set prefix [format "spare_%02d" $cluster]
         incr cluster
-        set tie_count 0
-        set tie_loads $tie_fanout
         foreach {kind cell} $spare_cells {
             set gate [odb::dbInst_create $block [master $cell] ${prefix}_$kind]
-            lappend spare_insts $gate
+            set tie [odb::dbInst_create $block [master $tie_low_cell] ${prefix}_${kind}_tie]
+            set net [odb::dbNet_create $block ${prefix}_${kind}_low]
+            [$tie findITerm L_LO] connect $net
             foreach iterm [$gate getITerms] {
-                if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-                if {$tie_loads == $tie_fanout} {
-                    set tie [odb::dbInst_create $block [master $tie_low_cell] ${prefix}_tie_$tie_count]
-                    lappend spare_insts $tie
-                    set net [odb::dbNet_create $block ${prefix}_low_$tie_count]
-                    [$tie findITerm L_LO] connect $net
-                    lappend patch_nets [$net getName]
-                    incr tie_count
-                    set tie_loads 0
+                if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    $iterm connect $net
                 }
-                $iterm connect $net
-                incr tie_loads
             }
-        }
-        foreach inst [lrange $spare_insts end-[expr {[llength $spare_cells] / 2 + $tie_count - 1}] end] {
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
+            lappend patch_nets [$net getName]
+            foreach inst [list $gate $tie] {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                lappend spare_insts $inst
+            }
         }
     }
 }
