@@ -105,15 +105,23 @@ proc clock_driver {pin} {
 }
 
 # Arrival is the late rising arrival, with the derates of the constraints
+# A spare flip-flop has its clock pin on a tie cell. It is listed apart, and
+# any other clock pin without an arrival is a fault.
 set registers {}
 set unclocked {}
+set held {}
 set ungated {}
+set tie_cells {sg13g2_tielo sg13g2_tiehi}
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
     set name [get_full_name $pin]
     if {![clocked_by $pin $clock]} {
-        lappend unclocked $name
+        if {[clock_driver $pin] in $tie_cells} {
+            lappend held $name
+        } else {
+            lappend unclocked $name
+        }
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -206,6 +214,9 @@ if {![llength $registers]} {
         append figures [format ", %d SRAM taps %.3f to %.3f ns ahead" [llength $srams] \
             [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
     }
+    if {[llength $held]} {
+        append figures ", [llength $held] clock pins held at a tie cell"
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -246,6 +257,9 @@ foreach register $ungated { puts $out [format "  %-60s %9.3f" {*}$register] }
 puts $out ""
 puts $out "Clock pins without an arrival"
 foreach name $unclocked { puts $out "  $name" }
+puts $out ""
+puts $out "Clock pins held at a tie cell"
+foreach name $held { puts $out "  $name" }
 puts $out ""
 puts $out "Every register"
 foreach register $registers { puts $out [format "  %-60s %9.3f" {*}$register] }

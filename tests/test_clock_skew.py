@@ -48,6 +48,15 @@ def test_unclocked_flop(tmp_path):
     assert "clock pins without an arrival of clk: 1 (third/CLK)" in result.stdout
 
 
+def test_spare_flop(tmp_path):
+    result, report = run("spare", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "3 registers" in result.stdout
+    assert "1 clock pins held at a tie cell" in result.stdout
+    held = report.split("Clock pins held at a tie cell\n")[1].split("\n\n")[0]
+    assert [line.split()[0] for line in held.splitlines()] == ["spare/CLK"]
+
+
 def test_no_flops(tmp_path):
     result, _ = run("no_flops", tmp_path)
     assert result.returncode == 1, result.stdout + result.stderr
