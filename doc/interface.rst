@@ -392,20 +392,21 @@ The clock tree is described in the block specification, section 10. Its
 insertion delay from ``clk_i``, the spread of the flip-flops and the advance
 of the SRAM clock pins are listed below for each corner, in ``func`` mode
 with propagated clocks, the OCV derates of the constraints and extracted
-parasitics at nominal RC. They were read on the routed database of run 10 by
-``make check-clock``. A port register is one on a timed path from or to a
+parasitics at nominal RC. They were read on the routed database of run 14
+(release 1.1) by ``make check-clock``. The 27 spare flip-flops have their
+clock pins held at tie cells and are not counted. A port register is one on a timed path from or to a
 stream port.
 
 =============================================  ===============  ===============  ===============
 Figure                                         Slow             Typical          Fast
                                                1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
 =============================================  ===============  ===============  ===============
-Mean insertion delay to the flip-flops         1.999 ns         1.281 ns         0.871 ns
-Earliest and latest flip-flop                  1.889, 2.142 ns  1.203, 1.370 ns  0.820, 0.931 ns
-Skew over all flip-flops                       0.253 ns         0.167 ns         0.111 ns
+Mean insertion delay to the flip-flops         2.001 ns         1.283 ns         0.871 ns
+Earliest and latest flip-flop                  1.894, 2.142 ns  1.205, 1.370 ns  0.821, 0.931 ns
+Skew over all flip-flops                       0.248 ns         0.165 ns         0.110 ns
 Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
-Port registers, offset from the mean           -0.039, +0.026   -0.029, +0.018   -0.021, +0.016
-Advance of the SRAM clock pins on the mean     0.422 to 0.535   0.264 to 0.332   0.180 to 0.222
+Port registers, offset from the mean           -0.041, +0.027   -0.030, +0.017   -0.021, +0.016
+Advance of the SRAM clock pins on the mean     0.422 to 0.534   0.264 to 0.332   0.180 to 0.221
 =============================================  ===============  ===============  ===============
 
 The SRAM clock pins are tapped ahead of the flip-flops on purpose, for the
@@ -465,8 +466,8 @@ drivers apply. The ``shift`` mode is given by the netlist, its SPEF and
 10.4 Reset and test
 -------------------
 
-Every flip-flop is a scan flip-flop on one of eight chains, stitched by
-location after placement. Chain n runs from ``scan_in_i[n]`` to
+Every flip-flop but the spare ones is a scan flip-flop on one of eight
+chains, stitched by location after placement. Chain n runs from ``scan_in_i[n]`` to
 ``scan_out_o[n]``, and the lengths are listed below.
 
 =====  ==========  =====  ==========
@@ -474,13 +475,13 @@ Chain  Flip-flops  Chain  Flip-flops
 =====  ==========  =====  ==========
 0      627         4      627
 1      628         5      628
-2      628         6      628
+2      629         6      628
 3      628         7      628
 =====  ==========  =====  ==========
 
-The chains hold 5,022 flip-flops in all. The hand-off netlist contains them as
+The chains hold 5,023 flip-flops in all. The hand-off netlist contains them as
 stitched, and the flow lists the order of each chain in
-``build/bru/global_place/scan_chains.txt``. The test pins are set in each
+``build/bru/eco/scan_chains.txt``. The test pins are set in each
 phase as listed below.
 
 =====================  ===============  =============  ==============  ================================
@@ -488,7 +489,7 @@ Phase                  ``test_mode_i``  ``scan_en_i``  ``rst_ni``      ``clk_i``
 =====================  ===============  =============  ==============  ================================
 Functional             0                0              section 9       140 MHz
 Test reset             1                0 or 1         0               stopped
-Shift                  1                1              1               up to 25 MHz, 628 cycles a load
+Shift                  1                1              1               up to 25 MHz, 629 cycles a load
 Capture                1                0              1               not timed (section 10.11)
 Return to ``func``     1, then 0        0              0, then 1       running at the release
 =====================  ===============  =============  ==============  ================================
@@ -497,10 +498,12 @@ With ``test_mode_i`` at 1 the reset synchronizer is bypassed, and ``rst_ni``
 resets every flip-flop directly. It is asserted and released with the clock
 stopped, and it stays high while the chains shift. Every clock gate is open
 while ``scan_en_i`` is high, so every flip-flop shifts on each rising edge. A
-load of 628 cycles fills every chain, and chains 0 and 4 take one leading pad
-bit. The shift was simulated through every chain on the netlist of the routed
-database of run 10 (``scripts/scan_shift.py``, 1,288 cycles, inputs changed
-at the falling edge).
+load of 629 cycles fills every chain. Chain 2 holds 629 flip-flops, since
+release 1.1 adds the ``STATUS_LOST`` register to it, and the others take one
+leading pad bit, or two for chains 0 and 4. The shift was simulated through
+every chain on the netlist of the routed database of run 14
+(``scripts/scan_shift.py``, 1,290 cycles, inputs changed at the falling
+edge).
 
 The SRAMs are disabled while ``scan_en_i`` is high and while the block is in
 reset, so neither a shift nor a test reset reads or writes them. In a capture
@@ -547,7 +550,9 @@ shape that is not a supply pin.
 ------------------
 
 The signal pins of the abstract of run 10 are listed below in their order
-along each edge. A position is the center of the pin shape in um from the
+along each edge. The abstract of release 1.1 (run 14) has the same pins,
+straps and obstructions, and differs only in the partial Metal2 antenna area
+of ``clk_i`` (7.704 um^2 against 7.608 um^2). A position is the center of the pin shape in um from the
 lower left corner of the block. Left pins are 1 um long in x and bottom pins
 1 um long in y, and both are 0.2 um wide. A bus on one fixed pitch takes one
 row, in which n is the bit. The bottom pins are spread evenly between the two
@@ -634,7 +639,8 @@ must leave room to route to 51 pins on Metal3 and 45 pins on Metal2.
 --------------------------------------
 
 The static IR drop and the supply current of each rail, from the sign-off run
-on the routed database of run 10, are listed below. The analysis holds every
+on the routed database of run 10, are listed below. Run 14 (release 1.1) gave
+the same figures. The analysis holds every
 TopMetal1 strap at the supply over its whole length, with the power of each
 cell and macro from the workload testbench run at the typical corner (1.20 V,
 25 C).

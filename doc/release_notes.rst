@@ -1,24 +1,69 @@
 .. ============================================================================
-.. release_notes.rst  Plateau-BRU release 1.0 contents and limitations
+.. release_notes.rst  Plateau-BRU releases, contents and limitations
 .. ============================================================================
 
-===============================
-Plateau-BRU Release Notes 1.0
-===============================
+===========================
+Plateau-BRU Release Notes
+===========================
 
-1. Release
-==========
+1. Release 1.1
+==============
 
-Release 1.0 is the block ``bru`` at ``LANES`` = 2 in IHP SG13G2, 140 MHz in
-``func`` mode and 25 MHz in ``shift`` mode, on the frozen L outline of
-1,771.5 x 1,181 um. It was built and signed off by run 10
-(``runs/10_release.rst``), one ``make signoff`` on a fresh clone of commit
-fe3b946 followed by ``signoff run signoff/bru.toml --release``. Commits after
-fe3b946 add documents, tests and the checker bench, and change no flow
-script, constraint or RTL file. Run 11 repeated the build and both sign-off
-runs on commit 800f61b with the same results.
+Release 1.1 is the block ``bru`` of release 1.0 with one functional change:
+status word bit 18, ``STATUS_LOST``, flags a status word lost at the output
+FIFO (interface specification, sections 4.2 and 6). The change was made as a
+functional ECO on the routed database of release 1.0, which ``make`` builds
+again from the sources of the 1.0 release commit (800f61b). Every 1.0 cell
+stays where it is, and only the patch and the spare cells were placed and
+routed. Release 1.1 was built and signed off by run 15
+(``runs/13_eco.rst``), one ``make signoff`` on a fresh clone of commit
+05382eb followed by ``signoff run signoff/bru.toml --release``.
 
-2. Contents
+2. Changes for the chip
+=======================
+
+2.1 Function
+------------
+
+A status word that finds the output FIFO full is lost, as in release 1.0,
+and the next status word that enters the FIFO now carries ``STATUS_LOST``.
+A detector can therefore tell a lost status word from an abandoned PRI, which
+both leave a gap in the sequence field. Bits [23:19] stay reserved and read
+as 0. No port, register, packet or timing rule of the interface changed.
+
+2.2 Layout
+----------
+
+The patch adds one register (``u_out/status_lost``) and five gates, and
+removes one gate of release 1.0. The register is clocked from a leaf of
+the PRI clock gate's tree and is on scan chain 2, ahead of
+``u_out/sending_o``, so that chain is one flip-flop longer. The layout also
+holds 27 clusters of spare cells, 432 gates and flip-flops with their tie
+cells, for later metal-only fixes (block specification, section 14).
+
+2.3 Views
+---------
+
+The table below lists each hand-off view and whether it changed from release
+1.0, as found by comparing the views of the ECO database with those that the
+1.0 Makefile builds from the rebuilt 1.0 database.
+
+=========================  ========  ==============================================================
+View                       Changed   Remark
+=========================  ========  ==============================================================
+GDS                        yes       Patch, spare cells and rerouted nets
+LEF abstract               no        Same pins, straps and obstructions. Only the partial Metal2
+                                     antenna area of ``clk_i`` changed, 7.608 to 7.704 um^2
+Pin table                  no        ``doc/pin_table.rst`` written from either abstract is the same
+Liberty, slow and fast     yes       Same pins and arcs. Values moved by up to 0.020 ns (slow) and
+                                     0.007 ns (fast)
+Netlist                    yes       New register, patch gates and spare cells, chain 2 one longer
+SPEF, max and min RC       yes       Every net extracted again
+SDC, func and shift        yes       Same budgets. The reference register at the mean clock
+                                     arrival is another flip-flop
+=========================  ========  ==============================================================
+
+3. Contents
 ===========
 
 The release consists of the sources in the repository and the views that
@@ -28,7 +73,7 @@ part of the repository. They are listed below.
 =========================  ===================================  ==========================================
 View                       File under ``build/bru/``            Use
 =========================  ===================================  ==========================================
-GDS                        ``final/bru.gds``                    Chip assembly, DRC and LVS
+GDS                        ``eco/bru.gds``                      Chip assembly, DRC and LVS
 LEF abstract               ``views/bru.lef``                    Chip floorplan, placement and routing
 Liberty, slow and fast     ``views/bru_slow.lib``,              Chip timing in ``func`` mode
                            ``views/bru_fast.lib``
@@ -44,28 +89,32 @@ The documents that go with the views are the block specification
 integration notes in section 10 (``doc/interface.rst``), the pin table
 (``doc/pin_table.rst``) and the design review (``doc/design_review.rst``).
 
-3. Results
+4. Results
 ==========
 
-The figures of run 10 against the specification's targets are given in the
-README. In short, setup slack is +0.382 ns and hold slack +0.030 ns in
-``func`` mode, clock skew is 0.253 ns at the slow corner against a budget of
-0.40 ns, idle power is 12.2% and short-only power 19.8% of full load, and the
-block passes DRC and LVS with the SRAMs as black boxes.
+The figures of run 14 against the specification's targets are given in the
+README. In short, setup slack is +0.347 ns and hold slack +0.031 ns in
+``func`` mode, clock skew is 0.248 ns at the slow corner against a budget of
+0.40 ns, idle power is 12.2% and short-only power 19.9% of full load, and the
+block passes DRC and LVS with the SRAMs as black boxes. The frozen check
+kept the ports, pins, pin order, outline, placement and clock tree of the 1.0
+layout, apart from the new register, the one removed gate and the spare
+cells.
 
-4. Known limitations
+5. Known limitations
 ====================
 
-The limitations of release 1.0 are listed below.
+The limitations of release 1.1 are listed below.
 
+* ``STATUS_LOST`` does not count losses. The dropped count and the flags of
+  a lost status word are not passed on.
 * Power at idle and short-only load, and the SRAM share of every power
   figure, rest on the SRAMs' typical view, and no power figure exists at the
   slow or fast corner.
 * The fast SRAM view is characterized at -55 C and is used with standard
   cells at -40 C.
-* Hold slack at the fast corner is +0.030 ns, on the coefficient RAM's data
+* Hold slack at the fast corner is +0.031 ns, on the coefficient RAM's data
   input.
-* A status word is lost when a detector stall lasts longer than a whole PRI.
 * The Liberty models exist for ``func`` mode only and carry no power.
 * Three mutants of the sign-off's default draw survive its bench. The checker
   bench catches them, and nine survivors of other draws pass both benches
@@ -74,3 +123,14 @@ The limitations of release 1.0 are listed below.
 * Dynamic IR drop, crosstalk, signal electromigration and metal density were
   not analyzed. The full list is in the interface specification, section
   10.11.
+
+6. Release 1.0
+==============
+
+Release 1.0 was built and signed off by run 10 (``runs/10_release.rst``) on
+commit fe3b946, and run 11 repeated it on commit 800f61b. To rebuild it, run
+``make signoff`` and ``signoff run signoff/bru.toml --release`` on a fresh
+clone of commit 800f61b. ``make base`` builds only its routed database,
+under ``build/base_1.0/``, from that commit's sources. Its one functional
+limitation beyond those above was the silent loss of a status word in a
+detector stall longer than a whole PRI.

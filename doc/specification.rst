@@ -539,7 +539,8 @@ Mode       Frequency   Period     ``scan_en_i``    ``test_mode_i``
 =========  ==========  =========  ===============  =================
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) on one of eight
-chains of 627 or 628, stitched by location after placement. Clock gates take ``scan_en_i``
+chains of 627 to 629, stitched by location after placement, except the spare
+flip-flops of section 14. Clock gates take ``scan_en_i``
 on their test enable. The scan ports exist in the RTL with ``scan_out_o`` tied
 low.
 
@@ -693,9 +694,10 @@ fix can be made in the metal layers alone. The clusters lie on a lattice of
 point half a pitch in from the core's lower left corner. A lattice point in
 the notch, off the rows or within 30 um of a macro (its 20 um halo and 10 um
 more) gets no cluster. Legalization places each cell on the nearest free
-sites, so a cluster spreads over about 50 by 50 um around its point. The
-clusters are numbered from the bottom row up and from left to right within a
-row, and their flip-flops are placed as listed below (ECO database of run 13).
+sites, so a cluster spreads over about 35 by 35 um around its point, and
+over 74 by 53 um at most. The clusters are numbered from the bottom row up
+and from left to right within a row, and their flip-flops are placed as
+listed below (ECO database of run 14).
 
 =======  ===================  =======  ===================  =======  ===================
 Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um

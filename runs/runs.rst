@@ -10,10 +10,12 @@ Each row is one run of the flow that decided something. Slack is setup at the
 slow corner and hold at the worst corner (ideal clock before the tree), in ns,
 from the flow's own report of the stage reached. Overflow is the global-route
 overflow, DRC the router's violation count, and area the standard-cell area
-(placement buffers included, macros excluded) in um^2. A record of each run
-stands beside this table. The mutant study (``07_mutants.rst``) and the
-study of lost status words (``12_status_lost.rst``) ran no flow and have no
-row.
+(placement buffers included, macros excluded) in um^2. Runs 13 to 15 start
+from the routed database of release 1.0 rebuilt from its commit. Their
+incremental global route runs without -allow_congestion, which stops on any
+overflow. A record of each run stands beside this table. The mutant study
+(``07_mutants.rst``) and the study of lost status words
+(``12_status_lost.rst``) ran no flow and have no row.
 
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
 Run  Record                     Stage reached      WNS     TNS     Hold    Overflow  DRC   Area
@@ -28,4 +30,9 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 09   ``08_balanced_tree.rst``   sign-off           +0.382  0       +0.030  0         0     694,720
 10   ``10_release.rst``         sign-off, release  +0.382  0       +0.030  0         0     694,720
 11   ``10_release.rst``         sign-off, release  +0.382  0       +0.030  0         0     694,720
+13   ``13_eco.rst``             ECO, sign-off      +0.347  0       +0.031  0         0     703,530
+14   ``13_eco.rst``             ECO, sign-off,     +0.347  0       +0.031  0         0     703,530
+                                release
+15   ``13_eco.rst``             ECO, sign-off,     +0.347  0       +0.031  0         0     703,530
+                                release
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
