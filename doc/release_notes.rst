@@ -92,7 +92,7 @@ integration notes in section 10 (``doc/interface.rst``), the pin table
 4. Results
 ==========
 
-The figures of run 14 against the specification's targets are given in the
+The figures of run 15 against the specification's targets are given in the
 README. In short, setup slack is +0.347 ns and hold slack +0.031 ns in
 ``func`` mode, clock skew is 0.248 ns at the slow corner against a budget of
 0.40 ns, idle power is 12.2% and short-only power 19.9% of full load, and the

@@ -135,9 +135,10 @@ In cycle k of a slot each lane reads coefficient word ``bank``·32 + k, whose
 radix-4 Booth recoded on the coefficient, with ac - bd formed as a
 multiply-subtract in one compressor tree and ad + bc in another (An
 Implementation of Low Power MAC using Improvement of Multiply/Subtract
-Operation Method and PTL Circuit Design Methodology, section II). The
-accumulators keep 33 bits. At the end of the slot the lane sums are added in a
-registered tree, shifted, rounded and saturated.
+Operation Method and PTL Circuit Design Methodology, section II). Each lane's
+accumulators keep 29 bits, which is exact for the 28 taps of a slot, and the
+lane sum keeps 32 bits. At the end of the slot the lane
+sums are added in a registered tree, shifted, rounded and saturated.
 
 ``long_shift`` and the coefficient bank are taken at PRI start but applied
 from the start of that PRI's long sweep. The last bins of the previous long
@@ -650,7 +651,7 @@ SRAM read                 7.142 - 0.210 - 5.40 = 1.53 ns after the access   Capt
                           0.2 ns setup, leaves about 1.3 ns for the wire
 Input port                7.142 - 0.210 - 2.9 = 4.0 ns                      Registered at the left edge
 Output port               7.142 - 0.210 - 3.6 = 3.3 ns                      Registered at the bottom edge
-Booth MAC                 A 33-bit carry-propagate add takes most of a      Two stages: partial products and
+Booth MAC                 A 29-bit carry-propagate add takes most of a      Two stages: partial products and
                           clock on its own                                  compressor tree, then add and
                                                                             accumulate
 Window read               28:1 multiplexer                                  Registered before the multiplier
