@@ -1,5 +1,5 @@
 # ==============================================================================
-#  Makefile                build of the bru block
+#  Makefile                build of the bru block and its derivative
 # ==============================================================================
 
 SHELL       := /bin/bash
@@ -7,21 +7,52 @@ SHELL       := /bin/bash
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
-THREADS     := 8
-BUILD       := build/bru
-ORFS_WORK   := $(CURDIR)/build/orfs
-ORFS_OUT    := $(ORFS_WORK)/results/ihp-sg13g2/bru/base
+# ------------------------------------------------------------------------------
+#  Levels
+# ------------------------------------------------------------------------------
+
+# LEVEL picks the design: bru (release 1.1) or the three-lane derivative
+# bru_l3. Each level has its own build folder, settings and thread count, and
+# the thread counts are pinned because the placer and router repeat exactly
+# only at a fixed count. Together they fit the 15 cores.
+LEVEL  ?= bru
+LEVELS := bru bru_l3
+
+ifeq ($(LEVEL),bru)
+THREADS        := 8
+DESIGN_JSON    := design.json
+CASES          := tests/cases
+FLOW_CONFIG    := flow/config.mk
+TOP_RTL        := rtl/bru.sv
+LEVEL_SETTINGS :=
+LAYOUT_STAGE   := eco
+else ifeq ($(LEVEL),bru_l3)
+THREADS        := 7
+DESIGN_JSON    := design_bru_l3.json
+CASES          := tests/cases/bru_l3
+FLOW_CONFIG    := flow/bru_l3/config.mk
+TOP_RTL        := rtl/derived/bru_l3.sv
+LEVEL_SETTINGS := flow/bru_l3/settings.tcl
+LAYOUT_STAGE   := spares
+else
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+BUILD       := build/$(LEVEL)
+ORFS_WORK   := $(CURDIR)/$(if $(filter bru,$(LEVEL)),build/orfs,$(BUILD)/orfs)
+ORFS_OUT    := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 OPENROAD    := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -no_init -threads $(THREADS)
 TIMED       := /usr/bin/time -f '%e s elapsed, %M kB peak'
+LAYOUT      := $(BUILD)/$(LAYOUT_STAGE)
 export BUILD_DIR := $(BUILD)
+export LEVEL
 
 # Release 1.1 is a functional ECO on the routed layout of release 1.0, which
 # is built again from the sources of the 1.0 release commit
 BASE_COMMIT := 800f61be78191a3c9a9dbdc90fb3a2f188c0a690
 BASE        := build/base_1.0
 BASE_BUILD  := $(BASE)/src/build/bru
-LAYOUT      := $(BUILD)/eco
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow directory of OpenROAD-flow-scripts)
@@ -35,52 +66,59 @@ endif
 # ------------------------------------------------------------------------------
 
 .PHONY: synth outline floorplan place ci-flow check-floorplan check-constraints test-checks
-.PHONY: cts route finish views signoff congestion base eco
+.PHONY: cts route finish views signoff level-signoff congestion base eco spares
 
-synth:     $(BUILD)/synth/bru.v
-floorplan: $(BUILD)/grid/bru.odb
-place:     $(BUILD)/detail_place/bru.odb $(BUILD)/detail_place/layout.png
-cts:       $(BUILD)/cts/bru.odb
-route:     $(BUILD)/final/bru.odb
+synth:     $(BUILD)/synth/$(LEVEL).v
+floorplan: $(BUILD)/grid/$(LEVEL).odb
+place:     $(BUILD)/detail_place/$(LEVEL).odb $(BUILD)/detail_place/layout.png
+cts:       $(BUILD)/cts/$(LEVEL).odb
+route:     $(BUILD)/final/$(LEVEL).odb
 base:      $(BASE_BUILD)/final/bru.odb
-eco:       $(LAYOUT)/bru.odb
-finish:    $(LAYOUT)/bru.gds $(LAYOUT)/layout.png $(LAYOUT)/patch.png
+eco:       $(BUILD)/eco/bru.odb
+spares:    $(BUILD)/spares/$(LEVEL).odb
+finish:    $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/$(LAYOUT_STAGE).png
 
 # Legalization takes seconds, so CI judges the legal placement
-ci-flow: $(BUILD)/detail_place/bru.odb check-constraints check-floorplan test-checks
+ci-flow: $(BUILD)/detail_place/$(LEVEL).odb check-constraints check-floorplan test-checks
 
 # ------------------------------------------------------------------------------
 #  Stage inputs
 # ------------------------------------------------------------------------------
 
-RTL         := $(sort $(wildcard rtl/*.sv))
+# The derivative's top is rtl/bru.sv under another name, in its own folder
+RTL         := $(sort $(filter-out rtl/bru.sv,$(wildcard rtl/*.sv)) $(TOP_RTL))
 RTL_ORDERED := rtl/bru_pkg.sv $(filter-out rtl/bru_pkg.sv,$(RTL))
-SETTINGS    := flow/settings.tcl flow/load.tcl constraints/bru_func.sdc
+SETTINGS    := flow/settings.tcl $(LEVEL_SETTINGS) flow/load.tcl constraints/bru_func.sdc
+NETLIST     := $(BUILD)/synth/$(LEVEL).v
+DB           = $(BUILD)/$(1)/$(LEVEL).odb
 
-synth_inputs        := $(RTL) flow/config.mk flow/synth_canonicalize.tcl constraints/bru_func.sdc \
+synth_inputs        := $(RTL) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
+                       flow/synth_canonicalize.tcl constraints/bru_func.sdc \
                        scripts/checker_registers.tcl scripts/synth_report.py scripts/outline.py
-floorplan_inputs    := $(BUILD)/synth/bru.v flow/floorplan.tcl $(SETTINGS)
-scan_inputs         := $(BUILD)/floorplan/bru.odb flow/scan.tcl $(SETTINGS)
-grid_inputs         := $(BUILD)/scan/bru.odb flow/pdn.tcl $(SETTINGS)
-global_place_inputs := $(BUILD)/grid/bru.odb flow/place.tcl flow/scan_chains.tcl flow/tie_cells.tcl \
+floorplan_inputs    := $(NETLIST) flow/floorplan.tcl $(SETTINGS)
+scan_inputs         := $(call DB,floorplan) flow/scan.tcl $(SETTINGS)
+grid_inputs         := $(call DB,scan) flow/pdn.tcl $(SETTINGS)
+global_place_inputs := $(call DB,grid) flow/place.tcl flow/scan_chains.tcl flow/tie_cells.tcl \
                        $(SETTINGS)
-detail_place_inputs := $(BUILD)/global_place/bru.odb flow/detail_place.tcl $(SETTINGS)
+detail_place_inputs := $(call DB,global_place) flow/detail_place.tcl $(SETTINGS)
 TREE_SETTINGS       := $(SETTINGS) flow/load_tree.tcl
-cts_inputs          := $(BUILD)/detail_place/bru.odb flow/cts.tcl $(TREE_SETTINGS)
-global_route_inputs := $(BUILD)/cts/bru.odb flow/global_route.tcl $(TREE_SETTINGS)
-final_inputs        := $(BUILD)/global_route/bru.odb flow/detail_route.tcl $(TREE_SETTINGS)
+cts_inputs          := $(call DB,detail_place) flow/cts.tcl $(TREE_SETTINGS)
+global_route_inputs := $(call DB,cts) flow/global_route.tcl $(TREE_SETTINGS)
+final_inputs        := $(call DB,global_route) flow/detail_route.tcl $(TREE_SETTINGS)
 eco_inputs          := $(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $(BASE_BUILD)/synth/bru.v \
                        $(BASE_BUILD)/global_place/scan_chains.txt \
-                       $(BUILD)/synth/bru.v flow/eco.tcl scripts/eco_patch.py $(TREE_SETTINGS)
-gds_inputs          := $(LAYOUT)/bru.def
-congestion_inputs   := $(BUILD)/global_route/bru.odb scripts/congestion_map.tcl flow/settings.tcl
-views_inputs        := $(LAYOUT)/bru.odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
+                       $(NETLIST) flow/eco.tcl flow/spare_cells.tcl scripts/eco_patch.py $(TREE_SETTINGS)
+spares_inputs       := $(call DB,final) $(BUILD)/global_place/scan_chains.txt flow/spares.tcl \
+                       flow/spare_cells.tcl $(TREE_SETTINGS)
+gds_inputs          := $(LAYOUT)/$(LEVEL).def
+congestion_inputs   := $(call DB,global_route) scripts/congestion_map.tcl $(SETTINGS)
+views_inputs        := $(LAYOUT)/$(LEVEL).odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
                        constraints/bru_shift.sdc scripts/abstract_lef.py \
                        $(TREE_SETTINGS)
-power_inputs        := $(LAYOUT)/bru.odb constraints/bru_func.sdc design.json $(wildcard tb/*.sv) \
+power_inputs        := $(LAYOUT)/$(LEVEL).odb constraints/bru_func.sdc $(DESIGN_JSON) $(wildcard tb/*.sv) \
                        scripts/power_runs.py scripts/power_netlist.tcl scripts/power_report.tcl \
                        scripts/power_trace.sv scripts/gate_sim.py scripts/sg13g2_clock_gates.v \
-                       $(wildcard tests/cases/workload/* tests/cases/short_only/* tests/cases/idle/*)
+                       $(wildcard $(addprefix $(CASES)/,workload/* short_only/* idle/*))
 
 # A stage reruns when its stamp changes, and its stamp changes only with the
 # content of its inputs
@@ -99,40 +137,40 @@ LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS)
+        DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS)
 
-$(BUILD)/synth/bru.v: $(BUILD)/synth/inputs.sha256
+$(NETLIST): $(BUILD)/synth/inputs.sha256
 	$(TIMED) $(ORFS) clean_synth synth 2>&1 | tee $(BUILD)/synth/log.txt
 	cp $(ORFS_OUT)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/ihp-sg13g2/bru/base/synth_stat.txt $(BUILD)/synth/stat.txt
-	RTL="$(RTL_ORDERED)" LIBERTY="$(LIBERTY)" OUTPUT=$(BUILD)/synth/checker_registers.txt \
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/$(LEVEL)/base/synth_stat.txt $(BUILD)/synth/stat.txt
+	RTL="$(RTL_ORDERED)" LIBERTY="$(LIBERTY)" TOP=$(LEVEL) OUTPUT=$(BUILD)/synth/checker_registers.txt \
 	    yosys -q -c scripts/checker_registers.tcl
-	python3 scripts/synth_report.py $@ --checker-registers $(BUILD)/synth/checker_registers.txt \
+	python3 scripts/synth_report.py $@ --top $(LEVEL) --checker-registers $(BUILD)/synth/checker_registers.txt \
 	    | tee $(BUILD)/synth/cell_counts.txt
 
-outline: $(BUILD)/synth/bru.v
-	python3 scripts/outline.py $< --liberty $(LIBERTY)
+outline: $(NETLIST)
+	python3 scripts/outline.py $< --top $(LEVEL) --liberty $(LIBERTY)
 
 # ------------------------------------------------------------------------------
 #  Floorplan, scan, grid and placement
 # ------------------------------------------------------------------------------
 
-$(BUILD)/floorplan/bru.odb:    $(BUILD)/floorplan/inputs.sha256
+$(BUILD)/floorplan/$(LEVEL).odb:    $(BUILD)/floorplan/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/log.txt
 
-$(BUILD)/scan/bru.odb:         $(BUILD)/scan/inputs.sha256
+$(BUILD)/scan/$(LEVEL).odb:         $(BUILD)/scan/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan/log.txt
 
-$(BUILD)/grid/bru.odb:         $(BUILD)/grid/inputs.sha256
+$(BUILD)/grid/$(LEVEL).odb:         $(BUILD)/grid/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/grid/log.txt
 
-$(BUILD)/global_place/bru.odb: $(BUILD)/global_place/inputs.sha256
+$(BUILD)/global_place/$(LEVEL).odb: $(BUILD)/global_place/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/global_place/log.txt
 
-$(BUILD)/detail_place/bru.odb: $(BUILD)/detail_place/inputs.sha256
+$(BUILD)/detail_place/$(LEVEL).odb: $(BUILD)/detail_place/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place/log.txt
 
-$(BUILD)/detail_place/layout.png: $(BUILD)/detail_place/bru.odb scripts/layout_image.py
+$(BUILD)/detail_place/layout.png: $(call DB,detail_place) scripts/layout_image.py
 	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/detail_place/shapes.json
 	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/detail_place/shapes.json $@
 
@@ -140,15 +178,15 @@ $(BUILD)/detail_place/layout.png: $(BUILD)/detail_place/bru.odb scripts/layout_i
 #  Clock tree and routing
 # ------------------------------------------------------------------------------
 
-$(BUILD)/cts/bru.odb:          $(BUILD)/cts/inputs.sha256
+$(BUILD)/cts/$(LEVEL).odb:          $(BUILD)/cts/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/log.txt
 
 # The stage fails on any overflow, and on setup slack below ROUTE_SETUP_LIMIT
 # (-0.10 ns unless given on the command line)
-$(BUILD)/global_route/bru.odb: $(BUILD)/global_route/inputs.sha256
+$(BUILD)/global_route/$(LEVEL).odb: $(BUILD)/global_route/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route/log.txt
 
-$(BUILD)/final/bru.odb $(BUILD)/final/bru.def &: $(BUILD)/final/inputs.sha256
+$(call DB,final) $(BUILD)/final/$(LEVEL).def &: $(BUILD)/final/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/final/log.txt
 
 # ------------------------------------------------------------------------------
@@ -170,13 +208,23 @@ $(BASE_BUILD)/global_place/scan_chains.txt &: $(BASE)/src/Makefile
 
 # The patch is the changed registers' cones of the new netlist, written as
 # OpenROAD commands, and the stage places and routes it with the spares
-$(LAYOUT)/bru.odb $(LAYOUT)/bru.def $(LAYOUT)/scan_chains.txt &: $(LAYOUT)/inputs.sha256
-	python3 scripts/eco_patch.py $(BASE_BUILD)/synth/bru.v $(BUILD)/synth/bru.v --liberty $(LIBERTY) \
-	    --layout $(BASE_BUILD)/final/bru.def --output $(LAYOUT)/patch.json --tcl $(LAYOUT)/patch.tcl \
-	    2>&1 | tee $(LAYOUT)/log.txt
-	ECO_BASE=$(BASE_BUILD)/final/bru.odb ECO_PATCH=$(LAYOUT)/patch.tcl \
+$(BUILD)/eco/bru.odb $(BUILD)/eco/bru.def $(BUILD)/eco/scan_chains.txt &: $(BUILD)/eco/inputs.sha256
+	python3 scripts/eco_patch.py $(BASE_BUILD)/synth/bru.v $(NETLIST) --liberty $(LIBERTY) \
+	    --layout $(BASE_BUILD)/final/bru.def --output $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl \
+	    2>&1 | tee $(BUILD)/eco/log.txt
+	ECO_BASE=$(BASE_BUILD)/final/bru.odb ECO_PATCH=$(BUILD)/eco/patch.tcl \
 	    ECO_CHAINS_IN=$(BASE_BUILD)/global_place/scan_chains.txt \
-	    $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(LAYOUT)/log.txt
+	    $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/eco/log.txt
+
+# ------------------------------------------------------------------------------
+#  Spare cells on a routed layout
+# ------------------------------------------------------------------------------
+
+# The derivative is built by the whole flow, and its last stage places the
+# spare clusters of the lattice and routes their tie nets
+$(BUILD)/spares/$(LEVEL).odb $(BUILD)/spares/$(LEVEL).def $(BUILD)/spares/scan_chains.txt &: \
+        $(BUILD)/spares/inputs.sha256
+	$(TIMED) $(OPENROAD) flow/spares.tcl 2>&1 | tee $(BUILD)/spares/log.txt
 
 # The router's congestion map of a second global route of the stage's
 # database, for the run records. The heat map is filled only in a GUI
@@ -184,7 +232,7 @@ $(LAYOUT)/bru.odb $(LAYOUT)/bru.def $(LAYOUT)/scan_chains.txt &: $(LAYOUT)/input
 congestion: $(BUILD)/congestion/map.png
 
 $(BUILD)/congestion/map.png: $(BUILD)/congestion/inputs.sha256
-	QT_QPA_PLATFORM=offscreen CONGESTION_DB=$(BUILD)/global_route/bru.odb CONGESTION_OUT=$(BUILD)/congestion/map \
+	QT_QPA_PLATFORM=offscreen CONGESTION_DB=$(call DB,global_route) CONGESTION_OUT=$(BUILD)/congestion/map \
 	    THREADS=$(THREADS) openroad -gui -no_init scripts/congestion_map.tcl 2>&1 | tee $(BUILD)/congestion/log.txt
 
 # ------------------------------------------------------------------------------
@@ -204,50 +252,53 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 
 # The technology file names its LEFs relative to the DEF's folder. Read from
 # elsewhere, the GDS loses its vias with a warning only.
-$(LAYOUT)/bru.gds: $(BUILD)/gds/inputs.sha256
+$(LAYOUT)/$(LEVEL).gds: $(BUILD)/gds/inputs.sha256
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(BUILD)/gds/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(LAYOUT) \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map
-	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(TIMED) klayout -zz -rd design_name=bru \
-	    -rd in_def=$(LAYOUT)/bru.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(TIMED) klayout -zz -rd design_name=$(LEVEL) \
+	    -rd in_def=$(LAYOUT)/$(LEVEL).def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
 	    -rd out_file=$@ -rd tech_file=$(BUILD)/gds/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	    2>&1 | tee $(BUILD)/gds/log.txt
 
-$(LAYOUT)/layout.png: $(LAYOUT)/bru.gds scripts/layout_image.py
+$(LAYOUT)/layout.png: $(LAYOUT)/$(LEVEL).gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py layout $< $(PLATFORM_DIR)/sg13g2.lyp $@
 
-# Placement picture with the patch and the spare cells framed
-$(LAYOUT)/patch.png: $(LAYOUT)/bru.odb scripts/layout_image.py
-	$(OPENROAD_PY) scripts/layout_image.py dump $< $(LAYOUT)/shapes.json 'patch=eco_*,u_out/status_lost*' \
+# Placement pictures with the patch and the spare cells framed
+$(BUILD)/eco/eco.png: $(BUILD)/eco/bru.odb scripts/layout_image.py
+	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/eco/shapes.json 'patch=eco_*,u_out/status_lost*' \
 	    'spares=spare_*'
-	$(PYTHON_EXE) scripts/layout_image.py draw $(LAYOUT)/shapes.json $@
+	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/eco/shapes.json $@
+
+$(BUILD)/spares/spares.png: $(BUILD)/spares/$(LEVEL).odb scripts/layout_image.py
+	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/spares/shapes.json 'spares=spare_*'
+	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/spares/shapes.json $@
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------
 
 VIEWS      := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/,bru.lef bru.v bru_max.spef bru_min.spef bru_slow.lib bru_fast.lib \
-                bru_func.sdc bru_shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.lef .v _max.spef _min.spef _slow.lib _fast.lib _func.sdc _shift.sdc)
 
-views: $(VIEW_FILES) $(LAYOUT)/bru.gds
+views: $(VIEW_FILES) $(LAYOUT)/$(LEVEL).gds
 
-$(VIEWS)/bru.lef $(VIEWS)/bru.v &: $(VIEWS)/inputs.sha256
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v &: $(VIEWS)/inputs.sha256
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/log.txt
-	$(OPENROAD_PY) scripts/abstract_lef.py $(LAYOUT)/bru.odb $(VIEWS)/bru_raw.lef $(VIEWS)/bru.lef \
+	$(OPENROAD_PY) scripts/abstract_lef.py $(LAYOUT)/$(LEVEL).odb $(VIEWS)/$(LEVEL)_raw.lef $(VIEWS)/$(LEVEL).lef \
 	    2>&1 | tee -a $(VIEWS)/log.txt
 
 # One session for each corner and for each mode
-$(VIEWS)/bru_slow.lib: $(VIEWS)/bru_max.spef
-$(VIEWS)/bru_fast.lib: $(VIEWS)/bru_min.spef
-$(VIEWS)/bru_%.lib: $(VIEWS)/inputs.sha256
+$(VIEWS)/$(LEVEL)_slow.lib: $(VIEWS)/$(LEVEL)_max.spef
+$(VIEWS)/$(LEVEL)_fast.lib: $(VIEWS)/$(LEVEL)_min.spef
+$(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/inputs.sha256
 	VIEW=lib VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
 
-$(VIEWS)/bru_func.sdc $(VIEWS)/bru_shift.sdc: $(VIEWS)/bru_max.spef
-$(VIEWS)/bru_%.sdc: $(VIEWS)/inputs.sha256
+$(VIEWS)/$(LEVEL)_func.sdc $(VIEWS)/$(LEVEL)_shift.sdc: $(VIEWS)/$(LEVEL)_max.spef
+$(VIEWS)/$(LEVEL)_%.sdc: $(VIEWS)/inputs.sha256
 	VIEW=sdc VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
 
-$(VIEWS)/bru_%.spef: $(VIEWS)/inputs.sha256
+$(VIEWS)/$(LEVEL)_%.spef: $(VIEWS)/inputs.sha256
 	VIEW_RC=$* $(OPENROAD) flow/spef_view.tcl 2>&1 | tee $(VIEWS)/log_$*.txt
 
 # ------------------------------------------------------------------------------
@@ -265,28 +316,30 @@ SRAM_LIBS    = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(1).lib)
 # cells go with max RC and the fast cells with min RC.
 views-check: $(VIEW_FILES)
 	$(READ_BACK) lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    --lef $(VIEWS)/bru.lef --liberty $(CELL_LIB)_slow_1p08V_125C.lib --model $(VIEWS)/bru_slow.lib
+	    --lef $(VIEWS)/$(LEVEL).lef --liberty $(CELL_LIB)_slow_1p08V_125C.lib --model $(VIEWS)/$(LEVEL)_slow.lib
 	$(READ_BACK) lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    --lef $(VIEWS)/bru.lef --liberty $(CELL_LIB)_fast_1p32V_m40C.lib --model $(VIEWS)/bru_fast.lib
-	$(READ_BACK) netlist --netlist $(VIEWS)/bru.v --top bru \
+	    --lef $(VIEWS)/$(LEVEL).lef --liberty $(CELL_LIB)_fast_1p32V_m40C.lib --model $(VIEWS)/$(LEVEL)_fast.lib
+	$(READ_BACK) netlist --netlist $(VIEWS)/$(LEVEL).v --top $(LEVEL) \
 	    --liberty $(CELL_LIB)_slow_1p08V_125C.lib $(call SRAM_LIBS,slow_1p08V_125C)
 	for mode in func shift; do \
-	    $(READ_BACK) sta --netlist $(VIEWS)/bru.v --top bru --sdc $(VIEWS)/bru_$$mode.sdc --spef $(VIEWS)/bru_max.spef \
+	    $(READ_BACK) sta --netlist $(VIEWS)/$(LEVEL).v --top $(LEVEL) --sdc $(VIEWS)/$(LEVEL)_$$mode.sdc --spef $(VIEWS)/$(LEVEL)_max.spef \
 	        --liberty $(CELL_LIB)_slow_1p08V_125C.lib $(call SRAM_LIBS,slow_1p08V_125C); \
-	    $(READ_BACK) sta --netlist $(VIEWS)/bru.v --top bru --sdc $(VIEWS)/bru_$$mode.sdc --spef $(VIEWS)/bru_min.spef \
+	    $(READ_BACK) sta --netlist $(VIEWS)/$(LEVEL).v --top $(LEVEL) --sdc $(VIEWS)/$(LEVEL)_$$mode.sdc --spef $(VIEWS)/$(LEVEL)_min.spef \
 	        --liberty $(CELL_LIB)_fast_1p32V_m40C.lib $(call SRAM_LIBS,fast_1p32V_m55C); \
 	done
 
 # Pin table of the interface specification, from the hand-off abstract
 .PHONY: pin-table
-pin-table: $(VIEWS)/bru.lef
-	python3 scripts/pin_table.py $< doc/pin_table.rst
+PIN_TABLE := doc/pin_table$(if $(filter-out bru,$(LEVEL)),_$(LEVEL)).rst
+
+pin-table: $(VIEWS)/$(LEVEL).lef
+	python3 scripts/pin_table.py $< $(PIN_TABLE)
 
 # ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
 
-CHECK_DB ?= $(BUILD)/detail_place/bru.odb
+CHECK_DB ?= $(call DB,detail_place)
 
 check-constraints: $(CHECK_DB)
 	for mode in func shift; do \
@@ -314,7 +367,7 @@ test-checks: $(CHECK_DB)
 #  Verification
 # ------------------------------------------------------------------------------
 
-SIGNOFF := signoff run signoff/bru.toml -j $(THREADS)
+SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(THREADS)
 
 .PHONY: ci cases-current unit-tests bench checkers early own-checks
 
@@ -332,30 +385,51 @@ bench: cases-current
 checkers: cases-current
 	$(TIMED) python3 scripts/checker_bench.py --work build/checkers --jobs 4
 
-early: $(BUILD)/detail_place/bru.odb
-	$(SIGNOFF) --early $(BUILD)/detail_place/bru.odb --out build/signoff_early
+early: $(call DB,detail_place)
+	$(SIGNOFF) --early $(call DB,detail_place) --out build/signoff_early
 
-own-checks: $(BUILD)/synth/bru.v
-	python3 scripts/ungated_flops.py $(BUILD)/synth/bru.v --limit 100
+own-checks: $(NETLIST)
+	python3 scripts/ungated_flops.py $(NETLIST) --top $(LEVEL) --limit 100
 	python3 scripts/reset_xsim.py
 
-# The test command of the project: what every landing must pass
-ci: unit-tests bench checkers ci-flow early own-checks
+# The test command of the project: what every landing must pass, at each level
+.PHONY: level-ci
+ci: unit-tests
+	$(MAKE) --no-print-directory LEVEL=bru level-ci
+	$(MAKE) --no-print-directory LEVEL=bru_l3 level-ci
+
+level-ci: bench checkers ci-flow early own-checks
 
 # ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_OUT := build/signoff/bru
+SIGNOFF_OUT := build/signoff/$(LEVEL)
 POWER_OUT   := $(BUILD)/power
 POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.power)
 
 .PHONY: final-checks check-ungated power check-power check-reset check-scan check-em check-clock
 
-# The whole build to GDS and the hand-off views, the sign-off run, the views
-# read back and the project's own final checks. Every part runs, and the
-# target fails if any part failed.
-signoff: $(LAYOUT)/bru.gds $(LAYOUT)/layout.png $(LAYOUT)/patch.png views
+# Both levels side by side, each with its own log, at their pinned thread
+# counts. The target fails if either level failed.
+signoff:
+	mkdir -p build
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level level-signoff > build/signoff_$$level.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do \
+	    echo "== $$level (build/signoff_$$level.log)"; \
+	    grep -E '^SIGNOFF |^clock_skew:|^(power|em|scan|reset|ungated)[a-z_]*:|Error|\*\*\*' build/signoff_$$level.log || true; \
+	done; \
+	exit $$status
+
+# The whole build of one level to GDS and the hand-off views, the sign-off
+# run, the views read back and the project's own final checks. Every part
+# runs, and the target fails if any part failed.
+level-signoff: $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/$(LAYOUT_STAGE).png views
 	status=0; \
 	$(TIMED) $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k views-check final-checks || status=1; \
@@ -363,8 +437,8 @@ signoff: $(LAYOUT)/bru.gds $(LAYOUT)/layout.png $(LAYOUT)/patch.png views
 
 final-checks: check-ungated check-power check-reset check-scan check-em check-clock
 
-check-ungated: $(BUILD)/synth/bru.v
-	python3 scripts/ungated_flops.py $< --limit 100
+check-ungated: $(NETLIST)
+	python3 scripts/ungated_flops.py $< --top $(LEVEL) --limit 100
 
 # Full-load, short-only and idle power of the routed netlist, with activity
 # from its own gate-level bench and parasitics extracted from the database
@@ -372,8 +446,8 @@ power: $(POWER_RUNS)
 	python3 scripts/power_groups.py $(POWER_RUNS)
 
 $(POWER_RUNS) &: $(POWER_OUT)/inputs.sha256
-	python3 scripts/power_runs.py --odb $(LAYOUT)/bru.odb --clock-tree --extract --work $(POWER_OUT) \
-	    --jobs $(THREADS)
+	python3 scripts/power_runs.py --odb $(LAYOUT)/$(LEVEL).odb --design $(DESIGN_JSON) --clock-tree --extract \
+	    --work $(POWER_OUT) --jobs $(THREADS)
 
 check-power: power
 	python3 scripts/power_ratio.py --full $(POWER_OUT)/workload.power --short $(POWER_OUT)/short_only.power \
@@ -382,11 +456,11 @@ check-power: power
 check-reset:
 	python3 scripts/reset_xsim.py
 
-check-scan: $(LAYOUT)/bru.odb
-	python3 scripts/scan_shift.py $< --chains $(LAYOUT)/scan_chains.txt
+check-scan: $(LAYOUT)/$(LEVEL).odb
+	python3 scripts/scan_shift.py $< --chains $(LAYOUT)/scan_chains.txt --top $(LEVEL) --work $(BUILD)/checks/scan_shift
 
 # Reads the supply currents of the last sign-off run
-check-em: $(LAYOUT)/bru.odb
+check-em: $(LAYOUT)/$(LEVEL).odb
 	python3 scripts/em_check.py --odb $< $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
 
 # Flip-flop clock skew at the slow, typical and fast corners, each in a
@@ -397,7 +471,7 @@ SKEW_BUDGET_slow    := 0.40
 SKEW_BUDGET_typical := 0.25
 SKEW_BUDGET_fast    := 0.17
 
-check-clock: $(LAYOUT)/bru.odb
+check-clock: $(LAYOUT)/$(LEVEL).odb
 	mkdir -p $(CLOCK_OUT)
 	rm -f $(CLOCK_OUT)/summary.txt
 	status=0; \

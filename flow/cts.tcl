@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load_tree.tcl]
-load_stage $build_dir/detail_place/bru.odb
+load_stage $build_dir/detail_place/$design.odb
 free_scan_enable_setup
 
 set_dont_use $dont_use_cells
@@ -525,4 +525,4 @@ foreach pin $sram_clock_pins {
     puts [format "%-55s %.3f ns, %.3f ns ahead of the mean" $name $arrival [expr {$flop_mean - $arrival}]]
 }
 
-write_db $build_dir/cts/bru.odb
+write_db $build_dir/cts/$design.odb

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage $build_dir/global_place/bru.odb
+load_stage $build_dir/global_place/$design.odb
 
 set_dont_use $dont_use_cells
 
@@ -32,7 +32,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cell_usage
 
-write_db $build_dir/detail_place/bru.odb
+write_db $build_dir/detail_place/$design.odb
 
 # ------------------------------------------------------------------------------
 #  Routability probe

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load_tree.tcl]
-load_tree_stage $build_dir/global_route/bru.odb
+load_tree_stage $build_dir/global_route/$design.odb
 
 set final_dir $build_dir/final
 file mkdir $final_dir
@@ -49,8 +49,8 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 # Written before any extraction, which drops the router's patches
-write_db  $final_dir/bru.odb
-write_def $final_dir/bru.def
+write_db  $final_dir/$design.odb
+write_def $final_dir/$design.def
 
 # ------------------------------------------------------------------------------
 #  Reports
@@ -63,9 +63,9 @@ if {![design_is_routed]} {
 
 # Extracted parasitics reach the timer through a SPEF, read for each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/bru.spef
+write_spef $final_dir/$design.spef
 foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $final_dir/bru.spef
+    read_spef -corner $corner $final_dir/$design.spef
 }
 report_corner_slack
 # Worst hold slack with its sign: the margin left over the repair's estimate

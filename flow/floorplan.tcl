@@ -13,8 +13,8 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
 }
-read_verilog $build_dir/synth/bru.v
-link_design bru
+read_verilog $build_dir/synth/$design.v
+link_design $design
 source $platform_dir/setRC.tcl
 read_sdc $func_sdc
 
@@ -247,4 +247,4 @@ foreach name $bottom_names {
 # ------------------------------------------------------------------------------
 
 report_design_area
-write_db $build_dir/floorplan/bru.odb
+write_db $build_dir/floorplan/$design.odb

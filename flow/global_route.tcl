@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load_tree.tcl]
-load_tree_stage $build_dir/cts/bru.odb
+load_tree_stage $build_dir/cts/$design.odb
 
 set_dont_use $dont_use_cells
 file mkdir $build_dir/global_route
@@ -80,7 +80,7 @@ report_corner_slack
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cell_usage
-write_db $build_dir/global_route/bru.odb
+write_db $build_dir/global_route/$design.odb
 
 # ------------------------------------------------------------------------------
 #  Gate to detailed routing

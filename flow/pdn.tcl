@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage $build_dir/scan/bru.odb
+load_stage $build_dir/scan/$design.odb
 
 # ------------------------------------------------------------------------------
 #  Supply nets
@@ -58,4 +58,4 @@ pdngen
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
-write_db $build_dir/grid/bru.odb
+write_db $build_dir/grid/$design.odb

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage $build_dir/floorplan/bru.odb
+load_stage $build_dir/floorplan/$design.odb
 
 # ------------------------------------------------------------------------------
 #  Scan replacement
@@ -30,4 +30,4 @@ if {[llength $plain]} {
     error "[llength $plain] flip-flops are not $scan_flop, first [lindex $plain 0]"
 }
 report_cell_usage
-write_db $build_dir/scan/bru.odb
+write_db $build_dir/scan/$design.odb

@@ -6,8 +6,11 @@
 #  Run
 # ------------------------------------------------------------------------------
 
+# LEVEL names the design: bru, or a derivative whose own settings follow at
+# the end of this file
+set design              [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bru"}]
 set threads             8
-set build_dir           [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bru"}]
+set build_dir           [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set func_sdc            constraints/bru_func.sdc
 # Release 1.1 is the ECO of the release 1.0 layout, so the views and checks
 # read the ECO stage's database
@@ -128,3 +131,11 @@ set place_density       0.62
 set utilization_limit   0.63
 set setup_margin        0.0
 set max_utilization     80
+
+# ------------------------------------------------------------------------------
+#  Derivative
+# ------------------------------------------------------------------------------
+
+if {$design ne "bru"} {
+    source [file join [file dirname [info script]] $design settings.tcl]
+}

@@ -9,7 +9,7 @@ set rc_corner $::env(VIEW_RC)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-read_db $layout_dir/bru.odb
+read_db $layout_dir/$design.odb
 
 # ------------------------------------------------------------------------------
 #  RC corner
@@ -29,4 +29,4 @@ lassign [dict get $rc_corner_factors $rc_corner] res_factor cc_factor gndc_facto
 # is written in a session of its own
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 adjust_rc -res_factor $res_factor -cc_factor $cc_factor -gndc_factor $gndc_factor
-write_spef $views_dir/bru_$rc_corner.spef
+write_spef $views_dir/${design}_$rc_corner.spef

@@ -24,13 +24,13 @@ read_liberty $platform_dir/lib/$cell_lib.lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
-read_db $layout_dir/bru.odb
+read_db $layout_dir/$design.odb
 
 # The timer uses extracted parasitics only once they are read as SPEF, so
 # each model reads its corner's hand-off SPEF: max RC with the slow cells and
 # min RC with the fast ones
 set rc_corner [dict get {slow max fast min} $corner]
-read_spef $views_dir/bru_$rc_corner.spef
+read_spef $views_dir/${design}_$rc_corner.spef
 
 # ------------------------------------------------------------------------------
 #  Constraints
@@ -51,7 +51,7 @@ if {$view eq "lib"} {
         if {![string match "set_driving_cell *" [string trim $line]]} { lappend lines $line }
     }
     close $source
-    set sdc_file $views_dir/bru_${mode}_${corner}_undriven.sdc
+    set sdc_file $views_dir/${design}_${mode}_${corner}_undriven.sdc
     set sink [open $sdc_file w]
     puts $sink [join $lines "\n"]
     close $sink
@@ -63,8 +63,8 @@ read_sdc $sdc_file
 # ------------------------------------------------------------------------------
 
 if {$view eq "lib"} {
-    write_timing_model -library_name bru_$corner -cell_name bru $views_dir/bru_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
     file delete $sdc_file
 } else {
-    write_sdc -no_timestamp $views_dir/bru_$mode.sdc
+    write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
 }

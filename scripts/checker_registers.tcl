@@ -2,15 +2,17 @@
 #  checker_registers.tcl   registers that only assertions read
 # ==============================================================================
 
-# Run in Yosys (yosys -c) with RTL, LIBERTY and OUTPUT in the environment.
+# Run in Yosys (yosys -c) with RTL, LIBERTY, OUTPUT and optionally TOP in the
+# environment.
 # The RTL is elaborated with its assertions, and every register that vanishes
 # once the assertion cells are removed is listed as checker state.
 
 yosys -import
 
 read_liberty -lib {*}$::env(LIBERTY)
-read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --top bru {*}$::env(RTL)
-hierarchy -check -top bru
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "bru"}]
+read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --top $top {*}$::env(RTL)
+hierarchy -check -top $top
 yosys proc
 flatten
 opt_clean -purge
@@ -27,7 +29,7 @@ set after [tee -q -s result.string select -list {*}$flops]
 set checker {}
 foreach cell [split [string trim $before] "\n"] {
     if {$cell ni [split [string trim $after] "\n"]} {
-        regsub {^bru/} $cell {} name
+        regsub "^$top/" $cell {} name
         regsub -all {\$flatten\\} $name {} name
         regsub {\$driver\$} $name {} name
         lappend checker $name

@@ -53,7 +53,7 @@ if {[info exists ::env(CLOCK_NETLIST)]} {
     link_design $::env(CLOCK_TOP)
     set parasitics "none, netlist without layout"
 } else {
-    set design [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$layout_dir/bru.odb"}]
+    set design [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$layout_dir/$design.odb"}]
     read_db [need_file $design]
     source [need_file $platform_dir/setRC.tcl]
     extract_parasitics -ext_model_file [need_file $platform_dir/rcx_patterns.rules]

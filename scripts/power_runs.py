@@ -100,6 +100,11 @@ def main():
                    "--output-split", "20000", "--output-split-cfuncs", "2000", "--output-split-ctrace", "2000",
                    "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "--Mdir", str(build),
                    str(SCRIPTS / "power_trace.sv")]
+        # The bench's own defines pick its DUT and case folder
+        defines = bench.get("defines", [])
+        if isinstance(defines, dict):
+            defines = [f"{name}={value}" for name, value in defines.items()]
+        command += [f"-D{define}" for define in defines]
         command += [str(path) for path in bench_files] + [str(netlist)]
         command += [str(path) for path in cell_models(work) + macro_models()]
         run(command, work / "verilator.log", 3600)

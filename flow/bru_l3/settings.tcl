@@ -1,0 +1,27 @@
+# ==============================================================================
+#  settings.tcl            flow settings of the derivative bru_l3
+# ==============================================================================
+
+# Read after flow/settings.tcl, whose values hold where not set here
+
+# ------------------------------------------------------------------------------
+#  Run
+# ------------------------------------------------------------------------------
+
+# Seven threads, so that bru at eight and bru_l3 fit the 15 cores together
+set threads             7
+# The routed layout gets its spare clusters in a stage of its own, which the
+# views and checks read
+set layout_dir          $build_dir/spares
+
+# ------------------------------------------------------------------------------
+#  Floorplan: outline
+# ------------------------------------------------------------------------------
+
+# Frozen with the first synthesis at LANES = 3. H comes from scripts/outline.py
+# at 53 % of the synthesized area, W = 1.5 H, and the notch is 0.4 W by 0.45 H.
+set die_width           1882.50
+set die_height          1255.00
+set notch_width         753.00
+set notch_height        564.75
+
