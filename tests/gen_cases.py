@@ -2,7 +2,10 @@
 # -----------------------------------------------------------------------------
 # gen_cases.py  Stimulus and expected words of the bench runs
 # -----------------------------------------------------------------------------
-"""Writes tests/cases/<run>/stim.hex and expect.hex for every run of tb/bru_tb.sv.
+"""Writes stim.hex and expect.hex of every run of tb/bru_tb.sv, at each level.
+
+The cases of bru go to tests/cases/<run>/ and those of bru_l3, with 84 taps,
+to tests/cases/bru_l3/<run>/. --lanes picks one level.
 
 Both files are read with $readmemh, so lines starting with // are comments.
 
@@ -54,8 +57,16 @@ from model import bru_model as bm  # noqa: E402
 
 SLOT = 28
 
-# The lane count follows the RTL's default, so vectors and design agree
+# The lane count of each level follows its RTL, so vectors and design agree
 LANES = int(re.search(r"LANES_DEFAULT\s*=\s*(\d+)", (ROOT / "rtl" / "bru_pkg.sv").read_text()).group(1))
+LANES_L3 = int(re.search(r"parameter int LANES = (\d+)", (ROOT / "rtl" / "derived" / "bru_l3.sv").read_text()).group(1))
+
+# Case folder of each level, by lane count
+CASES = ROOT / "tests" / "cases"
+FOLDERS = {
+    LANES: CASES,
+    LANES_L3: CASES / "bru_l3",
+}
 RESET_CYCLES = 16
 LATENCY_ESTIMATE = 130
 RUN_BUDGET = 46000
@@ -786,9 +797,13 @@ def run_statistics(case: Case):
     merged_pri(case, weak_scene(), pulse)
     merged_pri(case, weak_scene(), pulse, long_during={150: lambda: case.write(bm.REG["OV_START"], [32, 63])})
 
-    # Widened window: statistics written directly again
-    merged_pri(case, weak_scene(), pulse)
-    merged_pri(case, weak_scene(), pulse, long_during={100: lambda: case.registers(long_shift=8)})
+    # Widened window: statistics written directly again, then smoothed. At
+    # three lanes the smoothed PRI would take the run over its budget, so it
+    # is left out and the long_shift change moves into the direct one.
+    new_shift = {100: lambda: case.registers(long_shift=8)}
+    if case.lanes < 3:
+        merged_pri(case, weak_scene(), pulse)
+    merged_pri(case, weak_scene(), pulse, long_during=new_shift)
 
     # Strong clutter in both sweeps, so the cross products reach the top bits
     # of the multiplier. The noise power is read halfway through 40 noise
@@ -1034,26 +1049,33 @@ RUNS = {
 
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--lanes", type=int, choices=sorted(FOLDERS),
+                        help="the level of this lane count alone (default: every level)")
+    parser.add_argument("--out", type=pathlib.Path, help="folder in place of the level's own, with --lanes")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk, write nothing")
-    parser.add_argument("--lanes", type=int, default=LANES)
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
+    if arguments.out and arguments.lanes is None:
+        parser.error("--out needs --lanes")
 
+    levels = [arguments.lanes] if arguments.lanes else sorted(FOLDERS)
     stale = []
-    for name in arguments.runs:
-        case = Case(name, arguments.lanes)
-        RUNS[name](case)
-        folder = arguments.out / name
-        for file_name, text in case.files().items():
-            path = folder / file_name
-            if arguments.check:
-                if not path.exists() or path.read_text() != text:
-                    stale.append(str(path))
-                continue
-            folder.mkdir(parents=True, exist_ok=True)
-            path.write_text(text)
-        print(f"{name}: {len(case.lines)} lines, about {case.drain()} cycles")
+    for lanes in levels:
+        out = arguments.out or FOLDERS[lanes]
+        print(f"{out.relative_to(ROOT) if out.is_relative_to(ROOT) else out} ({SLOT * lanes} taps)")
+        for name in arguments.runs:
+            case = Case(name, lanes)
+            RUNS[name](case)
+            folder = out / name
+            for file_name, text in case.files().items():
+                path = folder / file_name
+                if arguments.check:
+                    if not path.exists() or path.read_text() != text:
+                        stale.append(str(path))
+                    continue
+                folder.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+            print(f"    {name}: {len(case.lines)} lines, about {case.drain()} cycles")
     if stale:
         print("out of date: " + " ".join(stale))
         return 1
