@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+// Level under test and its case folder
+`ifndef DUT
+`define DUT bru
+`endif
+`ifndef CASES
+`define CASES "tests/cases"
+`endif
+
 module bru_tb;
 
   // ---------------------------------------------------------------------------
@@ -67,7 +75,7 @@ module bru_tb;
   logic        test_mode_i = 1'b0;
   logic [7:0]  scan_out_o;
 
-  bru dut (
+  `DUT dut (
     .clk_i           (clk_i),
     .rst_ni          (rst_ni),
     .s_axis_tdata_i  (s_axis_tdata_i),
@@ -309,8 +317,8 @@ module bru_tb;
     for (int index = 0; index < EXPECT_DEPTH; index++) begin
       expect_memory[index] = '1;
     end
-    $readmemh($sformatf("tests/cases/%s/stim.hex", test_name), stim_memory);
-    $readmemh($sformatf("tests/cases/%s/expect.hex", test_name), expect_memory);
+    $readmemh($sformatf("%s/%s/stim.hex", `CASES, test_name), stim_memory);
+    $readmemh($sformatf("%s/%s/expect.hex", `CASES, test_name), expect_memory);
     while (stim_count < STIM_DEPTH && stim_memory[stim_count] != '1) begin
       stim_count++;
     end

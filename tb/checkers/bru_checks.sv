@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT bru
+`endif
+
 module bru_check_summary (
   input logic clk_i
 );
@@ -18,11 +22,11 @@ endmodule
 // Block level
 // -----------------------------------------------------------------------------
 
-bind bru bru_check_summary u_check_summary (
+bind `DUT bru_check_summary u_check_summary (
   .clk_i (clk_i)
 );
 
-bind bru bru_sweep_check u_sweep_check (
+bind `DUT bru_sweep_check u_sweep_check (
   .clk_i         (clk_i),
   .rst_ni        (rst_n),
   .long_start_i  (long_start),
@@ -32,7 +36,7 @@ bind bru bru_sweep_check u_sweep_check (
   .in_noise_i    (u_parser.in_noise)
 );
 
-bind bru bru_schedule_check u_schedule_check (
+bind `DUT bru_schedule_check u_schedule_check (
   .clk_i          (clk_i),
   .rst_ni         (rst_n),
   .phase_i        (phase),
