@@ -327,6 +327,21 @@ unit-tests:
 bench: cases-current
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+# The three-lane derivative's bench, checker bench and reset simulation, from
+# its own design description and case folder
+L3_SIGNOFF := signoff run signoff/bru_l3.toml -j $(THREADS)
+
+.PHONY: bench-bru_l3 checkers-bru_l3 reset-bru_l3
+
+bench-bru_l3: cases-current
+	$(L3_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_l3_bench
+
+checkers-bru_l3: cases-current
+	$(TIMED) python3 scripts/checker_bench.py --design design_bru_l3.json --work build/checkers_bru_l3 --jobs 4
+
+reset-bru_l3:
+	python3 scripts/reset_xsim.py --design design_bru_l3.json --work build/checks/reset_xsim_bru_l3
+
 # The bench with the bound checkers of tb/checkers, one build for every run.
 # The sign-off never reads it, because its benches may not reach inside.
 checkers: cases-current

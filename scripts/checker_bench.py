@@ -5,7 +5,9 @@
 """Builds tb/bru_tb.sv with the checkers of tb/checkers and runs every bench run.
 
 The checkers reach inside the design, which the sign-off bench may not do, so
-they are built here and never listed in design.json. A run passes when it
+they are built here and never listed in design.json. --design names the
+level's design description, whose bench defines give the DUT and the case
+folder (design_bru_l3.json for bru_l3, design.json by default). A run passes when it
 prints BENCH PASS and CHECK SUMMARY 0 failures, with no BENCH FAIL or CHECK
 FAIL line and no simulator error. --replace swaps one RTL file for a copy of
 the same name, for the bad inputs of tests/test_checkers.py.
@@ -23,6 +25,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
+DESIGN = ROOT / "design.json"
 
 CHECKERS = [
     "tb/checkers/bru_check_pkg.sv",
@@ -71,8 +74,15 @@ class RunResult:
 # Sources
 # -----------------------------------------------------------------------------
 
-def design():
-    return json.loads((ROOT / "design.json").read_text())
+def design(description=DESIGN):
+    return json.loads((ROOT / description).read_text())
+
+
+def defines(spec):
+    values = spec["bench"].get("defines") or {}
+    if not isinstance(values, dict):
+        raise BenchError(f"bench defines must map names to values, found {values!r}")
+    return [f"-D{name}={value}" for name, value in values.items()]
 
 
 def sram_models():
@@ -83,8 +93,8 @@ def sram_models():
     return [folder / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [folder / f"{macro}.v" for macro in MACROS]
 
 
-def sources(replacements=()):
-    spec = design()
+def sources(replacements=(), description=DESIGN):
+    spec = design(description)
     swaps = {Path(path).name: Path(path).resolve() for path in replacements}
     rtl = [ROOT / path for path in spec["files"]]
     unused = set(swaps) - {path.name for path in rtl}
@@ -103,17 +113,18 @@ def sources(replacements=()):
 # Build and runs
 # -----------------------------------------------------------------------------
 
-def build(work, replacements=(), jobs=4):
+def build(work, replacements=(), jobs=4, description=DESIGN):
     if not shutil.which("verilator"):
         raise BenchError("verilator is not on the PATH")
-    files = sources(replacements)
+    spec = design(description)
+    files = sources(replacements, description)
     work = Path(work)
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-j", str(jobs),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
-               "--top-module", design()["bench"]["top"], "--Mdir", str(work), "-o", "bench"]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", *defines(spec),
+               "--top-module", spec["bench"]["top"], "--Mdir", str(work), "-o", "bench"]
     command += [str(path) for path in files]
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=BUILD_TIMEOUT)
@@ -151,8 +162,8 @@ def run(binary, plusargs, period_ns):
     return outcome
 
 
-def run_all(binary):
-    spec = design()
+def run_all(binary, description=DESIGN):
+    spec = design(description)
     period = spec["clocks"][0]["period_ns"]
     return [run(binary, plusargs, period) for plusargs in spec["bench"]["plusargs"]]
 
@@ -163,6 +174,7 @@ def run_all(binary):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--design", type=Path, default=DESIGN, help="design description of the level")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checkers")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--replace", type=Path, action="append", default=[],
@@ -171,13 +183,13 @@ def main():
 
     start = time.monotonic()
     try:
-        binary = build(args.work, args.replace, args.jobs)
-    except BenchError as error:
+        binary = build(args.work, args.replace, args.jobs, args.design)
+    except (BenchError, OSError, KeyError, json.JSONDecodeError) as error:
         print(f"checker bench: {error}")
         return 1
     built = time.monotonic()
 
-    results = run_all(binary)
+    results = run_all(binary, args.design)
     failed = 0
     for outcome in results:
         if outcome.passed:

@@ -35,7 +35,7 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "reset_xsim"))
     args = parser.parse_args()
 
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     try:
         if shutil.which("iverilog") is None or shutil.which("vvp") is None:
             raise RuntimeError("Icarus Verilog (iverilog, vvp) is not on the PATH")

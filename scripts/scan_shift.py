@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
 import random
 import re
 import shutil
@@ -88,13 +89,15 @@ def main():
     lengths_source = parser.add_mutually_exclusive_group(required=True)
     lengths_source.add_argument("--lengths", help="comma-separated length of chains 0 to 7")
     lengths_source.add_argument("--chains", help="chain report of the stitching ('chain N length L ...' lines)")
-    parser.add_argument("--top", default="bru")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description of the level")
+    parser.add_argument("--top", help="module under test (default: the design's top)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "scan_shift"))
     args = parser.parse_args()
 
     work = Path(args.work)
     try:
+        top = args.top or json.loads(Path(args.design).read_text())["top"]
         lengths = read_lengths(args)
         if not Path(args.netlist).exists():
             raise ValueError(f"missing netlist {args.netlist}")
@@ -105,7 +108,7 @@ def main():
         netlist = Path(args.netlist).resolve()
         if netlist.suffix == ".odb":
             netlist = write_netlist(netlist, work)
-    except (ValueError, OSError, SimulationError) as error:
+    except (ValueError, OSError, KeyError, SimulationError) as error:
         print(f"scan_shift: cannot run: {error}", file=sys.stderr)
         return 2
 
@@ -121,7 +124,7 @@ def main():
 
     # Compile and shift
     image = work / "scan_shift.vvp"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DDUT={args.top}", "-s", "scan_shift_tb",
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DDUT={top}", "-s", "scan_shift_tb",
                "-o", str(image), str(BENCH), str(netlist)] + [str(path) for path in models]
     compiled = subprocess.run(command, capture_output=True, text=True, timeout=1200)
     (work / "compile.log").write_text(" ".join(command) + "\n" + compiled.stdout + compiled.stderr)
