@@ -2,6 +2,7 @@
 # test_reset_xsim.py  Four-state reset check on small cases
 # -----------------------------------------------------------------------------
 
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -41,3 +42,17 @@ def test_valid_held_by_its_own_gate(tmp_path):
     assert result.returncode == 1
     assert "u_valid_gate has enable x" in result.stdout
     assert "m_axis_tvalid_o is x" in result.stdout
+
+
+# At bru_l3 the derived top is the module under test, so a description that
+# leaves its file out cannot compile
+def test_level_top_from_design(tmp_path):
+    design = json.loads((ROOT / "design_bru_l3.json").read_text())
+    design["files"] = [path for path in design["files"] if not path.endswith("bru_l3.sv")]
+    description = tmp_path / "design.json"
+    description.write_text(json.dumps(design))
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "reset_xsim.py"), "--design", str(description),
+                             "--work", str(tmp_path / "work")], capture_output=True, text=True, timeout=600)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "iverilog failed" in result.stderr
+    assert "-DDUT=bru_l3" in (tmp_path / "work" / "compile.log").read_text()

@@ -2,9 +2,12 @@
 # test_scan_shift.py  Scan shift simulation on a small stitched netlist
 # -----------------------------------------------------------------------------
 
+import json
 import subprocess
 import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "scan_shift"
@@ -40,3 +43,16 @@ def test_lengths_missing_a_chain(tmp_path):
                             capture_output=True, text=True, timeout=600)
     assert result.returncode == 2
     assert "3 chain lengths given" in result.stderr
+
+
+# The top comes from the level's design description unless --top names one
+@pytest.mark.parametrize("top, code", [("scan_case", 0), ("bru_l3", 2)])
+def test_top_from_design(tmp_path, top, code):
+    design = tmp_path / "design.json"
+    design.write_text(json.dumps({"top": top}))
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "scan_shift.py"), str(CASES / "stitched.v"),
+                             "--design", str(design), "--chains", str(CASES / "chains.txt"),
+                             "--work", str(tmp_path / "work")],
+                            capture_output=True, text=True, timeout=600)
+    assert result.returncode == code, result.stdout + result.stderr
+    assert f"-DDUT={top}" in (tmp_path / "work" / "compile.log").read_text()
