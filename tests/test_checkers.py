@@ -81,3 +81,15 @@ def test_bad_input_fails_on_its_check(outcomes, name):
     assert not any(result.bench_failures for result in results), describe(results)
     fired = set().union(*(result.checks for result in results))
     assert fired == EXPECTED[name], describe(results)
+
+
+# At bru_l3 the block-level binds follow the DUT define, so the sweep check
+# fires on the parser's padding term there as well
+def test_bad_input_fails_at_bru_l3(tmp_path):
+    design = "design_bru_l3.json"
+    binary = checker_bench.build(tmp_path, [bad_input("long_open_pad_inverted")], JOBS, design)
+    results = checker_bench.run_all(binary, design)
+    assert len(results) == len(checker_bench.design(design)["bench"]["plusargs"])
+    assert all(result.finished and not result.errors and not result.bench_failures for result in results), \
+        describe(results)
+    assert set().union(*(result.checks for result in results)) == {"long_open_span"}, describe(results)
