@@ -768,3 +768,47 @@ without a load are removed. Only the new cells are placed, with every other
 cell locked, and only the nets whose pins changed are routed again. The
 ``equiv`` check of the sign-off then proves the patched layout against the
 new netlist, and ``rtl`` against the RTL.
+
+15. Verification
+================
+
+The self-checking testbench offers the stimulus of a run to the block and
+compares every output word with the words that the reference model expects
+for it. Both files of a run are written by ``tests/gen_cases.py``, which keeps
+each run under 46,000 cycles as it estimates them, and the testbench stops a
+run at 50,000 cycles. The defines ``DUT`` and ``CASES`` select the level and
+its case folder. Without them the testbench runs ``bru`` on
+``tests/cases``, and ``bru_l3`` is run on ``tests/cases/bru_l3``, whose cases
+are written for 84 taps.
+
+A long sweep of ``bru_l3`` carries 28 more samples (784 cycles), and the
+setup of each run loads 28 more taps. The statistics run of ``bru_l3`` would
+therefore reach about 46,300 cycles, so it leaves out the smoothed PRI on
+the widened window and keeps the rest of its sequence. The runs and their
+lengths in the testbench at both lane counts are listed below.
+
+================  ===============================================  ==============  ==============
+Run               Content                                          Cycles at       Cycles at
+                                                                   ``LANES`` = 2   ``LANES`` = 3
+================  ===============================================  ==============  ==============
+``workload``      Four merged PRIs at 128 bins, the full-load      39,608          42,773
+                  power window
+``short_only``    Eight short-only PRIs at 128 bins                30,666          30,695
+``idle``          Register accesses without sweeps                 24,817          24,846
+``reset``         Resets in mid-sweep, in mid-packet and in test   34,584          36,965
+                  mode, with an access after each release
+``coefficients``  Coefficient accesses in and after a long sweep,  37,431          39,840
+                  bank change, gain on its saturation edge
+``settings``      Settings and bank changed while a PRI is sent    34,236          38,864
+``window``        Window at the edge of its rule, widened window,  40,424          42,805
+                  256 bins with a 40-slot stall
+``statistics``    Reset, short-only and merged PRIs at             42,244          38,185
+                  ``smooth_k`` = 4, wider window, strong clutter
+``solver``        Point targets, gain beyond the Q2.14 range,      34,656          39,389
+                  zero and noise-level short bins, saturation
+``boundary``      Stall across a PRI boundary, boxcar lengths,     36,686          37,499
+                  256 bins then 64
+``protocol``      Packet framing faults, sweeps cut short or run   39,135          41,516
+                  over, no noise gates
+``lost``          Status words lost in detector stalls             27,234          27,263
+================  ===============================================  ==============  ==============
