@@ -11,11 +11,13 @@ Plateau-BRU Design Review
 
 The plan was worked through concrete cases against the requirements, and a
 second pass did the same after the first fixes. Every finding below came with
-a failing case, and the plan was changed for every finding but one. Findings
-R1 to R10 are from the first pass and S1 to S5 from the second. L1 is the
-status word loss that release 1.0 lists among its limitations, and release
-1.1 reports it with STATUS_LOST. The last column names the testbench run
-(``+test=`` plusarg), or the flow run or script, that covers the finding.
+a failing case, and the plan was changed for every finding but R10 and D5.
+Findings R1 to R10 are from the first pass and S1 to S5 from the second. L1
+is the status word loss that release 1.0 lists among its limitations, and
+release 1.1 reports it with STATUS_LOST. Findings marked D are from the
+review of the three-lane derivative ``bru_l3``. The last column names the
+testbench run (``+test=`` plusarg), or the flow run or script, that covers
+the finding.
 
 The findings are listed in the following table.
 
@@ -83,4 +85,21 @@ L1    A detector stall from before PRI n to after     medium    Status word bit 
       sequence field, which an abandoned PRI also               FIFO. One status word is due at a time,   every phase of the slot),
       makes.                                                    so a loss and an entry never share a      tests/test_bench_lost.py
                                                                 cycle.
+D1    bru_l3 had no bench. The case generator took    high      bru_l3 has its own cases in               The bench at bru_l3
+      LANES_DEFAULT (2) and wrote one folder, and               tests/cases/bru_l3, written with its      (signoff/bru_l3.toml) and at bru with
+      every bench instantiated bru. Regenerated in              lane count. The testbench, the checkers   the figures of run 15, make
+      place, the cases failed every merged run of               and the reset and scan-shift benches      cases-current (both folders), make
+      bru (a 128-bin long sweep has 211 samples, not            take the DUT and the case folder from     checkers-bru_l3, tests/test_bench_l3.py
+      183), and the same bench measured the two-lane            defines, and their defaults give the      (runs/16_bru_l3_bench.rst)
+      block.                                                    bench of bru exactly.
+D4    At 84 taps each long sweep is 784 cycles        medium    The statistics run of bru_l3 leaves out   test=statistics at bru_l3,
+      longer, so test=statistics (five long sweeps              its smoothed PRI on the widened window.   tests/test_gen_cases.py
+      at 96 bins) reached about 46,300 cycles, over             The other runs keep their shape, and the
+      the generator's budget of 46,000, and had no              block specification (section 15) lists
+      case.                                                     each run's length at both lane counts.
+D5    With cells = 62,000 the sign-off's size bar is  low       Not adopted. The ceiling stays at         The record of the first synthesis of
+      93,000 cells, so it cannot fail on a                      62,000, twice the estimate, because       bru_l3 (runs/), which reports the
+      duplicated lane. At 31,000 the bar would be               synthesis settings alone move the count   synthesized count against the estimate
+      46,500 against about 45,800 synthesized cells.            by half, and the bench and the equiv and
+                                                                rtl proofs guard the function.
 ====  ==============================================  ========  ========================================  ========================================
