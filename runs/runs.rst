@@ -14,8 +14,9 @@ overflow, DRC the router's violation count, and area the standard-cell area
 from the routed database of release 1.0 rebuilt from its commit. Their
 incremental global route runs without -allow_congestion, which stops on any
 overflow. A record of each run stands beside this table. The mutant study
-(``07_mutants.rst``) and the study of lost status words
-(``12_status_lost.rst``) ran no flow and have no row.
+(``07_mutants.rst``), the study of lost status words
+(``12_status_lost.rst``) and the bench of ``bru_l3`` (``16_bru_l3_bench.rst``)
+ran no flow and have no row.
 
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
 Run  Record                     Stage reached      WNS     TNS     Hold    Overflow  DRC   Area
