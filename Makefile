@@ -378,34 +378,21 @@ unit-tests:
 	python3 -m pytest -q tests
 
 bench: cases-current
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_bench
-
-# The three-lane derivative's bench, checker bench and reset simulation, from
-# its own design description and case folder
-L3_SIGNOFF := signoff run signoff/bru_l3.toml -j $(THREADS)
-
-.PHONY: bench-bru_l3 checkers-bru_l3 reset-bru_l3
-
-bench-bru_l3: cases-current
-	$(L3_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_l3_bench
-
-checkers-bru_l3: cases-current
-	$(TIMED) python3 scripts/checker_bench.py --design design_bru_l3.json --work build/checkers_bru_l3 --jobs 4
-
-reset-bru_l3:
-	python3 scripts/reset_xsim.py --design design_bru_l3.json --work build/checks/reset_xsim_bru_l3
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_bench/$(LEVEL)
 
 # The bench with the bound checkers of tb/checkers, one build for every run.
 # The sign-off never reads it, because its benches may not reach inside.
 checkers: cases-current
-	$(TIMED) python3 scripts/checker_bench.py --work build/checkers --jobs 4
+	$(TIMED) python3 scripts/checker_bench.py --design $(DESIGN_JSON) --work $(BUILD)/checkers --jobs 4
 
 early: $(call DB,detail_place)
-	$(SIGNOFF) --early $(call DB,detail_place) --out build/signoff_early
+	$(SIGNOFF) --early $(call DB,detail_place) --out build/signoff_early/$(LEVEL)
+
+RESET_XSIM := python3 scripts/reset_xsim.py --design $(DESIGN_JSON) --work $(BUILD)/checks/reset_xsim
 
 own-checks: $(NETLIST)
 	python3 scripts/ungated_flops.py $(NETLIST) --top $(LEVEL) --limit 100
-	python3 scripts/reset_xsim.py
+	$(RESET_XSIM)
 
 # The test command of the project: what every landing must pass, at each level
 .PHONY: level-ci
@@ -469,7 +456,7 @@ check-power: power
 	    --idle $(POWER_OUT)/idle.power
 
 check-reset:
-	python3 scripts/reset_xsim.py
+	$(RESET_XSIM)
 
 check-scan: $(LAYOUT)/$(LEVEL).odb
 	python3 scripts/scan_shift.py $< --chains $(LAYOUT)/scan_chains.txt --top $(LEVEL) --work $(BUILD)/checks/scan_shift

@@ -89,9 +89,9 @@ D1    bru_l3 had no bench. The case generator took    high      bru_l3 has its o
       LANES_DEFAULT (2) and wrote one folder, and               tests/cases/bru_l3, written with its      (signoff/bru_l3.toml) and at bru with
       every bench instantiated bru. Regenerated in              lane count. The testbench, the checkers   the figures of run 15, make
       place, the cases failed every merged run of               and the reset and scan-shift benches      cases-current (both folders), make
-      bru (a 128-bin long sweep has 211 samples, not            take the DUT and the case folder from     checkers-bru_l3, tests/test_bench_l3.py
-      183), and the same bench measured the two-lane            defines, and their defaults give the      (runs/16_bru_l3_bench.rst)
-      block.                                                    bench of bru exactly.
+      bru (a 128-bin long sweep has 211 samples, not            take the DUT and the case folder from     checkers LEVEL=bru_l3,
+      183), and the same bench measured the two-lane            defines, and their defaults give the      tests/test_bench_l3.py
+      block.                                                    bench of bru exactly.                     (runs/16_bru_l3_bench.rst)
 D4    At 84 taps each long sweep is 784 cycles        medium    The statistics run of bru_l3 leaves out   test=statistics at bru_l3,
       longer, so test=statistics (five long sweeps              its smoothed PRI on the widened window.   tests/test_gen_cases.py
       at 96 bins) reached about 46,300 cycles, over             The other runs keep their shape, and the

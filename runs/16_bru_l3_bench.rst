@@ -153,3 +153,7 @@ sweep. At two lanes that address holds no tap, and at three lanes it is a
 refused write to a real tap, so the run of ``bru_l3`` no longer writes an
 address without a tap during a long sweep. The protocol run still writes and
 reads addresses without a tap outside long sweeps at both levels.
+
+The level-specific targets named above were later folded into the level
+variable of the Makefile: ``make bench LEVEL=bru_l3``, ``make checkers
+LEVEL=bru_l3`` and ``make own-checks LEVEL=bru_l3`` run the same commands.
