@@ -170,8 +170,11 @@ $(BUILD)/global_place/$(LEVEL).odb: $(BUILD)/global_place/inputs.sha256
 $(BUILD)/detail_place/$(LEVEL).odb: $(BUILD)/detail_place/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place/log.txt
 
+# Placement picture, with each lane framed at three lanes
+LANE_MARKS_bru_l3 := $(foreach lane,0 1 2,'lane$(lane)=u_long_comp/g_lane??$(lane)??.u_lane/*')
+
 $(BUILD)/detail_place/layout.png: $(call DB,detail_place) scripts/layout_image.py
-	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/detail_place/shapes.json
+	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/detail_place/shapes.json $(LANE_MARKS_$(LEVEL))
 	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/detail_place/shapes.json $@
 
 # ------------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage $build_dir/grid/bru.odb
+load_stage $build_dir/grid/$design.odb
 
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -75,4 +75,4 @@ estimate_parasitics -placement
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cell_usage
-write_db $build_dir/global_place/bru.odb
+write_db $build_dir/global_place/$design.odb
