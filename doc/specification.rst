@@ -598,8 +598,8 @@ below. In orientation R0 a macro's pins face down, and in MX they face up.
 Place                             Contents
 ================================  ==================================================================
 Top edge of the left arm          Coefficient RAM, R0, pins down into the lanes
-Upper left arm                    Lanes 0 and 1 side by side, each under the 20 coefficient bits it
-                                  reads, lane sum at their lower right
+Upper left arm                    Lane 1 under the coefficient RAM and lane 0 below it, as the placer
+                                  stacks them, lane sum at their right
 Left edge, middle                 Input pins, parser, sequencer, registers, short compressor
 Bottom of the left arm            Statistics RAM, MX, flush with the bottom edge, statistics unit
                                   and solver above it
