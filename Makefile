@@ -225,8 +225,9 @@ $(BUILD)/eco/bru.odb $(BUILD)/eco/bru.def $(BUILD)/eco/scan_chains.txt &: $(BUIL
 
 # The derivative is built by the whole flow, and its last stage places the
 # spare clusters of the lattice and routes their tie nets
-$(BUILD)/spares/$(LEVEL).odb $(BUILD)/spares/$(LEVEL).def $(BUILD)/spares/scan_chains.txt &: \
-        $(BUILD)/spares/inputs.sha256
+# The chain list is copied from the placement stage with its date, so it is
+# no target here: make would take it for out of date and run the stage again.
+$(BUILD)/spares/$(LEVEL).odb $(BUILD)/spares/$(LEVEL).def &: $(BUILD)/spares/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/spares.tcl 2>&1 | tee $(BUILD)/spares/log.txt
 
 # The router's congestion map of a second global route of the stage's
