@@ -108,8 +108,7 @@ final_inputs        := $(call DB,global_route) flow/detail_route.tcl $(TREE_SETT
 eco_inputs          := $(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $(BASE_BUILD)/synth/bru.v \
                        $(BASE_BUILD)/global_place/scan_chains.txt \
                        $(NETLIST) flow/eco.tcl flow/spare_cells.tcl scripts/eco_patch.py $(TREE_SETTINGS)
-spares_inputs       := $(call DB,final) $(BUILD)/global_place/scan_chains.txt flow/spares.tcl \
-                       flow/spare_cells.tcl $(TREE_SETTINGS)
+spares_inputs       := $(call DB,final) flow/spares.tcl flow/spare_cells.tcl $(TREE_SETTINGS)
 gds_inputs          := $(LAYOUT)/$(LEVEL).def
 congestion_inputs   := $(call DB,global_route) scripts/congestion_map.tcl $(SETTINGS)
 views_inputs        := $(LAYOUT)/$(LEVEL).odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
