@@ -813,3 +813,117 @@ Run               Content                                          Cycles at    
                   over, no noise gates
 ``lost``          Status words lost in detector stalls             27,234          27,263
 ================  ===============================================  ==============  ==============
+
+16. Derivative ``bru_l3``
+=========================
+
+16.1 Design
+-----------
+
+``bru_l3`` is the block at ``LANES`` = 3, an 84-tap long-pulse compressor for
+a 16.8 us long pulse, built beside ``bru`` for a receiver that needs the
+longer pulse's energy. Its function, ports, clock, modes, port budgets,
+memories and targets are those of ``bru``. Its RTL is the RTL of ``bru``
+under the top module ``bru_l3``, which ``scripts/derive_top.py`` writes to
+``rtl/derived/bru_l3.sv`` with the module name and the default of ``LANES``
+changed. Lane 2 reads bits [59:40] of the coefficient word, so the four
+macros serve unchanged. A long sweep carries ``n_bins`` + 83 samples (339 at
+256 bins), and the calibration latency of section 8 holds, because the lanes
+work in parallel. The identification register reads 3 in its lane field.
+
+The items that differ from ``bru`` are listed below.
+
+=======================  ===========================  ===========================
+Item                     ``bru``                      ``bru_l3``
+=======================  ===========================  ===========================
+Taps, long pulse         56, 11.2 us                  84, 16.8 us
+Die bounding box         1,771.5 x 1,181 um           1,882.5 x 1,255 um
+Notch                    708.6 x 531.45 um            753 x 564.75 um
+Synthesized cells        37,109                       43,207
+Flip-flops               5,023 (5,024 with the ECO)   6,075
+Clock gates              160                          191
+Scan chains              627 to 629                   759 to 760
+Spare clusters           27                           31
+Flow                     ECO on the 1.0 layout        Full flow from the RTL
+=======================  ===========================  ===========================
+
+16.2 Sizing and outline
+-----------------------
+
+The first synthesis of ``bru_l3`` held 43,207 cells without synthesis
+buffers, of which 19,673 in the long-pulse compressor, so the third lane
+costs 6,145 synthesized cells. The plan's estimate of 31,000 cells as placed
+at three lanes is corrected from it to about 48,600, the count after
+placement with repair and port buffers. The sign-off ceiling stays at 62,000.
+
+The outline follows the rule of section 11.1 from the synthesized netlist,
+as listed below, and is frozen in ``flow/bru_l3/settings.tcl``.
+
+============================================  ====================
+Item                                          Synthesized netlist
+============================================  ====================
+Scan flip-flops at 63.5 um^2                  385,787 um^2 (6,075)
+Other logic cells                             347,743 um^2 (37,128)
+Macros                                        242,647 um^2
+Cells and macros                              976,177 um^2
+L-shaped core at 53%                          1,841,843 um^2
+H (m = 15 um)                                 1,255 um
+Die bounding box W x H                        1,882.5 x 1,255 um
+Notch                                         753 x 564.75 um
+Left arm, core width (0.6·W - 2m)             1,099.5 um
+Right arm, core height (0.55·H - 2m)          660.25 um
+============================================  ====================
+
+The bounding box, 2,362,537.5 um^2, is the die-area goal of
+``signoff/bru_l3.toml``.
+
+16.3 Floorplan
+--------------
+
+The macros, the pins and the grid follow the rules of section 11, so the
+macros keep their edges and orientations and the pins their order. The
+clock enters at y = 627.48 um on the left edge, with the inputs above it and
+the reset and test inputs below at a pitch of 8.4 um, and the outputs are
+spread between the statistics RAM and the short sweep RAM on the bottom edge.
+The TopMetal1 straps keep their pitch of 75.6 um and their offset, so the
+wider die holds more of them.
+
+The placer stacks the three lanes in the left arm, lane 2 under the
+coefficient RAM and lane 0 lowest, and puts the lane sum at their right,
+next to the notch's inner corner. The plan's columns, each lane under its
+20-bit coefficient field, could not be held: the placer's regions fail on
+the L-shaped core, and lanes placed in columns moved again in the
+timing-driven placement. The lane sum is registered at both ends of its wire
+to the delay RAM and the statistics unit, as in ``bru``.
+
+16.4 Scan and spare cells
+-------------------------
+
+The 6,075 flip-flops are on eight chains of 759 or 760 (chains 2, 5 and 7
+hold 760), stitched by location after placement.
+
+The spare clusters follow the lattice rule of section 14.1 on the larger
+core, 231.5 um by 204.1 um apart, and 31 of the 48 points get a cluster. They
+are placed and their tie nets routed by the last stage of the flow
+(``flow/spares.tcl``), on the routed layout and before fill, with every other
+cell locked. A cluster spreads over about 35 by 35 um around its point, and
+over 70 by 95 um at most. The flip-flops are placed as listed below.
+
+=======  ===================  =======  ===================  =======  ===================
+Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
+=======  ===================  =======  ===================  =======  ===================
+00       1,030.6, 79.4        11       370.6, 480.1         22       380.2, 922.3
+01       1,288.3, 94.5        12       594.2, 514.1         23       602.9, 892.1
+02       132.5, 291.1         13       811.7, 491.4         24       817.4, 941.2
+03       387.8, 328.9         14       1,071.8, 517.9       25       1,064.6, 952.6
+04       626.9, 317.5         15       1,235.0, 548.1       26       131.0, 1,137.8
+05       815.0, 332.6         16       104.2, 729.5         27       362.4, 1,137.8
+06       1,072.8, 366.7       17       357.1, 714.4         28       594.2, 1,134.0
+07       1,279.7, 328.9       18       626.9, 740.9         29       825.6, 1,137.8
+08       1,494.7, 317.5       19       831.4, 737.1         30       1,057.0, 1,137.8
+09       1,777.4, 317.5       20       1,063.7, 733.3
+10       138.7, 525.4         21       133.4, 941.2
+=======  ===================  =======  ===================  =======  ===================
+
+Each cluster holds the cells of section 14.1, so the layout holds 496 spare
+gates and flip-flops with their 496 tie cells.
