@@ -703,3 +703,100 @@ block or with its views:
   known. The capture cycle, and a change of ``scan_en_i`` or ``test_mode_i``,
   are not timed by sign-off, and the return to ``func`` mode of section 10.4
   was not simulated.
+
+11. Integration of ``bru_l3``
+=============================
+
+11.1 Differences from ``bru``
+-----------------------------
+
+The derivative ``bru_l3`` has the ports, modes, port budgets, reset and test
+procedure, abstract rules and hand-off views of ``bru``, so section 10 holds
+for it except for the figures of this section. Its long sweep is
+``n_bins`` + 83 samples (section 3.2), and its identification register
+reads 3 in the lane field. Its views are built under ``build/bru_l3/`` with
+the name ``bru_l3`` in place of ``bru`` (``bru_l3.lef``, ``bru_l3_slow.lib``
+and so on), and the GDS is ``build/bru_l3/spares/bru_l3.gds``. The figures
+below were read on the routed database with spare cells of run 18
+(``runs/18_bru_l3_layout.rst``).
+
+11.2 Outline and pins
+---------------------
+
+The bounding box is 1,882.5 by 1,255 um, and the notch, 753 by 564.75 um,
+starts at x = 1,129.5 um and y = 690.25 um. The pins keep the edges, layers,
+order and pitch of ``bru``. The clock is at the middle of the left edge, and
+the outputs are spread between the two bottom RAMs, so their positions move
+with the outline as listed below.
+
+.. include:: pin_table_bru_l3.rst
+
+11.3 Supply straps
+------------------
+
+The TopMetal1 straps keep the width, pitch and offset of ``bru``, as listed
+below, with x the center line of a strap in um from the left edge.
+
+=================  ====================================  ====================================
+Figure             VDD                                   VSS
+=================  ====================================  ====================================
+Width              2.20 um                               2.20 um
+Pitch              75.60 um                              75.60 um
+Center lines       x = 66.76 + 75.60·k                   x = 28.96 + 75.60·k
+Left arm           k = 0 to 14, y = 14.90 to 1,240.06    k = 0 to 14, y = 14.90 to 1,240.06
+Right arm          k = 15 to 23, y = 14.90 to 688.61     k = 15 to 24, y = 14.90 to 688.61
+=================  ====================================  ====================================
+
+Some VSS straps reach 0.41 um further at one or both ends, and the abstract
+gives every strap exactly. The straps of the right arm end at y = 688.61 um,
+under the notch, so each net needs at least one TopMetal2 strap of the chip
+between y = 14.9 and 688.61 um to reach them.
+
+11.4 Clock insertion and skew
+-----------------------------
+
+The clock insertion delay from ``clk_i`` and the skew are listed below for
+each corner, in ``func`` mode with propagated clocks, the OCV derates of the
+constraints and extracted parasitics at nominal RC, as read by ``make
+check-clock LEVEL=bru_l3``. The 31 spare flip-flops have their clock pins
+held at tie cells and are not counted.
+
+=============================================  ===============  ===============  ===============
+Figure                                         Slow             Typical          Fast
+                                               1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
+=============================================  ===============  ===============  ===============
+Mean insertion delay to the flip-flops         2.144 ns         1.375 ns         0.937 ns
+Earliest and latest flip-flop                  2.008, 2.363 ns  1.293, 1.506 ns  0.882, 1.019 ns
+Skew over all flip-flops                       0.355 ns         0.213 ns         0.137 ns
+Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Port registers, offset from the mean           -0.055, +0.033   -0.036, +0.024   -0.027, +0.014
+Advance of the SRAM clock pins on the mean     0.450 to 0.601   0.283 to 0.374   0.193 to 0.246
+=============================================  ===============  ===============  ===============
+
+The insertion delay at the typical and fast corners is 0.64 and 0.44 of the
+slow figure, as for ``bru``, so the skew budgets of the block specification
+apply unchanged.
+
+11.5 Scan chains
+----------------
+
+The eight chains hold 6,075 flip-flops, 759 each on chains 0, 1, 3, 4 and 6
+and 760 on chains 2, 5 and 7, so a load takes 760 shift cycles. The order
+of each chain is listed in ``build/bru_l3/spares/scan_chains.txt``.
+
+11.6 Static IR drop and supply current
+--------------------------------------
+
+The static IR drop of each rail from the sign-off run, with the same
+conditions as section 10.9, is listed below.
+
+======  ================  =================  ========
+Rail    Worst drop        Worst point (um)   Current
+======  ================  =================  ========
+VDD     0.68 mV (0.057%)  237.57, 1,145.17   19.2 mA
+VSS     0.67 mV (0.056%)  773.72, 642.90     19.2 mA
+======  ================  =================  ========
+
+The current is the block's total power of 23.0 mW at 1.20 V. With the block
+at 0.06%, the chip's grid may take up to 2.94% at the straps if the sum is
+held to 3%.

@@ -6,7 +6,54 @@
 Plateau-BRU Release Notes
 ===========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 adds the derivative ``bru_l3``, the block at ``LANES`` = 3 with
+an 84-tap long-pulse compressor for a 16.8 us long pulse, as a second hard
+block beside ``bru``. ``bru`` stays as released in 1.1. One ``make signoff``
+builds both levels, and the routed DEF of ``bru`` is the one of release 1.1
+byte for byte (run 19, ``runs/19_release_1_2.rst``).
+
+1.1 Contents of ``bru_l3``
+--------------------------
+
+``bru_l3`` has the ports, clock, modes, port budgets, memories, registers
+and packets of ``bru``. Its long sweep carries ``n_bins`` + 83 samples, its
+identification register reads 3 in the lane field, and coefficient accesses
+reach lane 2. Its outline is 1,882.5 by 1,255 um with a notch of 753 by
+564.75 um, and its pins, straps, clock insertion, scan chains and IR drop are
+given in the interface specification, section 11. Its layout was built by
+the full flow from the RTL and holds 31 clusters of spare cells (block
+specification, section 16). Its views are those of section 4, built under
+``build/bru_l3/`` with the name ``bru_l3``, and its GDS is
+``build/bru_l3/spares/bru_l3.gds``. The pin table is
+``doc/pin_table_bru_l3.rst``.
+
+1.2 Results of ``bru_l3``
+-------------------------
+
+The figures of run 19 against the specification's targets are given in the
+README. Setup slack is +0.390 ns and hold slack +0.045 ns in ``func`` mode,
+clock skew is 0.355 ns at the slow corner against a budget of 0.40 ns, idle
+power is 9.3% and short-only power 14.2% of full load, and the block passes
+DRC and LVS with the SRAMs as black boxes.
+
+1.3 Known limitations of ``bru_l3``
+-----------------------------------
+
+The limitations of ``bru`` in section 6 hold for ``bru_l3`` as well, with a
+hold slack of +0.045 ns at the fast corner on the same coefficient RAM input.
+In addition, the limitations below apply.
+
+* The three lanes are stacked in the left arm, not placed side by side under
+  their coefficient fields as the floorplan planned
+  (``runs/17_bru_l3_sizing.rst``).
+* The statistics run of its bench leaves out the smoothed PRI on the widened
+  window, which the run of ``bru`` covers (block specification, section 15).
+* Its spare cells were never used in a metal-only change.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is the block ``bru`` of release 1.0 with one functional change:
@@ -19,10 +66,10 @@ routed. Release 1.1 was built and signed off by run 15
 (``runs/13_eco.rst``), one ``make signoff`` on a fresh clone of commit
 05382eb followed by ``signoff run signoff/bru.toml --release``.
 
-2. Changes for the chip
+3. Changes for the chip
 =======================
 
-2.1 Function
+3.1 Function
 ------------
 
 A status word that finds the output FIFO full is lost, as in release 1.0,
@@ -31,7 +78,7 @@ A detector can therefore tell a lost status word from an abandoned PRI, which
 both leave a gap in the sequence field. Bits [23:19] stay reserved and read
 as 0. No port, register, packet or timing rule of the interface changed.
 
-2.2 Layout
+3.2 Layout
 ----------
 
 The patch adds one register (``u_out/status_lost``) and five gates, and
@@ -41,7 +88,7 @@ the PRI clock gate's tree and is on scan chain 2, ahead of
 holds 27 clusters of spare cells, 432 gates and flip-flops with their tie
 cells, for later metal-only fixes (block specification, section 14).
 
-2.3 Views
+3.3 Views
 ---------
 
 The table below lists each hand-off view and whether it changed from release
@@ -63,7 +110,7 @@ SDC, func and shift        yes       Same budgets. The reference register at the
                                      arrival is another flip-flop
 =========================  ========  ==============================================================
 
-3. Contents
+4. Contents
 ===========
 
 The release consists of the sources in the repository and the views that
@@ -89,7 +136,7 @@ The documents that go with the views are the block specification
 integration notes in section 10 (``doc/interface.rst``), the pin table
 (``doc/pin_table.rst``) and the design review (``doc/design_review.rst``).
 
-4. Results
+5. Results
 ==========
 
 The figures of run 15 against the specification's targets are given in the
@@ -101,7 +148,7 @@ kept the ports, pins, pin order, outline, placement and clock tree of the 1.0
 layout, apart from the new register, the one removed gate and the spare
 cells.
 
-5. Known limitations
+6. Known limitations
 ====================
 
 The limitations of release 1.1 are listed below.
@@ -124,7 +171,7 @@ The limitations of release 1.1 are listed below.
   not analyzed. The full list is in the interface specification, section
   10.11.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 was built and signed off by run 10 (``runs/10_release.rst``) on
