@@ -92,14 +92,27 @@ D1    bru_l3 had no bench. The case generator took    high      bru_l3 has its o
       bru (a 128-bin long sweep has 211 samples, not            take the DUT and the case folder from     checkers LEVEL=bru_l3,
       183), and the same bench measured the two-lane            defines, and their defaults give the      tests/test_bench_l3.py
       block.                                                    bench of bru exactly.                     (runs/16_bru_l3_bench.rst)
+D2    The flow settings held the 1.1 outline, the     high      The derivative has its own settings       make signoff on a fresh clone, run 19:
+      stages named bru and read one build folder,               file, design description, configuration   the ECO DEF of bru equals run 15's
+      and the ECO read the settings, so letting the             and build folder, which no bru stage      (SHA-256 in runs/19_release_1_2.rst)
+      flow choose a design edited files that every              reads, under a LEVEL variable of the
+      bru stage reads, and nothing showed that the              Makefile. Shared stage scripts name
+      DEF of run 15 still came out.                             their files by the level.
+D3    The spare clusters were placed only by the ECO  high      bru_l3 runs the full flow, and its last   make level-signoff LEVEL=bru_l3, runs 18
+      stage, and the views, scan, electromigration              stage (flow/spares.tcl) places the spare  and 19; spare clusters in
+      and sign-off read the ECO database, so bru_l3             clusters by the same lattice rule         runs/18_bru_l3_spares.png
+      through the same targets would rebuild the                (flow/spare_cells.tcl) on the routed
+      two-lane base.                                            layout. Its views, power runs and checks
+                                                                read that database, and its
+                                                                configuration has no frozen table.
 D4    At 84 taps each long sweep is 784 cycles        medium    The statistics run of bru_l3 leaves out   test=statistics at bru_l3,
       longer, so test=statistics (five long sweeps              its smoothed PRI on the widened window.   tests/test_gen_cases.py
       at 96 bins) reached about 46,300 cycles, over             The other runs keep their shape, and the
       the generator's budget of 46,000, and had no              block specification (section 15) lists
       case.                                                     each run's length at both lane counts.
 D5    With cells = 62,000 the sign-off's size bar is  low       Not adopted. The ceiling stays at         The record of the first synthesis of
-      93,000 cells, so it cannot fail on a                      62,000, twice the estimate, because       bru_l3 (runs/), which reports the
-      duplicated lane. At 31,000 the bar would be               synthesis settings alone move the count   synthesized count against the estimate
+      93,000 cells, so it cannot fail on a                      62,000, twice the estimate, because       bru_l3 (runs/17_bru_l3_sizing.rst):
+      duplicated lane. At 31,000 the bar would be               synthesis settings alone move the count   43,207 synthesized and 48,604 placed
       46,500 against about 45,800 synthesized cells.            by half, and the bench and the equiv and
-                                                                rtl proofs guard the function.
+                                                                rtl proofs guard the function.            cells against the plan's 31,000
 ====  ==============================================  ========  ========================================  ========================================
