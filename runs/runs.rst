@@ -13,10 +13,12 @@ overflow, DRC the router's violation count, and area the standard-cell area
 (placement buffers included, macros excluded) in um^2. Runs 13 to 15 start
 from the routed database of release 1.0 rebuilt from its commit. Their
 incremental global route runs without -allow_congestion, which stops on any
-overflow. A record of each run stands beside this table. The mutant study
-(``07_mutants.rst``), the study of lost status words
-(``12_status_lost.rst``) and the bench of ``bru_l3`` (``16_bru_l3_bench.rst``)
-ran no flow and have no row.
+overflow. Runs 17 and 18 build the three-lane derivative ``bru_l3`` by the
+full flow, and run 19 builds both levels from one clean ``make signoff``. A
+record of each run stands beside this table. The mutant study
+(``07_mutants.rst``), the study of lost status words (``12_status_lost.rst``)
+and the bench of ``bru_l3`` (``16_bru_l3_bench.rst``) ran no flow and have no
+row.
 
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
 Run  Record                     Stage reached      WNS     TNS     Hold    Overflow  DRC   Area
@@ -35,5 +37,12 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 14   ``13_eco.rst``             ECO, sign-off,     +0.347  0       +0.031  0         0     703,530
                                 release
 15   ``13_eco.rst``             ECO, sign-off,     +0.347  0       +0.031  0         0     703,530
+                                release
+17   ``17_bru_l3_sizing.rst``   bru_l3, detail     +0.062  0       -0.52   0         -     773,595
+                                placement
+18   ``18_bru_l3_layout.rst``   bru_l3, sign-off   +0.390  0       +0.045  0         0     837,014
+19   ``19_release_1_2.rst``     bru, ECO,          +0.347  0       +0.031  0         0     703,530
+                                sign-off, release
+19   ``19_release_1_2.rst``     bru_l3, sign-off,  +0.390  0       +0.045  0         0     837,014
                                 release
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
