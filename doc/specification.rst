@@ -681,7 +681,8 @@ placed 49,309, so a lane costs about 6,500 placed cells against the plan's
 4, and ``LANES`` is 2. The record of that run gives the figures.
 Placement adds fanout buffers, because a net is limited to a fanout of 8,
 and clock tree, repair and hold buffers add about 15 to 20% of the cell area.
-The cell ceiling of the sign-off limits is 62,000.
+The cell ceiling of the sign-off limits is 62,000. The sizing of the
+three-lane derivative ``bru_l3`` is given in section 16.2.
 
 14. Spare cells and engineering changes
 =======================================
