@@ -9,24 +9,35 @@ range, a noise-weighted mix across the overlap and the long sweep beyond. It is
 a hard block in IHP SG13G2 at 140 MHz (level `bru`, clock `clk` on `clk_i`),
 with two FIR lanes (`LANES` = 2, 56 taps) and four SRAM macros on an L-shaped
 outline of 1,771.5 x 1,181 um. It takes one sample and sends one merged bin
-every 28 cycles.
+every 28 cycles. The derivative `bru_l3` is the same block with three lanes
+(84 taps, a 16.8 us long pulse) on its own outline of 1,882.5 x 1,255 um, for
+a receiver that needs the longer pulse.
 
-![Routed layout of run 15, release 1.1](runs/15_layout.png)
+![Routed layout of run 15, release 1.1 of bru](runs/15_layout.png)
 
-This is release 1.1 of the block. It adds the `STATUS_LOST` flag (status
-word bit 18) to release 1.0 as a functional ECO on the routed 1.0 database,
-with spare cells for later metal-only fixes. Its contents, its changes for
-the chip and its known limitations are listed in `doc/release_notes.rst`, and
-the ECO in `runs/13_eco.rst`.
+![Routed layout of run 18, bru_l3](runs/18_bru_l3_layout.png)
+
+This is release 1.2. It adds `bru_l3`, built by the full flow from the RTL
+of `bru` at `LANES` = 3 and signed off at the same targets, and leaves `bru`
+as released in 1.1, which added the `STATUS_LOST` flag (status word bit 18)
+to release 1.0 as a functional ECO on the routed 1.0 database. Contents,
+changes for the chip and known limitations are listed in
+`doc/release_notes.rst`, the ECO in `runs/13_eco.rst` and the derivative in
+`runs/17_bru_l3_sizing.rst` and `runs/18_bru_l3_layout.rst`.
 
 ## Targets and results
 
-Each target of the specification is listed below with the figure of run 15,
-the release run of 1.1 (`runs/13_eco.rst`): one `make signoff` on a fresh
-clone of commit 05382eb with an empty build folder, which builds the 1.0
-base from commit 800f61b, the ECO and the views, followed by `signoff run
-signoff/bru.toml --release`. Power ratios rest on the SRAMs' typical-only
-view, so they are estimates.
+Both levels were built and signed off by run 19 (`runs/19_release_1_2.rst`):
+one `make signoff` on a fresh clone of commit 4718994 with an empty build
+folder, which builds the 1.0 base of `bru` from commit 800f61b, its ECO, the
+full flow of `bru_l3` and the views of both, followed by `signoff run
+signoff/NAME.toml --release` for each level. Power ratios rest on the SRAMs'
+typical-only view, so they are estimates.
+
+### bru (release 1.1, unchanged)
+
+Run 19 rebuilt the routed DEF of run 15 byte for byte, and every figure below
+equals run 15's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,15 +59,43 @@ view, so they are estimates.
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
 
-Run 15's sign-off run ended `SIGNOFF PASS bru: 31 passed` (rebuilt, levels and
-faults not applicable), with `frozen` and `equiv` judged against the rebuilt
-1.0 layout and the new netlist. The release run passed in 428 s, its DRC
-without the kit's extra rules (its note: a release of over 10,000 cells).
-Every view was read back (`make views-check`), and every own final check
-passed. Run 14, the same make on the commit before, passed everything but
-`make check-clock`, which took the 27 spare flip-flops for registers without a
-clock. The clock tree and hold margin of release 1.0 are described in
-`runs/08_balanced_tree.rst`.
+### bru_l3 (new in release 1.2)
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Cycles per sample | 28 | 28 | bench `test=workload` |
+| Cycles per merged bin | 28 | 28 | bench `test=workload` |
+| Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
+| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.390 ns | `signoff` slack |
+| Hold slack, worst corner | >= 0 | +0.045 ns (fast) | `signoff` slack |
+| Setup / hold slack, shift mode | >= 0 | +33.25 / +0.060 ns | `signoff` slack |
+| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.355 / 0.213 / 0.137 ns | `make check-clock LEVEL=bru_l3` |
+| Die area (bounding box of the L) | 2,362,538 um^2 | 2,362,538 um^2 | `signoff` goals |
+| Static IR drop per rail | 3% | 0.057% | `signoff` ir |
+| DC electromigration | LEF limits | within | `scripts/em_check.py` |
+| DRC / LVS | clean | clean | `signoff` drc, lvs |
+| Idle power / full load (cells) | 15% | 9.3% | `scripts/power_ratio.py` |
+| Short-only power / full load (cells) | 40% | 14.2% | `scripts/power_ratio.py` |
+| Cells, buffers and ties aside | 62,000 ceiling (plan about 48,600) | 43,180 | `signoff` size |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff` mutants |
+| Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
+| Scan chains | 8 | 8, of 759 or 760 | `scripts/scan_shift.py` |
+
+The die-area goal of `bru_l3` is the outline frozen from its first synthesis
+(`runs/17_bru_l3_sizing.rst`), kept in `signoff/bru_l3.toml`, since its
+locked limits hold no outline.
+
+Run 19's `make signoff` exited 0 after 85 minutes with `SIGNOFF PASS bru: 31
+passed` (rebuilt, levels and faults not applicable) and `SIGNOFF PASS bru_l3:
+30 passed` (frozen, rebuilt, levels and faults not applicable). Every view of
+both levels was read back (`make views-check`), and every own final check
+passed at both levels. Both `--release` runs passed, their DRC without the
+kit's extra rules (their note: a release of over 10,000 cells). The routed
+DEF of `bru` and its 1.0 base are those of run 15 byte for byte (SHA-256 in
+`runs/19_release_1_2.rst`), and the DEF of `bru_l3` is that of run 18. The
+clock tree and hold margin of `bru` are described in
+`runs/08_balanced_tree.rst`, and the flow of `bru_l3` in
+`runs/18_bru_l3_layout.rst`.
 
 ## Open items and known weaknesses
 
@@ -101,6 +140,23 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   straps; the chip's drop through its TopMetal2 grid adds to it.
 - What was not checked for chip integration is listed in the interface
   specification, section 10.11.
+- `bru_l3`: the three lanes are stacked in the left arm, not side by side
+  under their coefficient fields as the floorplan planned. The placer's
+  regions fail on the L-shaped core (GPL-0307), and lanes seeded in columns
+  moved again in the timing-driven placement (`runs/17_bru_l3_sizing.rst`).
+  The spec of `bru` said side by side as well, and its released layout
+  stacks them too; the block specification now says so.
+- `bru_l3`: hold slack is +0.045 ns at the fast corner, on the coefficient
+  RAM's data input, as for `bru`.
+- `bru_l3`: its bench's statistics run leaves out the smoothed PRI on the
+  widened window, to stay within the generator's cycle budget; the run of
+  `bru` keeps it (block specification, section 15). The mutant survivors
+  are the same mutations that `bru` leaves.
+- `bru_l3`: its spare clusters were placed after routing with every routed
+  cell locked and never used in a metal-only change.
+- `bru_l3`: the die-area goal of its outline stands in
+  `signoff/bru_l3.toml`, since the locked limits of the derivative hold no
+  outline.
 
 ## Tools
 
@@ -115,41 +171,62 @@ The test command is:
 
     make ci
 
-It runs the model and script tests (pytest), checks that the test vectors are
-current, runs `signoff` on lock, design, bench, coverage and mutants, runs the
-bench with the white-box checkers of `tb/checkers` (`make checkers`), runs the
-flow from synthesis to detailed placement with its floorplan and constraint
-checks, `signoff run --early` on the placed database, the ungated flip-flop
-count and the four-state reset simulation. `.ci/run` installs what is missing
-and calls it.
+It runs the model and script tests (pytest) and checks that the test vectors
+of both levels are current. Then, for `bru` and then for `bru_l3`, it runs
+`signoff` on lock, design, bench, coverage and mutants, runs the bench with
+the white-box checkers of `tb/checkers` (`make checkers`), runs the flow from
+synthesis to detailed placement with its floorplan and constraint checks,
+`signoff run --early` on the placed database, the ungated flip-flop count and
+the four-state reset simulation. `.ci/run` installs what is missing and calls
+it. It took about 17 minutes here.
 
-`make signoff` builds the block to GDS and the hand-off views (LEF abstract
-with the L outline and antenna figures, Liberty at the slow and fast corners,
-scan-inserted netlist, SPEF, SDC by mode) under `build/bru/`, runs the whole
-`signoff run signoff/bru.toml`, reads each view back with the tool that
-consumes it (`make views-check`), and runs the project's own final checks
-(ungated flip-flops, power ratios, reset simulation, scan shift,
-electromigration, clock skew by corner).
+Every target below takes the level from `LEVEL`, `bru` by default or
+`bru_l3`, which picks the design description (`design.json` or
+`design_bru_l3.json`), the sign-off configuration (`signoff/LEVEL.toml`), the
+flow settings (`flow/settings.tcl`, and `flow/bru_l3/settings.tcl` for the
+derivative), the build folder (`build/LEVEL/`) and the thread count, which is
+pinned at 8 for `bru` and 7 for `bru_l3` because the placer and router repeat
+exactly only at a fixed count. The top of `bru_l3` is generated from
+`rtl/bru.sv` by `scripts/derive_top.py` into `rtl/derived/bru_l3.sv`.
+
+`make signoff` builds both levels side by side, each with its log in
+`build/signoff_LEVEL.log`, and fails if either fails. For each level
+(`make level-signoff LEVEL=...`) it builds the block to GDS and the hand-off
+views (LEF abstract with the L outline and antenna figures, Liberty at the
+slow and fast corners, scan-inserted netlist, SPEF, SDC by mode) under
+`build/LEVEL/`, runs the whole `signoff run signoff/LEVEL.toml`, reads each
+view back with the tool that consumes it (`make views-check`), and runs the
+project's own final checks (ungated flip-flops, power ratios, reset
+simulation, scan shift, electromigration, clock skew by corner).
 The power reports of the full, short-only and idle loads are
 `build/bru/power/workload.power`, `short_only.power` and `idle.power`, and
 `make power` prints their totals by group. Each
 stage reruns only when the content of its inputs changed. The stages can also
 be run one by one: `make synth`, `outline`, `floorplan`, `place`, `cts`,
-`route` (the full flow of the current RTL, which release 1.1 does not use),
-`base`, `eco`, `finish`, `views`. `make congestion` draws the global router's
+`route` (the full flow of the current RTL, which `bru` of release 1.1 does
+not use), `base`, `eco` (`bru`), `spares` (`bru_l3`), `finish`, `views`. `make congestion` draws the global router's
 congestion map of the routed netlist for the run records, and `make
 pin-table` writes `doc/pin_table.rst` from the abstract.
 
-`make signoff` first builds the routed layout of release 1.0 from the
-sources of its release commit 800f61b (`make base`, under
+For `bru`, `make signoff` first builds the routed layout of release 1.0
+from the sources of its release commit 800f61b (`make base`, under
 `build/base_1.0/`, with that commit's own Makefile), then synthesizes the
 current RTL and runs `make eco`: `scripts/eco_patch.py` finds the register
 inputs whose function changed, and `flow/eco.tcl` copies their cones into
 the 1.0 database, removes the gates left without a load, adds the spare
 cells, places only the new cells and routes the changed nets
-(`build/bru/eco/`). The views, checks and sign-off read that database. At 8
-threads `make signoff` takes about 58 minutes on a fresh clone, and
-`signoff run signoff/bru.toml --release` about 7 more.
+(`build/bru/eco/`). The views, checks and sign-off read that database.
+
+For `bru_l3`, it runs the full flow from its RTL to the routed layout
+(`build/bru_l3/final/`), and its last stage (`make spares LEVEL=bru_l3`,
+`flow/spares.tcl`) places the spare clusters on that layout and routes their
+tie nets (`build/bru_l3/spares/`). The views, checks and sign-off read that
+database.
+
+On a fresh clone `make signoff` took 85 minutes with both levels side by
+side, `bru_l3` being the longer, and `signoff run signoff/bru.toml
+--release` about 8 more, `signoff run signoff/bru_l3.toml --release` about
+9 more.
 
 To rebuild release 1.0 itself, run `make signoff` and then `signoff run
 signoff/bru.toml --release` on a fresh clone of commit 800f61b. At 8 threads
@@ -159,13 +236,13 @@ these take about 53 and 17 minutes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file, and the generated top of `bru_l3` (`rtl/derived/`) |
 | `tb/` | Self-checking testbench, and checkers bound into the design (`tb/checkers`) |
 | `model/` | Bit-exact Python reference model |
-| `tests/` | Vector generator, vectors and script test inputs (`tests/cases/`), pytest files |
+| `tests/` | Vector generator, vectors of both levels and script test inputs (`tests/cases/`, `tests/cases/bru_l3/`), pytest files |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Synthesis settings and the Tcl stages of the flow |
+| `flow/` | Synthesis settings and the Tcl stages of the flow, with the settings of `bru_l3` in `flow/bru_l3/` |
 | `scripts/` | Own checks, probes and flow scripts |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configuration of each level and the locked limits |
 | `doc/` | Specification, interface specification with its pin table, design review, release notes |
 | `runs/` | Runs table, run records, layout pictures and `signoff.csv` |
