@@ -30,8 +30,9 @@ against the stage's limit of -0.10 ns.
 
 .. image:: 18_bru_l3_congestion.png
 
-The congestion map of the global route (``make congestion LEVEL=bru_l3``)
-shows no cell over 100%. Within 100 um of the notch's inner corner
+The congestion map of the global route (``make congestion LEVEL=bru_l3``,
+drawn from the stage's database while the detailed route ran) shows no cell
+over 100%. Within 100 um of the notch's inner corner
 (1,129.5, 690.25 um) the 588 cells average 62% against 67% over the whole
 core, and 28 of them read over 90%. The hottest band lies in the left arm
 between lanes 1 and 0, and none of it reached the detailed router as a
