@@ -841,7 +841,7 @@ Taps, long pulse         56, 11.2 us                  84, 16.8 us
 Die bounding box         1,771.5 x 1,181 um           1,882.5 x 1,255 um
 Notch                    708.6 x 531.45 um            753 x 564.75 um
 Synthesized cells        37,109                       43,207
-Flip-flops               5,023 (5,024 with the ECO)   6,075
+Flip-flops               5,023                        6,075
 Clock gates              160                          191
 Scan chains              627 to 629                   759 to 760
 Spare clusters           27                           31
