@@ -875,8 +875,8 @@ Left arm, core width (0.6·W - 2m)             1,099.5 um
 Right arm, core height (0.55·H - 2m)          660.25 um
 ============================================  ====================
 
-The bounding box, 2,362,537.5 um^2, is the die-area goal of
-``signoff/bru_l3.toml``.
+The bounding box, 2,362,537.5 um^2, is the die-area goal of the locked
+limits of ``bru_l3`` (at most 2,362,538 um^2).
 
 16.3 Floorplan
 --------------

@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # twice the 31,000 cells as placed planned at three lanes
+cells = 62000                      # ceiling: twice the 31,000-cell estimate; planned about 48,600 after first synthesis
 
 # Corners: setup at slow with OCV, hold there and at fast
 [[corner]]
@@ -74,3 +74,9 @@ max = 28
 [[goal]]
 figure = "bench_max_calibration_latency_cycles"
 max = 320
+
+# Outline frozen with the first synthesis at LANES = 3: bounding box of the
+# L, 1,882.5 x 1,255 um (2,362,537.5 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 2362538

@@ -8,12 +8,6 @@ design  = "design_bru_l3.json"
 # and the equivalence proofs need longer than a small block's time-outs
 patience = 5
 
-# Outline frozen with the first synthesis at LANES = 3: the bounding box of
-# the L, 1,882.5 x 1,255 um
-[[goal]]
-figure = "die_area_um2"
-max    = 2362538
-
 [files]
 synth = "build/bru_l3/synth/bru_l3.v"
 odb   = "build/bru_l3/spares/bru_l3.odb"

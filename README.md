@@ -82,8 +82,8 @@ equals run 15's.
 | Scan chains | 8 | 8, of 759 or 760 | `scripts/scan_shift.py` |
 
 The die-area goal of `bru_l3` is the outline frozen from its first synthesis
-(`runs/17_bru_l3_sizing.rst`), kept in `signoff/bru_l3.toml`, since its
-locked limits hold no outline.
+(`runs/17_bru_l3_sizing.rst`), 2,362,538 um^2, and stands in its locked
+limits, `signoff/bru_l3.limits.toml`.
 
 Run 19's `make signoff` exited 0 after 85 minutes with `SIGNOFF PASS bru: 31
 passed` (rebuilt, levels and faults not applicable) and `SIGNOFF PASS bru_l3:
@@ -154,9 +154,6 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   are the same mutations that `bru` leaves.
 - `bru_l3`: its spare clusters were placed after routing with every routed
   cell locked and never used in a metal-only change.
-- `bru_l3`: the die-area goal of its outline stands in
-  `signoff/bru_l3.toml`, since the locked limits of the derivative hold no
-  outline.
 
 ## Tools
 
