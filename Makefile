@@ -11,8 +11,7 @@ SHELL       := /bin/bash
 #  Levels
 # ------------------------------------------------------------------------------
 
-# LEVEL picks the design: bru (release 1.1) or the three-lane derivative
-# bru_l3. Each level has its own build folder, settings and thread count, and
+# LEVEL picks the design: bru or the three-lane derivative bru_l3. Each level has its own build folder, settings and thread count, and
 # the thread counts are pinned because the placer and router repeat exactly
 # only at a fixed count. Together they fit the 15 cores.
 LEVEL  ?= bru
@@ -25,7 +24,7 @@ CASES          := tests/cases
 FLOW_CONFIG    := flow/config.mk
 TOP_RTL        := rtl/bru.sv
 LEVEL_SETTINGS :=
-LAYOUT_STAGE   := eco
+RELEASED_STAGE := eco
 else ifeq ($(LEVEL),bru_l3)
 THREADS        := 7
 DESIGN_JSON    := design_bru_l3.json
@@ -33,7 +32,7 @@ CASES          := tests/cases/bru_l3
 FLOW_CONFIG    := flow/bru_l3/config.mk
 TOP_RTL        := rtl/derived/bru_l3.sv
 LEVEL_SETTINGS := flow/bru_l3/settings.tcl
-LAYOUT_STAGE   := spares
+RELEASED_STAGE := spares
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
@@ -44,6 +43,7 @@ ORFS_OUT    := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 OPENROAD    := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -no_init -threads $(THREADS)
 TIMED       := /usr/bin/time -f '%e s elapsed, %M kB peak'
+LAYOUT_STAGE := patch
 LAYOUT      := $(BUILD)/$(LAYOUT_STAGE)
 export BUILD_DIR := $(BUILD)
 export LEVEL
@@ -53,6 +53,14 @@ export LEVEL
 BASE_COMMIT := 800f61be78191a3c9a9dbdc90fb3a2f188c0a690
 BASE        := build/base_1.0
 BASE_BUILD  := $(BASE)/src/build/bru
+
+# Release 1.3 is a metal-only patch on the layouts of release 1.2 (bru: the
+# 1.1 ECO layout; bru_l3: its spares layout), built again from the sources of
+# the 1.2 release commit
+RELEASED_COMMIT := 006cf753d39e932636b1bb430d03dc370468fa3a
+RELEASED        := build/base_1.2
+RELEASED_DIR    := $(RELEASED)/src/build/$(LEVEL)/$(RELEASED_STAGE)
+RELEASED_DB     := $(RELEASED_DIR)/$(LEVEL).odb
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow directory of OpenROAD-flow-scripts)
@@ -66,7 +74,7 @@ endif
 # ------------------------------------------------------------------------------
 
 .PHONY: synth outline floorplan place ci-flow check-floorplan check-constraints test-checks
-.PHONY: cts route finish views signoff level-signoff congestion base eco spares
+.PHONY: cts route finish views signoff level-signoff congestion base eco spares released patch
 
 synth:     $(BUILD)/synth/$(LEVEL).v
 floorplan: $(BUILD)/grid/$(LEVEL).odb
@@ -76,6 +84,8 @@ route:     $(BUILD)/final/$(LEVEL).odb
 base:      $(BASE_BUILD)/final/bru.odb
 eco:       $(BUILD)/eco/bru.odb
 spares:    $(BUILD)/spares/$(LEVEL).odb
+released:  $(RELEASED_DB)
+patch:     $(BUILD)/patch/$(LEVEL).odb
 finish:    $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/$(LAYOUT_STAGE).png
 
 # Legalization takes seconds, so CI judges the legal placement
@@ -109,6 +119,8 @@ eco_inputs          := $(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $
                        $(BASE_BUILD)/global_place/scan_chains.txt \
                        $(NETLIST) flow/eco.tcl flow/spare_cells.tcl scripts/eco_patch.py $(TREE_SETTINGS)
 spares_inputs       := $(call DB,final) flow/spares.tcl flow/spare_cells.tcl $(TREE_SETTINGS)
+patch_inputs        := $(RELEASED_DB) eco/$(LEVEL).tcl eco/released.sha256 flow/eco_connect.tcl flow/eco_route.py flow/eco_final.tcl \
+                       scripts/eco_splice.py $(TREE_SETTINGS)
 gds_inputs          := $(LAYOUT)/$(LEVEL).def
 congestion_inputs   := $(call DB,global_route) scripts/congestion_map.tcl $(SETTINGS)
 views_inputs        := $(LAYOUT)/$(LEVEL).odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
@@ -228,6 +240,46 @@ $(BUILD)/eco/bru.odb $(BUILD)/eco/bru.def $(BUILD)/eco/scan_chains.txt &: $(BUIL
 # no target here: make would take it for out of date and run the stage again.
 $(BUILD)/spares/$(LEVEL).odb $(BUILD)/spares/$(LEVEL).def &: $(BUILD)/spares/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/spares.tcl 2>&1 | tee $(BUILD)/spares/log.txt
+
+# ------------------------------------------------------------------------------
+#  Release 1.2 layouts and the metal-only patch
+# ------------------------------------------------------------------------------
+
+# The 1.2 sources are unpacked once, ahead of both levels' builds, and their
+# own Makefile rebuilds a stage only when the content of its inputs changed.
+# Their bru build unpacks the 1.0 sources in turn, hence GIT_DIR.
+.PHONY: released-sources
+released-sources: $(RELEASED)/src/Makefile
+
+$(RELEASED)/src/Makefile: FORCE
+	@if [[ "$$(cat $(RELEASED)/commit.txt 2>/dev/null)" != $(RELEASED_COMMIT) ]]; then \
+	    rm -rf $(RELEASED)/src && mkdir -p $(RELEASED)/src && \
+	    git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED)/src && \
+	    echo $(RELEASED_COMMIT) > $(RELEASED)/commit.txt; \
+	fi
+
+$(RELEASED_DB) $(RELEASED_DIR)/$(LEVEL).def $(RELEASED_DIR)/$(LEVEL).gds &: $(RELEASED)/src/Makefile
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(RELEASED)/src LEVEL=$(LEVEL) \
+	    build/$(LEVEL)/$(RELEASED_STAGE)/$(LEVEL).gds
+
+# The released DEF must be the one of its release, byte for byte. The patch
+# joins spare cells in eco/LEVEL.tcl, routes the changed nets on
+# Metal2 and Metal3 with every other wire held, and splices their wiring into
+# the released DEF
+$(BUILD)/patch/$(LEVEL).odb $(BUILD)/patch/$(LEVEL).def &: $(BUILD)/patch/inputs.sha256
+	grep ' $(RELEASED_DIR)/$(LEVEL).def$$' eco/released.sha256 | sha256sum --check --strict - | tee $(BUILD)/patch/log.txt
+	ECO_RELEASED=$(RELEASED_DB) ECO_PATCH=eco/$(LEVEL).tcl \
+	    $(TIMED) $(OPENROAD) flow/eco_connect.tcl 2>&1 | tee -a $(BUILD)/patch/log.txt
+	THREADS=$(THREADS) $(TIMED) $(OPENROAD_PY) flow/eco_route.py 2>&1 | tee -a $(BUILD)/patch/log.txt
+	python3 scripts/eco_splice.py $(BUILD)/patch/joined.def $(BUILD)/patch/routed.def $(BUILD)/patch/nets.txt \
+	    $(BUILD)/patch/patched.def 2>&1 | tee -a $(BUILD)/patch/log.txt
+	$(TIMED) $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(BUILD)/patch/final_log.txt
+	cp $(RELEASED_DIR)/scan_chains.txt $(BUILD)/patch/scan_chains.txt
+
+$(BUILD)/patch/patch.png: $(BUILD)/patch/$(LEVEL).odb scripts/layout_image.py
+	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/patch/shapes.json \
+	    "patch=$$(sed -n 's/^spares used: //p' $(BUILD)/patch/joins.txt | tr ' ' ',')"
+	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/patch/shapes.json $@
 
 # The router's congestion map of a second global route of the stage's
 # database, for the run records. The heat map is filled only in a GUI
@@ -419,6 +471,7 @@ POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.po
 # counts. The target fails if either level failed.
 signoff:
 	mkdir -p build
+	$(MAKE) --no-print-directory released-sources
 	status=0; \
 	for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level level-signoff > build/signoff_$$level.log 2>&1 & \

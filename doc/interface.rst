@@ -91,8 +91,8 @@ block specification, section 6.
 
 Out of reset, ``s_axis_tready_o`` is high whenever the input register is free.
 It falls in the cycle after a sample beat is accepted and rises in the cycle
-after that sample's slot starts, or after the beat is dropped. Every sample
-beat of a sweep takes one slot, and a dropped beat takes none. A sample
+after the beat is taken at the start of a slot. Every sample beat takes one
+slot of 28 cycles, a dropped beat included, whose slot stays empty. A sample
 accepted while the slot counter is stopped starts a slot in the next cycle,
 and one accepted while it runs waits for the next slot. With samples offered
 back to back, one sample is therefore accepted every 28 cycles. Configuration
@@ -301,8 +301,11 @@ coefficient read) are refused from the acceptance of the first beat of a long
 sweep until 64 cycles after the end of the slot of its last sample, padding
 included. For a long sweep that is dropped because no PRI waits for it, the
 window ends 64 cycles after the beat that ends the sweep. A refused write is
-discarded, a refused read word is 0x8000_0001, and COEF_REFUSED is set. Word i of a coefficient read whose header is accepted
-in cycle h is fetched no earlier than cycle h + i + 1. Depending on the slot
+discarded, a refused read word is 0x8000_0001, and COEF_REFUSED is set. The
+refusal starts in the cycle that accepts the long beat, so a fetch that falls
+in that cycle is refused as well, and every reply keeps its count of words and
+its TLAST. Word i of a coefficient read whose header is accepted in cycle h is
+fetched no earlier than cycle h + i + 1. Depending on the slot
 phase, the slot of the last sample ends 29 to 56 cycles after the acceptance of
 the sweep's last beat, plus 28 cycles for every padded sample. A coefficient
 beat accepted within 100 cycles of the window's end may therefore be refused or
@@ -337,8 +340,10 @@ Read-only register and a solve          A read of ``GAIN_I``, ``GAIN_Q`` or ``WE
                                         returns the old or the new value. The order is free.
 Coefficient access and long sweep       Refused inside the window of section 7, served outside it. The
                                         long compressor is not disturbed.
-Coefficient access and bank swap        Stream order decides. Accesses before the PRI start address the old
-                                        inactive bank, and later ones the new inactive bank.
+Coefficient access and bank swap        Stream order decides. Writes and read headers accepted before the PRI
+                                        start address the old inactive bank, and later ones the new inactive
+                                        bank. Every word of a read comes from the bank that was inactive when
+                                        its header was accepted.
 Short and delay RAM, read and write     Fixed slot phases (block specification, section 4.2). No entry is
                                         overwritten before the output stage has read it, and the PRI-start
                                         wait keeps a short sweep behind the bins still to be read.

@@ -262,8 +262,9 @@ With ``LANES`` = 4 lane 3 reads the same address of a second 64 x 64 macro.
 The slot counter ``phase`` counts 0 to 27, one frame of 28 cycles. It leaves 0
 only when a slot starts, when a long bin is due in the next frame, or while
 the output stage has bins to read, and otherwise stays at 0 with its clock
-gated. A slot starts at phase 0. Every sample beat of a sweep takes one slot,
-noise gates and padding included, and a dropped beat takes none. A sample
+gated. A slot starts at phase 0. Every sample beat takes one slot, noise
+gates and padding included. A dropped beat also waits for phase 0 and takes a
+frame of 28 cycles, with no slot event in it. A sample
 accepted while the counter is stopped starts a slot in the next cycle, and one
 accepted while it runs waits for the next phase 0.
 

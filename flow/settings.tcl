@@ -12,9 +12,9 @@ set design              [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bru
 set threads             8
 set build_dir           [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set func_sdc            constraints/bru_func.sdc
-# Release 1.1 is the ECO of the release 1.0 layout, so the views and checks
-# read the ECO stage's database
-set layout_dir          $build_dir/eco
+# The released layout with the metal-only patch of release 1.3 is the one
+# that the views and checks read
+set layout_dir          $build_dir/patch
 # The flow times the shift paths with the functional ones, so that one
 # session repairs both.
 set ::flow_scan_enable_free 1

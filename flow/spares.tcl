@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load_tree.tcl]
 load_tree_stage $build_dir/final/$design.odb
 
 set_dont_use $dont_use_cells
-set spares_dir $layout_dir
+set spares_dir $build_dir/spares
 file mkdir $spares_dir
 
 set block [ord::get_db_block]

@@ -10,25 +10,20 @@ patience = 4
 
 [files]
 synth = "build/bru/synth/bru.v"
-odb   = "build/bru/eco/bru.odb"
-gds   = "build/bru/eco/bru.gds"
+odb   = "build/bru/patch/bru.odb"
+gds   = "build/bru/patch/bru.gds"
 
 # --------------------------------------------------------------------------
-# Functional ECO on release 1.0
+# Metal-only patch on release 1.1
 # --------------------------------------------------------------------------
 
-# The layout is the routed release 1.0 layout with the STATUS_LOST patch
-# and the spare cells. New gates are no change to the kept items. The
-# exceptions, by group:
-#   u_out/status_lost*   the new register, a new sink of the PRI gate's tree
-#   spare_*              spare flip-flops, new sinks held at a tie cell
-#   u_out._1084_         the 1.0 gate of status bit 18, left without a load
-#                        by the patch and removed
+# The layout is the routed release 1.1 layout with the coefficient-port
+# patch joined onto its spare cells and routed on Metal2 and Metal3
 [frozen]
-start  = "build/base_1.0/src/build/bru/final/bru.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_out/status_lost*", "spare_*", "u_out._1084_"]
-reason = "functional ECO for STATUS_LOST on the release 1.0 layout: the new register, the 1.0 gate that the patch leaves without a load, and the spare cells placed in the same change"
+start  = "build/base_1.2/src/build/bru/eco/bru.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only patch of the coefficient port on the release 1.1 layout: spare cells joined, every base layer and the layers from Via3 up kept"
 
 # --------------------------------------------------------------------------
 # Modes

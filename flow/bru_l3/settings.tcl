@@ -10,9 +10,6 @@
 
 # Seven threads, so that bru at eight and bru_l3 fit the 15 cores together
 set threads             7
-# The routed layout gets its spare clusters in a stage of its own, which the
-# views and checks read
-set layout_dir          $build_dir/spares
 
 # ------------------------------------------------------------------------------
 #  Floorplan: outline
