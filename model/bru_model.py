@@ -542,6 +542,16 @@ class _Pri:
 
 
 @dataclass
+class _CoefficientRead:
+    header: int
+    epoch: int
+    reply_index: int
+    word_index: int
+    offsets: list
+    previous: tuple
+
+
+@dataclass
 class _Sweep:
     kind: str
     pri: _Pri | None
@@ -568,7 +578,10 @@ class Bru:
       sweep's first beat until 64 + 28 * padded cycles after the acceptance of its last
       beat (or of the sweep start that cut it). The beats that a sweep sends past its
       sample count are dropped and do not hold the window open. Beats within COEF_GUARD of that end, and
-      within GUARD before the start, raise. Read word i of a packet is fetched at h + i.
+      within GUARD before the start, raise. Read word i of a packet is fetched at h + i. The one
+      defined case inside GUARD is a read header accepted exactly one cycle before the long
+      sweep's first beat: its first fetch falls in the cycle that accepts the long beat, so
+      every coefficient word of its reply is refused.
     - A reply of N words holds the output for at least N cycles after its header h. A read
       header before h + N - GUARD is dropped (READ_DROP), one in [h + N - GUARD,
       h + 2N + 64) raises.
@@ -674,6 +687,7 @@ class Bru:
         self._coef_windows = []
         self._coef_fetch_end = None
         self._coef_last = None
+        self._coef_read = None
         self._ambiguous = {"event": [], "gain": [], "noise": []}
 
     def reset(self, cycle: int):
@@ -802,6 +816,7 @@ class Bru:
             expected = expected_samples("short", pri.settings.n_bins, pri.settings.short_len, self.lanes)
             return _Sweep("short", pri, expected)
 
+        self._refuse_edge_read(cycle)
         if self._coef_last is not None and self._coef_last >= cycle - self.GUARD:
             raise AmbiguousTiming(f"coefficient access at {self._coef_last} too close to "
                                   f"the long sweep at {cycle}")
@@ -831,6 +846,21 @@ class Bru:
         pri.taps = taps
         expected = expected_samples("long", pri.settings.n_bins, 1, self.lanes)
         return _Sweep("long", pri, expected)
+
+    def _refuse_edge_read(self, cycle: int):
+        """Refuses every coefficient word of a read whose header came one cycle before a long sweep."""
+        read = self._coef_read
+        self._coef_read = None
+        if read is None or read.header != cycle - 1:
+            return
+        self._coef_last, self._coef_fetch_end = read.previous
+        replies = self._epochs[read.epoch].replies
+        for offset in read.offsets:
+            refused = replies[read.reply_index + offset]._replace(tdata=ERROR_COEF_BUSY)
+            replies[read.reply_index + offset] = refused
+            self._words[read.word_index + offset] = refused
+        self.log.append((cycle, f"read from cycle {read.header} refused by the long sweep"))
+        self._event("COEF_REFUSED", cycle)
 
     def _pri_start(self, cycle) -> _Pri:
         sequence = self.sequence
@@ -1056,11 +1086,19 @@ class Bru:
                 raise AmbiguousTiming(f"read header at cycle {cycle} while the reply "
                                       f"from {header} may be pending")
         self._reply = (cycle, count)
+        previous = (self._coef_last, self._coef_fetch_end)
         words = []
+        offsets = []
         for index in range(count):
+            if self._coefficient_slot(address) is not None:
+                offsets.append(index)
             value = self._read(address, cycle + index, cycle)
             words.append(Word(2, int(index == count - 1), value))
             address = (address + 1) & 0xFFF
+        self._coef_read = None
+        if offsets:
+            self._coef_read = _CoefficientRead(cycle, len(self._epochs) - 1, len(self._epochs[-1].replies),
+                                               len(self._words), offsets, previous)
         self._emit(words, replies=True)
 
     def _read(self, address: int, fetch_cycle: int, header_cycle: int) -> int:

@@ -39,7 +39,10 @@ The bench compares bins and status words in their order, and replies in their
 own order. The reference model gives the expected words from the beats and the
 cycle in which each is accepted. The acceptance cycles are estimated here, so
 every beat whose result depends on time is kept well clear of the edges where
-the model reports ambiguous timing.
+the model reports ambiguous timing. The one exception is a read header offered
+right before the first beat of a long sweep, with the input free: both are then
+accepted in consecutive cycles whatever the estimate, and the model defines
+that case.
 """
 
 import argparse
@@ -246,6 +249,14 @@ class Case:
     def read(self, address: int, count: int, gap: int = 0) -> int:
         header = bm.config_header(True, address, count)
         return self.beat(header, bm.TUSER_CONFIG | bm.TUSER_START, 1, gap=gap)
+
+    def closing_read(self):
+        """A run ends with a register read, so that a reply engine left locked fails it."""
+        _, control, data = self.lines[-1]
+        header = bm.TUSER_CONFIG | bm.TUSER_START | TLAST
+        if control == header and data >> 31 and data & 0xFFF < bm.COEF_BASE:
+            return
+        self.read(bm.REG["ID"], 1, gap=200)
 
     def load_taps(self, taps, gap: int = 0):
         """Writes every tap of the inactive bank, one packet a lane."""
@@ -676,7 +687,7 @@ def run_coefficients(case: Case):
     # Coefficient write and read at long sample 100
     def refused():
         case.write(bm.coefficient_address(0, 5), [bm.coefficient_word(100, -100)])
-        case.write(bm.coefficient_address(2, 27), [bm.coefficient_word(-7, 7)])
+        case.write(bm.coefficient_address(case.lanes, 27), [bm.coefficient_word(-7, 7)])
         case.read(bm.coefficient_address(1, 0), 4)
 
     merged_pri(case, typical_scene(case.rng, 128), pulse, long_during={100: refused})
@@ -704,7 +715,13 @@ def run_coefficients(case: Case):
     for g in range(32, 96):
         long[g] = (2 * short[g][0], 2 * short[g][1])
     case.sweep(False, short, noise_gates(rng, 4, 20.0))
-    case.sweep(True, long, noise_gates(rng, 4, 20.0))
+
+    # A 28-word read header one cycle ahead of a long sweep without noise gates,
+    # whose lanes read tap 0 in the cycle that accepts its first beat. Every
+    # fetch falls in the refusal window, and the reply must still end.
+    case.wait(100)
+    case.read(bm.coefficient_address(0, 0), 28)
+    case.sweep(True, long)
 
     # Coefficient accesses after long sweeps that no PRI waits for
     def access(tap):
@@ -903,6 +920,19 @@ def run_boundary(case: Case):
     merged_pri(case, typical_scene(case.rng, 256, targets=6), pulse, long_during={200: back_to_64})
     short_pri(case, typical_scene(case.rng, 64))
     short_pri(case, typical_scene(case.rng, 64))
+
+    # Other taps into bank 0 and a swap at the next PRI start. A 28-word read
+    # header one cycle ahead of that start takes every word from bank 0, which
+    # was inactive at its header, while the output stage is idle and the PRI
+    # starts at once. Bank 1 is read after the swap.
+    case.wait(600)
+    other = [(case.rng.randrange(-511, 512), case.rng.randrange(-511, 512)) for _ in range(SLOT * case.lanes)]
+    case.load_taps(other)
+    case.control(True, 0)
+    case.wait(100)
+    case.read(bm.coefficient_address(case.lanes - 1, 0), 28)
+    short_pri(case, typical_scene(case.rng, 64))
+    case.read(bm.coefficient_address(case.lanes - 1, 0), 2, gap=200)
 
 
 def run_protocol(case: Case):
