@@ -791,9 +791,13 @@ module bru_tb;
         end
       end
     end
+    // Every run ends with a register read, so a reply engine that stopped
+    // answering leaves reply words due here
     if (final_level && reply_received_total < reply_expected_total) begin
-      report_failure($sformatf("segment %0d: %0d of %0d replies received",
-                               level, reply_received_total, reply_expected_total));
+      report_failure($sformatf("segment %0d: %0d of %0d reply words received, reply word %0d (%s) never arrived",
+                               level, reply_received_total, reply_expected_total, reply_received_total,
+                               word_text(KIND_REPLY, expect_memory[reply_expected[reply_received_total]][32],
+                                         expect_memory[reply_expected[reply_received_total]][31:0])));
     end
   endtask
 

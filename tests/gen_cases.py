@@ -1096,6 +1096,7 @@ def main() -> int:
         for name in arguments.runs:
             case = Case(name, lanes)
             RUNS[name](case)
+            case.closing_read()
             folder = out / name
             for file_name, text in case.files().items():
                 path = folder / file_name
