@@ -814,22 +814,21 @@ def run_statistics(case: Case):
     merged_pri(case, weak_scene(), pulse)
     merged_pri(case, weak_scene(), pulse, long_during={150: lambda: case.write(bm.REG["OV_START"], [32, 63])})
 
-    # Widened window: statistics written directly again, then smoothed. At
-    # three lanes the smoothed PRI would take the run over its budget, so it
-    # is left out and the long_shift change moves into the direct one.
-    new_shift = {100: lambda: case.registers(long_shift=8)}
-    if case.lanes < 3:
-        merged_pri(case, weak_scene(), pulse)
-    merged_pri(case, weak_scene(), pulse, long_during=new_shift)
+    # Widened window: statistics written directly again, then smoothed
+    merged_pri(case, weak_scene(), pulse)
+    merged_pri(case, weak_scene(), pulse, long_during={100: lambda: case.registers(long_shift=8)})
 
     # Strong clutter in both sweeps, so the cross products reach the top bits
-    # of the multiplier. The noise power is read halfway through 40 noise
-    # gates, where it must still hold the previous sweeps' values.
+    # of the multiplier. The noise power is read halfway through the noise
+    # gates, where it must still hold the previous sweeps' values. At three
+    # lanes the sweep has 24 gates instead of 40, which keeps the run within
+    # its budget with the smoothed PRI above.
     scene = Scene(case.rng, 96)
     scene.clutter(0, 95, 1500.0, long_ratio=0.18)
-    gates = noise_gates(case.rng, 40, 300.0)
+    gate_count = 40 if case.lanes < 3 else 24
+    gates = noise_gates(case.rng, gate_count, 300.0)
     case.sweep(False, scene.short_sweep(case.model.shadow.short_len, 20.0), gates,
-               noise_during={20: lambda: case.read(bm.REG["NOISE_S"], 2)})
+               noise_during={gate_count // 2: lambda: case.read(bm.REG["NOISE_S"], 2)})
     case.sweep(True, scene.long_sweep(pulse, 20.0), noise_gates(case.rng, 4, 20.0))
 
 
