@@ -391,6 +391,15 @@ checkers: cases-current
 early: $(call DB,detail_place)
 	$(SIGNOFF) --early $(call DB,detail_place) --out build/signoff_early/$(LEVEL)
 
+# The bench's coefficient-port runs on a netlist: GATE_NETLIST, by default the
+# level's synthesized one, or the netlist that OpenROAD writes from GATE_ODB
+.PHONY: gate-cases
+GATE_NETLIST ?= $(NETLIST)
+
+gate-cases:
+	$(TIMED) python3 scripts/gate_cases.py --design $(DESIGN_JSON) \
+	    $(if $(GATE_ODB),--odb $(GATE_ODB),--netlist $(GATE_NETLIST)) --work $(BUILD)/gate_cases --jobs 4
+
 RESET_XSIM := python3 scripts/reset_xsim.py --design $(DESIGN_JSON) --work $(BUILD)/checks/reset_xsim
 
 own-checks: $(NETLIST)
