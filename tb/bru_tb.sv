@@ -774,12 +774,25 @@ module bru_tb;
       report_failure($sformatf("segment %0d: %0d expected words never received", level, expect_total - ei));
     end
 
-    // Replies in their own order
+    // Replies in their own order. Every run ends with a register read, so a
+    // reply engine that stopped answering leaves reply words due at the end,
+    // which is reported ahead of the word comparisons.
     reply_received_total = 0;
     for (int index = 0; index < reply_count && index < RECEIVE_DEPTH; index++) begin
       if (reply_segment[index] == level) begin
-        reply_position = reply_received_total;
         reply_received_total++;
+      end
+    end
+    if (final_level && reply_received_total < reply_expected_total) begin
+      report_failure($sformatf("segment %0d: %0d of %0d reply words received, reply word %0d (%s) never arrived",
+                               level, reply_received_total, reply_expected_total, reply_received_total,
+                               word_text(KIND_REPLY, expect_memory[reply_expected[reply_received_total]][32],
+                                         expect_memory[reply_expected[reply_received_total]][31:0])));
+    end
+
+    reply_position = 0;
+    for (int index = 0; index < reply_count && index < RECEIVE_DEPTH; index++) begin
+      if (reply_segment[index] == level) begin
         if (reply_position >= reply_expected_total) begin
           report_failure($sformatf("segment %0d: unexpected reply %08x", level, reply_data[index]));
         end else if (reply_data[index] != expect_memory[reply_expected[reply_position]][31:0]
@@ -789,15 +802,8 @@ module bru_tb;
                                    expect_memory[reply_expected[reply_position]][32],
                                    expect_memory[reply_expected[reply_position]][31:0]));
         end
+        reply_position++;
       end
-    end
-    // Every run ends with a register read, so a reply engine that stopped
-    // answering leaves reply words due here
-    if (final_level && reply_received_total < reply_expected_total) begin
-      report_failure($sformatf("segment %0d: %0d of %0d reply words received, reply word %0d (%s) never arrived",
-                               level, reply_received_total, reply_expected_total, reply_received_total,
-                               word_text(KIND_REPLY, expect_memory[reply_expected[reply_received_total]][32],
-                                         expect_memory[reply_expected[reply_received_total]][31:0])));
     end
   endtask
 

@@ -37,3 +37,26 @@ def test_both_levels_checked():
                             capture_output=True, text=True, timeout=300)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "tests/cases (56 taps)" in result.stdout and "tests/cases/bru_l3 (84 taps)" in result.stdout
+
+
+def ends_with_register_read(stim):
+    """The last line of a stimulus file is a read header of a register."""
+    line = [line for line in stim.read_text().splitlines() if not line.startswith("//")][-1]
+    control = int(line[3:5], 16)
+    data = int(line[5:13], 16)
+    return control == 0x19 and data >> 31 == 1 and data & 0xFFF < 0x100
+
+
+# Every run of both folders ends with a register read, which a locked reply
+# engine would leave unanswered. A run ending in a coefficient read does not.
+def test_every_run_ends_with_a_register_read(tmp_path):
+    folders = [ROOT / "tests" / "cases", ROOT / "tests" / "cases" / "bru_l3"]
+    runs = [folder / name for folder in folders for name in ("workload", "short_only", "idle", "reset", "coefficients",
+                                                             "settings", "window", "statistics", "solver",
+                                                             "boundary", "protocol", "lost")]
+    assert [run for run in runs if not ends_with_register_read(run / "stim.hex")] == []
+
+    stim = tmp_path / "stim.hex"
+    lines = (ROOT / "tests" / "cases" / "protocol" / "stim.hex").read_text().splitlines(keepends=True)
+    stim.write_text("".join(lines[:-1]))
+    assert not ends_with_register_read(stim)

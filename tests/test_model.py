@@ -604,6 +604,74 @@ def test_ambiguous_timing_raises():
         driver.sweep("long", [(0, 0)] * 5)
 
 
+def merged_ahead_of_long(lanes=2):
+    """Both banks loaded, a merged PRI's short sweep sent, and the input idle."""
+    rng = random.Random(7)
+    driver = Driver(lanes=lanes)
+    taps = [(rng.randint(-511, 511), rng.randint(-511, 511)) for _ in range(28 * lanes)]
+    driver.load_both_banks(taps)
+    driver.register("N_BINS", 80)
+    driver.register("OV_END", 47)
+    driver.sweep("short", random_samples(rng, 83), noise=[(1, 0)])
+    return driver, taps, random_samples(rng, 80 + 28 * lanes - 1)
+
+
+def long_beats(driver, samples, first_cycle):
+    for index, beat in enumerate(bm.sweep_beats(samples, long=True)):
+        driver.model.beat(*beat, first_cycle + 28 * index)
+    driver.cycle = first_cycle + 28 * len(samples) + 300
+
+
+# A read header one cycle ahead of a long sweep has every coefficient word
+# refused, flagged in that PRI, and the next read is answered
+def test_read_one_cycle_ahead_of_a_long_sweep_is_refused():
+    driver, taps, samples = merged_ahead_of_long()
+    model = driver.model
+    model.beat(*bm.read_beats(0x100, 28)[0], driver.cycle)
+    long_beats(driver, samples, driver.cycle + 1)
+    driver.read(0x100, 1)
+    words = model.replies()
+    assert [(word.tdata, word.tlast) for word in words[:28]] == [(bm.ERROR_COEF_BUSY, 0)] * 27 + [(bm.ERROR_COEF_BUSY, 1)]
+    assert words[28].tdata == bm.coefficient_word(*taps[0])
+    assert driver.statuses()[-1]["COEF_REFUSED"] == 1
+
+
+# Only that case is defined: a header two cycles ahead, and a write one cycle
+# ahead, still raise
+@pytest.mark.parametrize("access, ahead", [("read", 2), ("write", 1)])
+def test_other_accesses_ahead_of_a_long_sweep_raise(access, ahead):
+    driver, _, samples = merged_ahead_of_long()
+    model = driver.model
+    if access == "read":
+        model.beat(*bm.read_beats(0x100, 28)[0], driver.cycle)
+    else:
+        header, data = bm.write_beats(0x100, [bm.coefficient_word(1, 1)])
+        model.beat(*header, driver.cycle - 1)
+        model.beat(*data, driver.cycle)
+    with pytest.raises(bm.AmbiguousTiming):
+        long_beats(driver, samples, driver.cycle + ahead)
+
+
+# A read header one cycle ahead of a bank-swapping PRI start returns every word
+# from the bank that was inactive at the header
+def test_read_keeps_the_bank_of_its_header():
+    driver = Driver(lanes=2)
+    old = [(k, -k) for k in range(56)]
+    new = [(-k, 2 * k) for k in range(56)]
+    driver.load_bank(old)
+    driver.register("CTRL", 3)
+    driver.sweep("short", [(0, 0)] * 259, noise=[(1, 1)])
+    driver.load_bank(new)
+    driver.register("CTRL", 1)
+    model = driver.model
+    model.beat(*bm.read_beats(0x100, 28)[0], driver.cycle)
+    driver.cycle += 1
+    driver.sweep("short", [(0, 0)] * 259, noise=[(1, 1)])
+    driver.read(0x100, 1)
+    assert [word.tdata for word in model.replies()] == [bm.coefficient_word(*tap) for tap in new[:28]] + \
+        [bm.coefficient_word(*old[0])]
+
+
 def test_coefficient_window_edge_raises():
     driver = Driver()
     driver.register("CTRL", 1)
