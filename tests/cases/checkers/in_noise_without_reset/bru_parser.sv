@@ -378,7 +378,9 @@ module bru_parser #(
 
   assign long_seen      = sample_beat & beat_start & beat_long;
   assign long_close     = close_sweep & current_long;
-  assign coef_busy      = coef_open | (coef_hold != 7'd0);
+  // The lanes read tap 0 in the cycle that accepts the long beat, so fetches
+  // are refused from that cycle on, a cycle ahead of coef_open
+  assign coef_busy      = long_seen | coef_open | (coef_hold != 7'd0);
   assign coef_window_en = long_seen | long_close | (coef_hold != 7'd0);
 
   bru_clock_gate u_coef_window_gate (
@@ -471,6 +473,7 @@ module bru_parser #(
   logic [8:0]  read_left;
   logic [8:0]  push_left;
   logic [1:0]  in_flight;
+  logic        read_bank;
   logic        read_start;
   logic        read_coef;
   logic        read_coef_accept;
@@ -538,6 +541,7 @@ module bru_parser #(
       read_left  <= 9'd0;
       push_left  <= 9'd0;
       in_flight  <= 2'd0;
+      read_bank  <= 1'b0;
       fifo_count <= 3'd0;
       fifo_write <= 2'd0;
       fifo_read  <= 2'd0;
@@ -547,6 +551,7 @@ module bru_parser #(
         read_addr  <= beat_data[11:0];
         read_left  <= {1'b0, beat_data[23:16]} + 9'd1;
         push_left  <= {1'b0, beat_data[23:16]} + 9'd1;
+        read_bank  <= ~coef_bank_i;
       end else begin
         if (pop_last) begin
           reply_busy <= 1'b0;
@@ -603,7 +608,8 @@ module bru_parser #(
 
   assign coef_req_o   = write_coef_accept | read_coef_accept;
   assign coef_we_o    = write_coef_accept;
-  assign coef_bank_o  = ~coef_bank_i;
+  // A read keeps the inactive bank of its header across a bank swap
+  assign coef_bank_o  = write_coef_accept ? ~coef_bank_i : read_bank;
   assign coef_tap_o   = write_coef_accept ? write_tap : read_tap;
   assign coef_lane_o  = write_coef_accept ? write_lane : read_lane;
   assign coef_wdata_o = beat_data[19:0];
