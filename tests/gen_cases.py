@@ -39,7 +39,10 @@ The bench compares bins and status words in their order, and replies in their
 own order. The reference model gives the expected words from the beats and the
 cycle in which each is accepted. The acceptance cycles are estimated here, so
 every beat whose result depends on time is kept well clear of the edges where
-the model reports ambiguous timing.
+the model reports ambiguous timing. The one exception is a read header offered
+right before the first beat of a long sweep, with the input free: both are then
+accepted in consecutive cycles whatever the estimate, and the model defines
+that case.
 """
 
 import argparse
@@ -246,6 +249,14 @@ class Case:
     def read(self, address: int, count: int, gap: int = 0) -> int:
         header = bm.config_header(True, address, count)
         return self.beat(header, bm.TUSER_CONFIG | bm.TUSER_START, 1, gap=gap)
+
+    def closing_read(self):
+        """A run ends with a register read, so that a reply engine left locked fails it."""
+        _, control, data = self.lines[-1]
+        header = bm.TUSER_CONFIG | bm.TUSER_START | TLAST
+        if control == header and data >> 31 and data & 0xFFF < bm.COEF_BASE:
+            return
+        self.read(bm.REG["ID"], 1, gap=200)
 
     def load_taps(self, taps, gap: int = 0):
         """Writes every tap of the inactive bank, one packet a lane."""
@@ -676,7 +687,7 @@ def run_coefficients(case: Case):
     # Coefficient write and read at long sample 100
     def refused():
         case.write(bm.coefficient_address(0, 5), [bm.coefficient_word(100, -100)])
-        case.write(bm.coefficient_address(2, 27), [bm.coefficient_word(-7, 7)])
+        case.write(bm.coefficient_address(case.lanes, 27), [bm.coefficient_word(-7, 7)])
         case.read(bm.coefficient_address(1, 0), 4)
 
     merged_pri(case, typical_scene(case.rng, 128), pulse, long_during={100: refused})
@@ -704,7 +715,13 @@ def run_coefficients(case: Case):
     for g in range(32, 96):
         long[g] = (2 * short[g][0], 2 * short[g][1])
     case.sweep(False, short, noise_gates(rng, 4, 20.0))
-    case.sweep(True, long, noise_gates(rng, 4, 20.0))
+
+    # A 28-word read header one cycle ahead of a long sweep without noise gates,
+    # whose lanes read tap 0 in the cycle that accepts its first beat. Every
+    # fetch falls in the refusal window, and the reply must still end.
+    case.wait(100)
+    case.read(bm.coefficient_address(0, 0), 28)
+    case.sweep(True, long)
 
     # Coefficient accesses after long sweeps that no PRI waits for
     def access(tap):
@@ -797,22 +814,21 @@ def run_statistics(case: Case):
     merged_pri(case, weak_scene(), pulse)
     merged_pri(case, weak_scene(), pulse, long_during={150: lambda: case.write(bm.REG["OV_START"], [32, 63])})
 
-    # Widened window: statistics written directly again, then smoothed. At
-    # three lanes the smoothed PRI would take the run over its budget, so it
-    # is left out and the long_shift change moves into the direct one.
-    new_shift = {100: lambda: case.registers(long_shift=8)}
-    if case.lanes < 3:
-        merged_pri(case, weak_scene(), pulse)
-    merged_pri(case, weak_scene(), pulse, long_during=new_shift)
+    # Widened window: statistics written directly again, then smoothed
+    merged_pri(case, weak_scene(), pulse)
+    merged_pri(case, weak_scene(), pulse, long_during={100: lambda: case.registers(long_shift=8)})
 
     # Strong clutter in both sweeps, so the cross products reach the top bits
-    # of the multiplier. The noise power is read halfway through 40 noise
-    # gates, where it must still hold the previous sweeps' values.
+    # of the multiplier. The noise power is read halfway through the noise
+    # gates, where it must still hold the previous sweeps' values. At three
+    # lanes the sweep has 24 gates instead of 40, which keeps the run within
+    # its budget with the smoothed PRI above.
     scene = Scene(case.rng, 96)
     scene.clutter(0, 95, 1500.0, long_ratio=0.18)
-    gates = noise_gates(case.rng, 40, 300.0)
+    gate_count = 40 if case.lanes < 3 else 24
+    gates = noise_gates(case.rng, gate_count, 300.0)
     case.sweep(False, scene.short_sweep(case.model.shadow.short_len, 20.0), gates,
-               noise_during={20: lambda: case.read(bm.REG["NOISE_S"], 2)})
+               noise_during={gate_count // 2: lambda: case.read(bm.REG["NOISE_S"], 2)})
     case.sweep(True, scene.long_sweep(pulse, 20.0), noise_gates(case.rng, 4, 20.0))
 
 
@@ -903,6 +919,19 @@ def run_boundary(case: Case):
     merged_pri(case, typical_scene(case.rng, 256, targets=6), pulse, long_during={200: back_to_64})
     short_pri(case, typical_scene(case.rng, 64))
     short_pri(case, typical_scene(case.rng, 64))
+
+    # Other taps into bank 0 and a swap at the next PRI start. A 28-word read
+    # header one cycle ahead of that start takes every word from bank 0, which
+    # was inactive at its header, while the output stage is idle and the PRI
+    # starts at once. Bank 1 is read after the swap.
+    case.wait(600)
+    other = [(case.rng.randrange(-511, 512), case.rng.randrange(-511, 512)) for _ in range(SLOT * case.lanes)]
+    case.load_taps(other)
+    case.control(True, 0)
+    case.wait(100)
+    case.read(bm.coefficient_address(case.lanes - 1, 0), 28)
+    short_pri(case, typical_scene(case.rng, 64))
+    case.read(bm.coefficient_address(case.lanes - 1, 0), 2, gap=200)
 
 
 def run_protocol(case: Case):
@@ -1066,6 +1095,7 @@ def main() -> int:
         for name in arguments.runs:
             case = Case(name, lanes)
             RUNS[name](case)
+            case.closing_read()
             folder = out / name
             for file_name, text in case.files().items():
                 path = folder / file_name
