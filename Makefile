@@ -448,9 +448,11 @@ early: $(call DB,detail_place)
 .PHONY: gate-cases
 GATE_NETLIST ?= $(NETLIST)
 
+GATE_WORK    ?= $(BUILD)/gate_cases
+
 gate-cases:
 	$(TIMED) python3 scripts/gate_cases.py --design $(DESIGN_JSON) \
-	    $(if $(GATE_ODB),--odb $(GATE_ODB),--netlist $(GATE_NETLIST)) --work $(BUILD)/gate_cases --jobs 4
+	    $(if $(GATE_ODB),--odb $(GATE_ODB),--netlist $(GATE_NETLIST)) --work $(GATE_WORK) --jobs 4
 
 RESET_XSIM := python3 scripts/reset_xsim.py --design $(DESIGN_JSON) --work $(BUILD)/checks/reset_xsim
 
@@ -474,7 +476,7 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)
 POWER_OUT   := $(BUILD)/power
 POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.power)
 
-.PHONY: final-checks check-ungated power check-power check-reset check-scan check-em check-clock
+.PHONY: final-checks check-ungated power check-power check-reset check-scan check-em check-clock check-gate
 
 # Both levels side by side, each with its own log, at their pinned thread
 # counts. The target fails if either level failed.
@@ -502,7 +504,14 @@ level-signoff: $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/$(LAYOUT_ST
 	$(MAKE) --no-print-directory -k views-check final-checks || status=1; \
 	exit $$status
 
-final-checks: check-ungated check-power check-reset check-scan check-em check-clock
+final-checks: check-ungated check-power check-reset check-scan check-em check-clock check-gate
+
+# The coefficient-port runs on the patched layout's netlist, which must pass,
+# and on the released layout's, which must fail
+check-gate: $(LAYOUT)/$(LEVEL).odb $(RELEASED_DB)
+	$(MAKE) --no-print-directory gate-cases GATE_ODB=$(LAYOUT)/$(LEVEL).odb GATE_WORK=$(BUILD)/gate_cases/patched
+	scripts/expect_failure.sh "gate_cases: FAIL" $(MAKE) --no-print-directory gate-cases \
+	    GATE_ODB=$(RELEASED_DB) GATE_WORK=$(BUILD)/gate_cases/released
 
 check-ungated: $(NETLIST)
 	python3 scripts/ungated_flops.py $< --top $(LEVEL) --limit 100

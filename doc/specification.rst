@@ -785,10 +785,13 @@ its case folder. Without them the testbench runs ``bru`` on
 are written for 84 taps.
 
 A long sweep of ``bru_l3`` carries 28 more samples (784 cycles), and the
-setup of each run loads 28 more taps. The statistics run of ``bru_l3`` would
-therefore reach about 46,300 cycles, so it leaves out the smoothed PRI on
-the widened window and keeps the rest of its sequence. The runs and their
-lengths in the testbench at both lane counts are listed below.
+setup of each run loads 28 more taps. To stay within the budget, the strong
+clutter sweep of the statistics run of ``bru_l3`` has 24 short noise gates
+instead of 40, and the run keeps the rest of its sequence, the smoothed PRI
+on the widened window included. Every run ends with a register read, which
+must be answered, so that a reply engine that stops answering fails the run.
+The runs and their lengths in the testbench at both lane counts are listed
+below.
 
 ================  ===============================================  ==============  ==============
 Run               Content                                          Cycles at       Cycles at
@@ -796,24 +799,27 @@ Run               Content                                          Cycles at    
 ================  ===============================================  ==============  ==============
 ``workload``      Four merged PRIs at 128 bins, the full-load      39,608          42,773
                   power window
-``short_only``    Eight short-only PRIs at 128 bins                30,666          30,695
+``short_only``    Eight short-only PRIs at 128 bins                30,780          30,809
 ``idle``          Register accesses without sweeps                 24,817          24,846
-``reset``         Resets in mid-sweep, in mid-packet and in test   34,584          36,965
+``reset``         Resets in mid-sweep, in mid-packet and in test   34,782          37,163
                   mode, with an access after each release
-``coefficients``  Coefficient accesses in and after a long sweep,  37,431          39,840
-                  bank change, gain on its saturation edge
-``settings``      Settings and bank changed while a PRI is sent    34,236          38,864
+``coefficients``  Coefficient accesses in and after a long sweep,  37,495          39,904
+                  a read header one cycle ahead of a long sweep
+                  with no noise gates, bank change, gain on its
+                  saturation edge
+``settings``      Settings and bank changed while a PRI is sent    34,336          38,864
 ``window``        Window at the edge of its rule, widened window,  40,424          42,805
                   256 bins with a 40-slot stall
-``statistics``    Reset, short-only and merged PRIs at             42,244          38,185
+``statistics``    Reset, short-only and merged PRIs at             42,244          45,745
                   ``smooth_k`` = 4, wider window, strong clutter
 ``solver``        Point targets, gain beyond the Q2.14 range,      34,656          39,389
                   zero and noise-level short bins, saturation
-``boundary``      Stall across a PRI boundary, boxcar lengths,     36,686          37,499
-                  256 bins then 64
-``protocol``      Packet framing faults, sweeps cut short or run   39,135          41,516
+``boundary``      Stall across a PRI boundary, boxcar lengths,     39,697          40,539
+                  256 bins then 64, a coefficient read across a
+                  bank-swapping PRI start
+``protocol``      Packet framing faults, sweeps cut short or run   39,298          41,679
                   over, no noise gates
-``lost``          Status words lost in detector stalls             27,234          27,263
+``lost``          Status words lost in detector stalls             27,362          27,391
 ================  ===============================================  ==============  ==============
 
 16. Derivative ``bru_l3``
