@@ -15,7 +15,9 @@ a failing case, and the plan was changed for every finding but R10 and D5.
 Findings R1 to R10 are from the first pass and S1 to S5 from the second. L1
 is the status word loss that release 1.0 lists among its limitations, and
 release 1.1 reports it with STATUS_LOST. Findings marked D are from the
-review of the three-lane derivative ``bru_l3``. The last column names the
+review of the three-lane derivative ``bru_l3``, and those marked F from a
+reading of the RTL of release 1.2 against the interface specification, fixed
+in release 1.3 by a metal-only patch at both levels. The last column names the
 testbench run (``+test=`` plusarg), or the flow run or script, that covers
 the finding.
 
@@ -105,14 +107,32 @@ D3    The spare clusters were placed only by the ECO  high      bru_l3 runs the 
       two-lane base.                                            layout. Its views, power runs and checks
                                                                 read that database, and its
                                                                 configuration has no frozen table.
-D4    At 84 taps each long sweep is 784 cycles        medium    The statistics run of bru_l3 leaves out   test=statistics at bru_l3,
-      longer, so test=statistics (five long sweeps              its smoothed PRI on the widened window.   tests/test_gen_cases.py
-      at 96 bins) reached about 46,300 cycles, over             The other runs keep their shape, and the
-      the generator's budget of 46,000, and had no              block specification (section 15) lists
-      case.                                                     each run's length at both lane counts.
+D4    At 84 taps each long sweep is 784 cycles        medium    Release 1.2 left out the smoothed PRI on  test=statistics at bru_l3,
+      longer, so test=statistics (five long sweeps              the widened window at bru_l3. Release     tests/test_gen_cases.py
+      at 96 bins) reached about 46,300 cycles, over             1.3 keeps it, with 24 short noise gates
+      the generator's budget of 46,000, and had no              in the strong clutter sweep instead of
+      case.                                                     40. The block specification (section 15)
+                                                                lists each run's length at both lane
+                                                                counts.
 D5    With cells = 62,000 the sign-off's size bar is  low       Not adopted. The ceiling stays at         The record of the first synthesis of
       93,000 cells, so it cannot fail on a                      62,000, twice the estimate, because       bru_l3 (runs/17_bru_l3_sizing.rst):
       duplicated lane. At 31,000 the bar would be               synthesis settings alone move the count   43,207 synthesized and 48,604 placed
       46,500 against about 45,800 synthesized cells.            by half, and the bench and the equiv and
                                                                 rtl proofs guard the function.            cells against the plan's 31,000
+F1    A coefficient read header accepted in cycle h   high      coef_busy also holds in the cycle that    test=coefficients at both levels (fails
+      and a long sweep with no noise gates starting             accepts the long beat (long_seen joins    on the 1.2 parser: long compressor
+      in h + 1: the fetch in h + 1 lost to the                  it), so that fetch is refused and its     assertion, reply without TLAST, later
+      lanes' read of tap 0, the reply ended one word            word is 0x8000_0001. Patched in the       reads dropped); make check-gate on the
+      short without TLAST, and every later read                 metal layers of both levels with two      patched and released layouts
+      header was dropped with READ_DROP until reset.            spare gates.                              (runs/20 to 22)
+F2    A coefficient read across a bank-swapping PRI   medium    The bank of a read is latched at its      test=boundary at both levels (fails on
+      start took word 0 from the old inactive bank              header, as the model has it, and the      the 1.2 parser: 27 words from the new
+      and words 1 to 27 from the new one, where the             interface specification (section 8)       bank); make check-gate (runs/20 to 22)
+      model took all from the old one.                          says so. Patched with a spare flip-flop
+                                                                and two spare multiplexers.
+F3    The documents said that a dropped sample beat   low       Documents corrected to the RTL:           Documents only, the RTL is unchanged.
+      takes no slot, but the parser waits for phase             interface specification, section 3.3,     test=protocol (a sample outside a
+      0 with it and starts a frame of 28 cycles.                and block specification, section 4.2.     sweep) and test=coefficients (a
+                                                                                                          dropped long sweep) pass; no check
+                                                                                                          measures the slot itself
 ====  ==============================================  ========  ========================================  ========================================
