@@ -82,10 +82,23 @@ for name in whole:
 for name, keys in branches.items():
     points += [pin_box(find_iterm(key)) for key in keys]
 margin = int(margin_um * dbu)
-region = odb.Rect(min(x for x, _ in points) - margin, min(y for _, y in points) - margin,
-                  max(x for x, _ in points) + margin, max(y for _, y in points) + margin)
-print(f"eco_route: region ({region.xMin() / dbu:.1f}, {region.yMin() / dbu:.1f}) to "
-      f"({region.xMax() / dbu:.1f}, {region.yMax() / dbu:.1f}) um")
+region = (min(x for x, _ in points) - margin, min(y for _, y in points) - margin,
+          max(x for x, _ in points) + margin, max(y for _, y in points) + margin)
+print(f"eco_route: region ({region[0] / dbu:.1f}, {region[1] / dbu:.1f}) to "
+      f"({region[2] / dbu:.1f}, {region[3] / dbu:.1f}) um")
+
+
+def overlaps(box):
+    return box.xMin() <= region[2] and box.xMax() >= region[0] and box.yMin() <= region[3] and box.yMax() >= region[1]
+
+
+def inside(box):
+    return box.xMin() >= region[0] and box.xMax() <= region[2] and box.yMin() >= region[1] and box.yMax() <= region[3]
+
+
+def via_origin(shape):
+    point = shape.getViaXY()
+    return (point.x(), point.y()) if hasattr(point, "x") else tuple(point)
 
 # ------------------------------------------------------------------------------
 #  Held wires
@@ -106,7 +119,7 @@ def wire_to_shapes(net):
             shape = piece.shape
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
-                x, y = shape.getViaXY()
+                x, y = via_origin(shape)
                 odb.dbSBox.create(swire, via, x, y, "NONE")
             else:
                 odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
@@ -124,7 +137,7 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is not None:
         box = wire.getBBox()
-        near = box is not None and box.overlaps(region)
+        near = box is not None and overlaps(box)
         if near:
             shapes += wire_to_shapes(net)
             converted += 1
@@ -189,7 +202,7 @@ for name in sorted(routed):
                 layer = via.getTopLayer()
             if layer is not None and layer.getRoutingLevel() > 3:
                 errors.append(f"{name} has a shape on {layer.getName()}")
-            if not region.contains(shape.getBox()):
+            if not inside(shape.getBox()):
                 errors.append(f"{name} leaves the patch region")
     print(f"eco_route: {name:32s} {wire.getLength() / dbu:9.1f} um")
 

@@ -46,7 +46,8 @@ def shapes(block):
                     if shape.isVia():
                         via = shape.getTechVia() or shape.getVia()
                         point = shape.getViaXY()
-                        for layer, box in via_shapes(via, point.x(), point.y()):
+                        x, y = (point.x(), point.y()) if hasattr(point, "x") else point
+                        for layer, box in via_shapes(via, x, y):
                             add(layer, (net.getName(), box))
                     else:
                         add(shape.getTechLayer().getName(),
