@@ -119,7 +119,7 @@ eco_inputs          := $(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $
                        $(BASE_BUILD)/global_place/scan_chains.txt \
                        $(NETLIST) flow/eco.tcl flow/spare_cells.tcl scripts/eco_patch.py $(TREE_SETTINGS)
 spares_inputs       := $(call DB,final) flow/spares.tcl flow/spare_cells.tcl $(TREE_SETTINGS)
-patch_inputs        := $(RELEASED_DB) eco/$(LEVEL).tcl eco/released.sha256 flow/eco_connect.tcl flow/eco_route.py flow/eco_final.tcl \
+patch_inputs        := $(RELEASED_DB) eco/$(LEVEL).tcl $(wildcard eco/$(LEVEL).release) eco/released.sha256 flow/eco_connect.tcl flow/eco_route.py flow/eco_wires.py flow/eco_final.tcl \
                        scripts/eco_splice.py $(TREE_SETTINGS)
 gds_inputs          := $(LAYOUT)/$(LEVEL).def
 congestion_inputs   := $(call DB,global_route) scripts/congestion_map.tcl $(SETTINGS)
@@ -271,8 +271,9 @@ $(BUILD)/patch/$(LEVEL).odb $(BUILD)/patch/$(LEVEL).def &: $(BUILD)/patch/inputs
 	ECO_RELEASED=$(RELEASED_DB) ECO_PATCH=eco/$(LEVEL).tcl \
 	    $(TIMED) $(OPENROAD) flow/eco_connect.tcl 2>&1 | tee -a $(BUILD)/patch/log.txt
 	THREADS=$(THREADS) $(TIMED) $(OPENROAD_PY) flow/eco_route.py 2>&1 | tee -a $(BUILD)/patch/log.txt
-	python3 scripts/eco_splice.py $(BUILD)/patch/joined.def $(BUILD)/patch/routed.def $(BUILD)/patch/nets.txt \
+	python3 scripts/eco_splice.py $(BUILD)/patch/joined.def $(BUILD)/patch/routed.def $(BUILD)/patch/nets_routed.txt \
 	    $(BUILD)/patch/patched.def 2>&1 | tee -a $(BUILD)/patch/log.txt
+	$(TIMED) $(OPENROAD_PY) flow/eco_wires.py 2>&1 | tee -a $(BUILD)/patch/log.txt
 	$(TIMED) $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(BUILD)/patch/final_log.txt
 	cp $(RELEASED_DIR)/scan_chains.txt $(BUILD)/patch/scan_chains.txt
 

@@ -132,6 +132,7 @@ close $plan
 #  Joined database
 # ------------------------------------------------------------------------------
 
+write_db  $eco_dir/joined.odb
 write_def $eco_dir/joined.def
 
 set summary [open $eco_dir/joins.txt w]

@@ -10,17 +10,9 @@ set eco_dir $layout_dir
 #  Patched database
 # ------------------------------------------------------------------------------
 
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master $sram_masters { read_lef $sram_dir/lef/$master.lef }
-read_def $eco_dir/patched.def
-write_db $eco_dir/$design.odb
+load_tree_stage $eco_dir/wired.odb
+write_db  $eco_dir/$design.odb
 write_def $eco_dir/$design.def
-
-source $platform_dir/setRC.tcl
-read_sdc $func_sdc
-set ::clock_tree_built 1
-free_scan_enable_setup
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -32,8 +24,7 @@ if {![design_is_routed]} {
     error "the patched design has unrouted nets"
 }
 drt::check_drc -output_file $eco_dir/drc.rpt
-set category [$block findMarkerCategory DRC]
-set markers [expr {$category eq "NULL" ? 0 : [llength [$category getAllMarkers]]}]
+set markers [regexp -all -line {^violation type} [exec cat $eco_dir/drc.rpt]]
 puts "eco: design rule markers $markers"
 if {$markers} { error "the patched wiring breaks $markers design rules" }
 

@@ -84,7 +84,16 @@ def main():
             if old_wiring is None:
                 text += "\n      + ROUTED " + new_wiring + " ;"
             else:
-                text += "\n      NEW " + new_wiring + " ;"
+                # A via that the router put on the first pin again, where the
+                # old wire has the same one, would be a second cut
+                old_elements = {" ".join(element.split()) for element in re.split(r"\bNEW\b", old_wiring)}
+                elements = [element.strip() for element in re.split(r"\bNEW\b", new_wiring)]
+                kept = [element for element in elements if " ".join(element.split()) not in old_elements]
+                print(f"eco_splice: {name}: {len(elements) - len(kept)} repeated elements left out")
+                if kept:
+                    text += "".join("\n      NEW " + element for element in kept) + " ;"
+                else:
+                    text += " ;"
             replacements[start] = (end, text.split("\n"))
         else:
             sys.exit(f"eco_splice: unreadable plan line: {line.strip()}")

@@ -18,12 +18,14 @@ gds   = "build/bru_l3/patch/bru_l3.gds"
 # --------------------------------------------------------------------------
 
 # The layout is the routed release 1.2 layout with the coefficient-port
-# patch joined onto its spare cells and routed on Metal2 and Metal3
+# patch joined onto its spare cells and routed on Metal2 and Metal3. Nets
+# that lost a pin are routed again whole, and the Via3 and Metal4 shapes of
+# their old wires go, so those two masks change too.
 [frozen]
 start  = "build/base_1.2/src/build/bru_l3/spares/bru_l3.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only patch of the coefficient port on the release 1.2 layout: spare cells joined, every base layer and the layers from Via3 up kept"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only patch of the coefficient port on the release 1.2 layout: spare cells joined, every base layer and the layers from Via4 up kept; nets routed again below Metal4 leave a few Via3 and Metal4 shapes"
 
 # --------------------------------------------------------------------------
 # Modes
