@@ -6,7 +6,73 @@
 Plateau-BRU Release Notes
 ===========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 fixes two faults of the parser's coefficient port at both levels
+(Plateau-BRU Design Review, findings F1 and F2) by a metal-only change on the
+released layouts: ``bru`` on its release 1.1 layout and ``bru_l3`` on its
+release 1.2 layout. Every cell and every base layer stays as released. Both
+levels were built and signed off by run 22 (``runs/22_release_1_3.rst``).
+
+1.1 Changes for software
+------------------------
+
+* A coefficient read whose fetch falls in the cycle that accepts the first
+  beat of a long sweep with no noise gates now gets the refused word
+  0x8000_0001 for that fetch and COEF_REFUSED. In release 1.2 the reply
+  ended one word short without TLAST, and every later read header was
+  dropped with READ_DROP until reset. The interface specification, section
+  7, now says that the refusal starts in that cycle.
+* Every word of a coefficient read now comes from the bank that was inactive
+  when its header was accepted, also across a PRI start that swaps the banks
+  (interface specification, section 8). In release 1.2 word 0 came from the
+  old inactive bank and the rest from the new one.
+* A dropped sample beat waits for phase 0 and takes a slot of 28 cycles. The
+  block always did so, and the interface specification (section 3.3) and the
+  block specification (section 4.2) now say so (finding F3).
+
+No port, register, packet or port timing rule changed.
+
+1.2 Changes for the chip
+------------------------
+
+The patch uses five spare cells of cluster 13 at each level, two gates for
+F1 and a flip-flop with two multiplexers for F2 (block specification, section
+14.2). The new flip-flop is clocked from a leaf of the reply engine's gated
+clock and is on no scan chain, so the chains, their lengths and their
+order are those of the released layouts. No cell was added, removed, resized
+or moved, and ports, pins, pin order and outline are unchanged. The masks of
+Metal1 to Metal4 and of Via1 to Via3 change, Via4 and above do not
+(``runs/21_metal_patch.rst``). Metal4 and Via3 only lose a few shapes of nets
+that were routed again below Metal4.
+
+Every view is built again from the patched layout and read back by the
+tools that consume it (``make views-check``). The Liberty models,
+netlist, SPEF and SDC were not compared with the released ones value by
+value. The GDS of each level is now ``build/LEVEL/patch/LEVEL.gds``.
+
+1.3 Results
+-----------
+
+The figures of run 22 against the specification's targets are given in the
+README for each level. In ``func`` mode setup slack is +0.349 ns at ``bru``
+and +0.390 ns at ``bru_l3``, and hold slack +0.031 ns and +0.045 ns, as
+released. The worst setup slack through a spare cell is +1.172 ns at the slow
+corner and the worst hold slack +0.259 ns at the fast corner. The sign-off's
+``frozen`` check kept ports, pins, pin order, outline, placement, base layers
+and the layers from Via4 up at both levels.
+
+1.4 Known limitations
+---------------------
+
+The limitations of sections 2.3 and 7 hold, except that the statistics run
+of ``bru_l3`` covers the smoothed PRI on the widened window again. In
+addition, Metal4 and Via3 change at both levels, the patch's Metal2 and
+Metal3 routes near the spare cluster moved 23 neighbour nets at ``bru`` and
+34 at ``bru_l3``, and the new flip-flop is not scanned.
+
+2. Release 1.2
 ==============
 
 Release 1.2 adds the derivative ``bru_l3``, the block at ``LANES`` = 3 with
@@ -15,7 +81,7 @@ block beside ``bru``. ``bru`` stays as released in 1.1. One ``make signoff``
 builds both levels, and the routed DEF of ``bru`` is the one of release 1.1
 byte for byte (run 19, ``runs/19_release_1_2.rst``).
 
-1.1 Contents of ``bru_l3``
+2.1 Contents of ``bru_l3``
 --------------------------
 
 ``bru_l3`` has the ports, clock, modes, port budgets, memories, registers
@@ -25,12 +91,12 @@ reach lane 2. Its outline is 1,882.5 by 1,255 um with a notch of 753 by
 564.75 um, and its pins, straps, clock insertion, scan chains and IR drop are
 given in the interface specification, section 11. Its layout was built by
 the full flow from the RTL and holds 31 clusters of spare cells (block
-specification, section 16). Its views are those of section 4, built under
+specification, section 16). Its views are those of section 5, built under
 ``build/bru_l3/`` with the name ``bru_l3``, and its GDS is
 ``build/bru_l3/spares/bru_l3.gds``. The pin table is
 ``doc/pin_table_bru_l3.rst``.
 
-1.2 Results of ``bru_l3``
+2.2 Results of ``bru_l3``
 -------------------------
 
 The figures of run 19 against the specification's targets are given in the
@@ -39,10 +105,10 @@ clock skew is 0.355 ns at the slow corner against a budget of 0.40 ns, idle
 power is 9.3% and short-only power 14.2% of full load, and the block passes
 DRC and LVS with the SRAMs as black boxes.
 
-1.3 Known limitations of ``bru_l3``
+2.3 Known limitations of ``bru_l3``
 -----------------------------------
 
-The limitations of ``bru`` in section 6 hold for ``bru_l3`` as well, with a
+The limitations of ``bru`` in section 7 hold for ``bru_l3`` as well, with a
 hold slack of +0.045 ns at the fast corner on the same coefficient RAM input.
 In addition, the limitations below apply.
 
@@ -53,7 +119,7 @@ In addition, the limitations below apply.
   window, which the run of ``bru`` covers (block specification, section 15).
 * Its spare cells were never used in a metal-only change.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is the block ``bru`` of release 1.0 with one functional change:
@@ -66,10 +132,10 @@ routed. Release 1.1 was built and signed off by run 15
 (``runs/13_eco.rst``), one ``make signoff`` on a fresh clone of commit
 05382eb followed by ``signoff run signoff/bru.toml --release``.
 
-3. Changes for the chip
+4. Changes for the chip
 =======================
 
-3.1 Function
+4.1 Function
 ------------
 
 A status word that finds the output FIFO full is lost, as in release 1.0,
@@ -78,7 +144,7 @@ A detector can therefore tell a lost status word from an abandoned PRI, which
 both leave a gap in the sequence field. Bits [23:19] stay reserved and read
 as 0. No port, register, packet or timing rule of the interface changed.
 
-3.2 Layout
+4.2 Layout
 ----------
 
 The patch adds one register (``u_out/status_lost``) and five gates, and
@@ -88,7 +154,7 @@ the PRI clock gate's tree and is on scan chain 2, ahead of
 holds 27 clusters of spare cells, 432 gates and flip-flops with their tie
 cells, for later metal-only fixes (block specification, section 14).
 
-3.3 Views
+4.3 Views
 ---------
 
 The table below lists each hand-off view and whether it changed from release
@@ -110,7 +176,7 @@ SDC, func and shift        yes       Same budgets. The reference register at the
                                      arrival is another flip-flop
 =========================  ========  ==============================================================
 
-4. Contents
+5. Contents
 ===========
 
 The release consists of the sources in the repository and the views that
@@ -120,7 +186,7 @@ part of the repository. They are listed below.
 =========================  ===================================  ==========================================
 View                       File under ``build/bru/``            Use
 =========================  ===================================  ==========================================
-GDS                        ``eco/bru.gds``                      Chip assembly, DRC and LVS
+GDS                        ``patch/bru.gds``                    Chip assembly, DRC and LVS
 LEF abstract               ``views/bru.lef``                    Chip floorplan, placement and routing
 Liberty, slow and fast     ``views/bru_slow.lib``,              Chip timing in ``func`` mode
                            ``views/bru_fast.lib``
@@ -136,7 +202,7 @@ The documents that go with the views are the block specification
 integration notes in section 10 (``doc/interface.rst``), the pin table
 (``doc/pin_table.rst``) and the design review (``doc/design_review.rst``).
 
-5. Results
+6. Results
 ==========
 
 The figures of run 15 against the specification's targets are given in the
@@ -148,7 +214,7 @@ kept the ports, pins, pin order, outline, placement and clock tree of the 1.0
 layout, apart from the new register, the one removed gate and the spare
 cells.
 
-6. Known limitations
+7. Known limitations
 ====================
 
 The limitations of release 1.1 are listed below.
@@ -171,7 +237,7 @@ The limitations of release 1.1 are listed below.
   not analyzed. The full list is in the interface specification, section
   10.11.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 was built and signed off by run 10 (``runs/10_release.rst``) on

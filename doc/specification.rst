@@ -746,16 +746,28 @@ them. A spare flip-flop is held in reset and is on no scan chain.
 -----------------------
 
 A metal-only fix connects spare cells to the logic in the metal and via
-layers, with every cell of the base layers left where it is. For each spare
-cell used, its inputs are taken off its tie net, which leaves the tie cell
-without a load, and joined to the logic's nets, and its output is joined to
-the loads that it must drive. A load is taken off its old driver in the same way. Every
-net whose pins change then loses its wires and is routed again by an
-incremental global route and a detailed route on the routed database. A spare
-flip-flop also needs a clock, taken from the nearest leaf net of the clock
-tree that its function needs, and ``RESET_B`` joined to the block's reset
-net. It is left off the scan chains unless the fix puts it on one, and the
-scan shift check must then be run with the new chain.
+layers, with every cell of the base layers left where it is. It is written
+by hand in ``eco/LEVEL.tcl`` as a list of pins and the nets they join, and
+``make patch`` applies it to the released routed database. For each spare
+cell used, its inputs are taken off its tie net and joined to the logic's
+nets, and its output is joined to the loads that it must drive, each load
+naming the net it leaves. A net that loses a pin, and every new net, is
+routed again whole. A net that only gains pins keeps its wires and gets a
+branch from its nearest old pin. These nets are routed on Metal2 and Metal3
+with every other wire near the patch held as fixed shapes, and a held net
+that the router cannot pass is released and routed again below Metal4 in a
+further round. A spare flip-flop also needs a clock, taken from the nearest
+leaf net of the clock tree that its function needs, and ``RESET_B`` joined to
+a leaf of the block's reset net. It is left off the scan chains unless the
+fix puts it on one, and the scan shift check must then be run with the new
+chain.
+
+Release 1.3 used five cells of cluster 13 at each level (``inv_a``,
+``nor2_a``, ``mux2_a``, ``mux2_b`` and ``flop``) for the coefficient-port
+fixes F1 and F2 (``runs/21_metal_patch.rst``). The new flip-flop is on no
+scan chain. Every other spare cell, 427 at ``bru`` and 491 at ``bru_l3``, is
+still free, cluster 13 keeping its three ``nand2``, two ``inv``, two
+``nor2``, ``a21oi``, ``o21ai`` and two ``buf_4``.
 
 14.3 Functional changes in the base layers
 ------------------------------------------

@@ -13,17 +13,19 @@ every 28 cycles. The derivative `bru_l3` is the same block with three lanes
 (84 taps, a 16.8 us long pulse) on its own outline of 1,882.5 x 1,255 um, for
 a receiver that needs the longer pulse.
 
-![Routed layout of run 15, release 1.1 of bru](runs/15_layout.png)
+![Routed layout of run 22, release 1.3 of bru](runs/22_bru_layout.png)
 
-![Routed layout of run 18, bru_l3](runs/18_bru_l3_layout.png)
+![Routed layout of run 22, release 1.3 of bru_l3](runs/22_bru_l3_layout.png)
 
-This is release 1.2. It adds `bru_l3`, built by the full flow from the RTL
-of `bru` at `LANES` = 3 and signed off at the same targets, and leaves `bru`
-as released in 1.1, which added the `STATUS_LOST` flag (status word bit 18)
-to release 1.0 as a functional ECO on the routed 1.0 database. Contents,
-changes for the chip and known limitations are listed in
-`doc/release_notes.rst`, the ECO in `runs/13_eco.rst` and the derivative in
-`runs/17_bru_l3_sizing.rst` and `runs/18_bru_l3_layout.rst`.
+This is release 1.3. It fixes two faults of the parser's coefficient port
+(design review, F1 and F2) at both levels by a metal-only change that uses
+spare cells of the released layouts: `bru` of release 1.1, which added the
+`STATUS_LOST` flag to release 1.0 as a functional ECO, and `bru_l3` of
+release 1.2, the block at `LANES` = 3 built by the full flow. Every cell and
+base layer stays as released. Contents, changes for software and for the
+chip, and known limitations are listed in `doc/release_notes.rst`, the bench
+cases in `runs/20_coef_port_bench.rst` and the patch in
+`runs/21_metal_patch.rst`.
 
 ## Targets and results
 
@@ -101,6 +103,29 @@ clock tree and hold margin of `bru` are described in
 
 Nothing stands in `signoff/pending`. These are open or weak, as run or read:
 
+- The metal-only patch of release 1.3 changes the masks of Metal1 to Metal4
+  and Via1 to Via3, not only Metal2 and Metal3. Via3 and Metal4 lose a few
+  shapes of the spare tie nets and, at `bru`, of one neighbour
+  (`u_out/_0627_`), which were routed again below Metal4
+  (`runs/21_metal_patch.rst`). The router could not reach the spare pins of
+  cluster 13 without moving neighbours, so 23 held nets at `bru` and 34 at
+  `bru_l3` were routed again on Metal2 and Metal3, clock nets of `u_out`
+  among them at `bru`.
+- The patch's flip-flop (`read_bank`) is on no scan chain, so its stuck-at
+  faults are not tested by scan.
+- The nets of the patch were found by random simulation of the released
+  netlist. The sign-off's `equiv` and `rtl` proofs stand for the result.
+- The window edges other than F1 (the hold's end, a dropped long sweep, a
+  write beside the long beat, a read a few cycles ahead of the long beat)
+  were probed with the model's guards relaxed and are not bench cases,
+  because the model's guard rejects them (`runs/20_coef_port_bench.rst`).
+- The bench holds the F1 and F2 cases inside the `coefficients` and
+  `boundary` runs, since the sign-off's design check allows at most 12
+  runs. At `bru` a new mutant of the default draw survives
+  (`rule_ov_start[3]` stuck at 1 in `rule_ov_start >= 32`), which no test can
+  catch, and the mutants stand exactly at their bar of 26 of 30.
+- No scan test patterns exist, as before.
+
 - Mutants: the default draw leaves 3 of 30 and 2 of 20 survivors that change
   no output in any run (the short compressor started in long slots, the
   short RAM's clock pin inverted, the statistics RAM's capture enable
@@ -125,10 +150,9 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   worst setup path lost 0.036 ns to it (+0.382 to +0.347 ns).
 - The abstract equals release 1.0's but for the Metal2 antenna area of
   `clk_i`, whose root net the router touched.
-- The spare cells were never used in a metal-only change, and the spare
-  flip-flops are on no scan chain. `scripts/eco_patch.py` finds changed
-  functions by random simulation; the sign-off's `equiv` and `rtl` proofs
-  are what stand for the result.
+- The spare flip-flops are on no scan chain. `scripts/eco_patch.py` finds
+  changed functions by random simulation; the sign-off's `equiv` and `rtl`
+  proofs are what stand for the result.
 - Hold slack is +0.031 ns at the fast corner, on the coefficient RAM's data
   input, whose hold time is 0.34 ns there. The flow keeps a hold margin of
   0.10 ns on its own estimate.
@@ -148,12 +172,11 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   stacks them too; the block specification now says so.
 - `bru_l3`: hold slack is +0.045 ns at the fast corner, on the coefficient
   RAM's data input, as for `bru`.
-- `bru_l3`: its bench's statistics run leaves out the smoothed PRI on the
-  widened window, to stay within the generator's cycle budget; the run of
-  `bru` keeps it (block specification, section 15). The mutant survivors
-  are the same mutations that `bru` leaves.
+- `bru_l3`: its bench's runs come within 1,000 cycles of the generator's
+  budget of 46,000 (statistics, coefficients, protocol), and its statistics
+  run has 24 short noise gates in its strong clutter sweep, not 40.
 - `bru_l3`: its spare clusters were placed after routing with every routed
-  cell locked and never used in a metal-only change.
+  cell locked.
 
 ## Tools
 
@@ -200,25 +223,30 @@ The power reports of the full, short-only and idle loads are
 `make power` prints their totals by group. Each
 stage reruns only when the content of its inputs changed. The stages can also
 be run one by one: `make synth`, `outline`, `floorplan`, `place`, `cts`,
-`route` (the full flow of the current RTL, which `bru` of release 1.1 does
-not use), `base`, `eco` (`bru`), `spares` (`bru_l3`), `finish`, `views`. `make congestion` draws the global router's
+`route`, `spares` (the full flow of the current RTL, which the release
+does not use), `released`, `patch`, `finish`, `views`. `make congestion` draws the global router's
 congestion map of the routed netlist for the run records, and `make
 pin-table` writes `doc/pin_table.rst` from the abstract.
 
-For `bru`, `make signoff` first builds the routed layout of release 1.0
-from the sources of its release commit 800f61b (`make base`, under
-`build/base_1.0/`, with that commit's own Makefile), then synthesizes the
-current RTL and runs `make eco`: `scripts/eco_patch.py` finds the register
-inputs whose function changed, and `flow/eco.tcl` copies their cones into
-the 1.0 database, removes the gates left without a load, adds the spare
-cells, places only the new cells and routes the changed nets
-(`build/bru/eco/`). The views, checks and sign-off read that database.
-
-For `bru_l3`, it runs the full flow from its RTL to the routed layout
-(`build/bru_l3/final/`), and its last stage (`make spares LEVEL=bru_l3`,
-`flow/spares.tcl`) places the spare clusters on that layout and routes their
-tie nets (`build/bru_l3/spares/`). The views, checks and sign-off read that
-database.
+For both levels, `make signoff` first builds the routed layouts of release
+1.2 from the sources of its release commit 006cf75 (`make released`, under
+`build/base_1.2/`, with that commit's own Makefile). For `bru` that build
+makes the 1.0 base from commit 800f61b and its 1.1 ECO (`build/bru/eco/` of
+that tree), and for `bru_l3` the full flow and its spare clusters
+(`build/bru_l3/spares/`). Then `make patch` checks each released DEF against
+`eco/released.sha256`, joins the spare cells as `eco/LEVEL.tcl` lists
+(`flow/eco_connect.tcl`), routes the changed nets on Metal2 and Metal3 with
+every other wire held (`flow/eco_route.py`, with the neighbours that must
+move in `eco/LEVEL.release`), splices their wiring into the DEF
+(`scripts/eco_splice.py`), writes it into the released database
+(`flow/eco_wires.py`) and checks and times the result
+(`flow/eco_final.tcl`), all under `build/LEVEL/patch/`. The views, checks and
+sign-off read that database, and the final checks include `make check-gate`,
+which runs the coefficient-port bench runs on the patched layout's netlist
+(they must pass) and on the released layout's (they must fail). The stages
+of the current RTL (`make synth` to `route`, `spares`) still build the full
+flow, which the release does not use, and `make synth` gives the netlist that
+`equiv` compares.
 
 On a fresh clone `make signoff` took 85 minutes with both levels side by
 side, `bru_l3` being the longer, and `signoff run signoff/bru.toml
