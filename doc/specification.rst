@@ -946,4 +946,5 @@ Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (
 =======  ===================  =======  ===================  =======  ===================
 
 Each cluster holds the cells of section 14.1, so the layout holds 496 spare
-gates and flip-flops with their 496 tie cells.
+gates and flip-flops with their 496 tie cells. Release 1.3 used five cells of
+cluster 13 for its metal-only fixes (section 14.2), and 491 remain.
