@@ -496,10 +496,12 @@ signoff:
 	done; \
 	exit $$status
 
-# The whole build of one level to GDS and the hand-off views, the sign-off
+# The synthesized netlist of the current RTL (files.synth, against which the
+# patched layout is proved), the whole build of one level to GDS and the
+# hand-off views, the sign-off
 # run, the views read back and the project's own final checks. Every part
 # runs, and the target fails if any part failed.
-level-signoff: $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/$(LAYOUT_STAGE).png views
+level-signoff: $(NETLIST) $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/$(LAYOUT_STAGE).png views
 	status=0; \
 	$(TIMED) $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k views-check final-checks || status=1; \

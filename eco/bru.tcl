@@ -9,7 +9,9 @@
 #   u_parser/coef_open   coef_open
 #   u_parser/_0690_      ~long_seen (a start beat of a long sweep in the input register)
 #   u_parser/_0612_      ~coef_open, read only by the refusal window's logic
-#   u_parser/_0303_      read_start (a read header accepted, no reply pending)
+#   u_parser/net8955     read_start (a read header accepted, no reply pending),
+#                        a buffered copy, since the gate of u_parser/_0303_ has
+#                        the fanout limit of 8 loads already
 #   coef_we              write_coef_accept, the parser's coef_we_o
 #   coef_access_bank     ~coef_bank_i, the parser's coef_bank_o
 
@@ -34,7 +36,7 @@ eco_join u_parser/_1009_  B   eco_window_open_n  u_parser/_0612_
 
 # read_bank <= read_start ? ~coef_bank_i : read_bank, on the reply engine's
 # gated clock, reset with the block
-eco_join spare_13_mux2_a  S        u_parser/_0303_
+eco_join spare_13_mux2_a  S        u_parser/net8955
 eco_join spare_13_mux2_a  A0       eco_read_bank
 eco_join spare_13_mux2_a  A1       coef_access_bank
 eco_join spare_13_mux2_a  X        eco_read_bank_next
