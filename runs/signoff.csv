@@ -8,15 +8,15 @@ bru,bench_window_start_ns,634
 bru,cell_area_um2,703530
 bru,core_area_um2,2.00057e+06
 bru,die_area_um2,2.09214e+06
-bru,excepted_endpoints,1430
+bru,excepted_endpoints,1432
 bru,exceptions,8
 bru,hold_slack_ns,0.031246
 bru,max_delays_ns,47.142
 bru,period_ns,7.142
 bru,power_mw,16.113
 bru,setup_slack_ns,0.346604
-bru,synth_cells,39305
-bru,timed_endpoints,22370
+bru,synth_cells,39083
+bru,timed_endpoints,22374
 bru,wire_length_um,1.97856e+06
 bru_l3,bench_calibration_latency_cycles,132
 bru_l3,bench_cycles,42773
@@ -27,13 +27,13 @@ bru_l3,bench_window_start_ns,841
 bru_l3,cell_area_um2,837014
 bru_l3,core_area_um2,2.26799e+06
 bru_l3,die_area_um2,2.36254e+06
-bru_l3,excepted_endpoints,1450
+bru_l3,excepted_endpoints,1452
 bru_l3,exceptions,8
 bru_l3,hold_slack_ns,0.044994
 bru_l3,max_delays_ns,47.142
 bru_l3,period_ns,7.142
 bru_l3,power_mw,23.0181
 bru_l3,setup_slack_ns,0.389607
-bru_l3,synth_cells,45756
-bru_l3,timed_endpoints,26691
+bru_l3,synth_cells,45773
+bru_l3,timed_endpoints,26695
 bru_l3,wire_length_um,2.30956e+06
