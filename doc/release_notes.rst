@@ -13,7 +13,8 @@ Release 1.3 fixes two faults of the parser's coefficient port at both levels
 (Plateau-BRU Design Review, findings F1 and F2) by a metal-only change on the
 released layouts: ``bru`` on its release 1.1 layout and ``bru_l3`` on its
 release 1.2 layout. Every cell and every base layer stays as released. Both
-levels were built and signed off by run 22 (``runs/22_release_1_3.rst``).
+levels were built by run 22 and passed its sign-off (``runs/22_release_1_3.rst``).
+The ``--release`` runs of release 1.3 have not been made.
 
 1.1 Changes for software
 ------------------------

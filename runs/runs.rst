@@ -53,4 +53,8 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 21   ``21_metal_patch.rst``     bru_l3, metal      +0.390  0       +0.045  0         0     837,014
                                 patch, partial
                                 sign-off
+22   ``22_release_1_3.rst``     bru, metal patch,  +0.349  0       +0.031  0         0     703,530
+                                sign-off
+22   ``22_release_1_3.rst``     bru_l3, metal      +0.390  0       +0.045  0         0     837,014
+                                patch, sign-off
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
