@@ -124,10 +124,10 @@ F1    A coefficient read header accepted in cycle h   high      coef_busy also h
       in h + 1: the fetch in h + 1 lost to the                  it), so that fetch is refused and its     assertion, reply without TLAST, later
       lanes' read of tap 0, the reply ended one word            word is 0x8000_0001. Patched in the       reads dropped); make check-gate on the
       short without TLAST, and every later read                 metal layers of both levels with two      patched and released layouts
-      header was dropped with READ_DROP until reset.            spare gates.                              (runs/20 to 22)
+      header was dropped with READ_DROP until reset.            spare gates.                              (runs/20 to 23)
 F2    A coefficient read across a bank-swapping PRI   medium    The bank of a read is latched at its      test=boundary at both levels (fails on
       start took word 0 from the old inactive bank              header, as the model has it, and the      the 1.2 parser: 27 words from the new
-      and words 1 to 27 from the new one, where the             interface specification (section 8)       bank); make check-gate (runs/20 to 22)
+      and words 1 to 27 from the new one, where the             interface specification (section 8)       bank); make check-gate (runs/20 to 23)
       model took all from the old one.                          says so. Patched with a spare flip-flop
                                                                 and two spare multiplexers.
 F3    The documents said that a dropped sample beat   low       Documents corrected to the RTL:           Documents only, the RTL is unchanged.

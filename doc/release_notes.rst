@@ -13,8 +13,9 @@ Release 1.3 fixes two faults of the parser's coefficient port at both levels
 (Plateau-BRU Design Review, findings F1 and F2) by a metal-only change on the
 released layouts: ``bru`` on its release 1.1 layout and ``bru_l3`` on its
 release 1.2 layout. Every cell and every base layer stays as released. Both
-levels were built by run 22 and passed its sign-off (``runs/22_release_1_3.rst``).
-The ``--release`` runs of release 1.3 have not been made.
+levels were built from a clean checkout by one ``make signoff`` in run 23,
+which passed the sign-off and the ``--release`` runs at both levels
+(``runs/23_release_clean.rst``).
 
 1.1 Changes for software
 ------------------------
@@ -56,7 +57,7 @@ value. The GDS of each level is now ``build/LEVEL/patch/LEVEL.gds``.
 1.3 Results
 -----------
 
-The figures of run 22 against the specification's targets are given in the
+The figures of run 23 against the specification's targets are given in the
 README for each level. In ``func`` mode setup slack is +0.349 ns at ``bru``
 and +0.390 ns at ``bru_l3``, and hold slack +0.031 ns and +0.045 ns, as
 released. The worst setup slack through a spare cell is +1.172 ns at the slow

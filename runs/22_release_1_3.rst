@@ -87,3 +87,4 @@ electromigration passed at both levels, and scan shift at ``bru`` (8 chains,
 ``bru_l3``, its scan shift and ``make check-gate`` of both levels were still
 running, and the ``--release`` runs were not started, because the session
 was about to end. Those results are not claimed here.
+Run 23 (`runs/23_release_clean.rst`) made these checks and the `--release` runs from one clean `make signoff`.

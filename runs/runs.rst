@@ -15,9 +15,9 @@ from the routed database of release 1.0 rebuilt from its commit. Their
 incremental global route runs without -allow_congestion, which stops on any
 overflow. Runs 17 and 18 build the three-lane derivative ``bru_l3`` by the
 full flow, and run 19 builds both levels from one clean ``make signoff``.
-Runs 21 and 22 patch the released layouts of both levels in the metal
-layers, and their DRC column is the router's check of the patched layout. A
-record of each run stands beside this table. The mutant study
+Runs 21 to 23 patch the released layouts of both levels in the metal
+layers, run 23 from one clean ``make signoff``, and their DRC column is the
+router's check of the patched layout. A record of each run stands beside this table. The mutant study
 (``07_mutants.rst``), the study of lost status words (``12_status_lost.rst``)
 and the benches of ``bru_l3`` (``16_bru_l3_bench.rst``) and of the
 coefficient-port faults (``20_coef_port_bench.rst``) ran no flow and have no
@@ -57,4 +57,9 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
                                 sign-off
 22   ``22_release_1_3.rst``     bru_l3, metal      +0.390  0       +0.045  0         0     837,014
                                 patch, sign-off
+23   ``23_release_clean.rst``   bru, metal patch,  +0.349  0       +0.031  0         0     703,530
+                                sign-off, release
+23   ``23_release_clean.rst``   bru_l3, metal      +0.390  0       +0.045  0         0     837,014
+                                patch, sign-off,
+                                release
 ===  =========================  =================  ======  ======  ======  ========  ====  =======

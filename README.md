@@ -13,9 +13,9 @@ every 28 cycles. The derivative `bru_l3` is the same block with three lanes
 (84 taps, a 16.8 us long pulse) on its own outline of 1,882.5 x 1,255 um, for
 a receiver that needs the longer pulse.
 
-![Routed layout of run 22, release 1.3 of bru](runs/22_bru_layout.png)
+![Routed layout of release 1.3 of bru, drawn by run 22; run 23 wrote the same DEF](runs/22_bru_layout.png)
 
-![Routed layout of run 22, release 1.3 of bru_l3](runs/22_bru_l3_layout.png)
+![Routed layout of release 1.3 of bru_l3, drawn by run 22; run 23 wrote the same DEF](runs/22_bru_l3_layout.png)
 
 This is release 1.3. It fixes two faults of the parser's coefficient port
 (design review, F1 and F2) at both levels by a metal-only change that uses
@@ -29,15 +29,16 @@ cases in `runs/20_coef_port_bench.rst` and the patch in
 
 ## Targets and results
 
-Both levels were built and signed off by run 22 (`runs/22_release_1_3.rst`).
-A fresh clone of commit 9d19b26 with an empty build folder and HOME built,
-by one `make signoff`, the release 1.2 layouts of both levels from commit
-006cf75 (and the 1.0 base of `bru` from 800f61b), each DEF byte for byte as
-released, and patched them. Its sign-off of `bru` failed on a missing netlist,
-one fanout and two recorded figures. After the fixes (commit 3c7ff7b) the same
-clone ran `make signoff` again, which rebuilt what the fixes changed, and then
-`signoff run signoff/NAME.toml --release` for each level. Power ratios rest
-on the SRAMs' typical-only view, so they are estimates.
+Both levels were built and signed off by run 23
+(`runs/23_release_clean.rst`). A fresh clone of commit afaa1cc, with an
+empty build folder and HOME and the locked limits beside it, ran one
+`make signoff` (exit status 0, 3 h 18 min). It built the release 1.2 layouts
+of both levels from commit 006cf75 (and the 1.0 base of `bru` from 800f61b),
+each DEF byte for byte as released, patched them, and ran the sign-off, the
+views read back and the final checks of both levels. Then
+`signoff run signoff/NAME.toml --release` ran for each level. The patched
+DEFs equal those of run 22 byte for byte. Power ratios rest on the SRAMs'
+typical-only view, so they are estimates.
 
 ### bru (release 1.3, the 1.1 layout patched in metal)
 
@@ -67,7 +68,7 @@ on the SRAMs' typical-only view, so they are estimates.
 | Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
 | Setup slack, func, slow corner with 5% OCV | >= 0 | +0.390 ns | `signoff` slack |
 | Hold slack, worst corner | >= 0 | +0.045 ns (fast) | `signoff` slack |
-| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | see below | `make check-clock LEVEL=bru_l3` |
+| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.355 / 0.213 / 0.137 ns | `make check-clock LEVEL=bru_l3` |
 | Die area (bounding box of the L) | 2,362,538 um^2 | 2,362,538 um^2 | `signoff` goals |
 | DRC / LVS | clean | clean | `signoff` drc, lvs |
 | Idle power / full load (cells) | 15% | 9.3% | `scripts/power_ratio.py` |
@@ -83,20 +84,15 @@ The die-area goal of `bru_l3` is the outline frozen from its first synthesis
 limits, `signoff/bru_l3.limits.toml`. Figures not listed (shift-mode slack,
 IR drop, electromigration, cell counts) are in the run records.
 
-The second `make signoff` ended with `SIGNOFF PASS bru: 30 passed` and
-`SIGNOFF PASS bru_l3: 30 passed` (lock, rebuilt, levels and faults not
-applicable; the clone has no lock folder beside it), `frozen` judged on the
+That `make signoff` ended with `SIGNOFF PASS bru: 31 passed` and
+`SIGNOFF PASS bru_l3: 31 passed` (rebuilt, levels and faults not
+applicable), the lock check among the passed, and `frozen` judged on the
 base layers and on Via4 and up. Every view of both levels was read back, and
-the ungated-flip-flop, power-ratio, reset, scan-shift (`bru`) and
-electromigration checks and the clock skew of `bru` passed. When this was
-written, the clock skew and `check-gate` of `bru_l3` and `check-gate` of
-`bru` were still running in that make, and the `--release` runs of release
-1.3 were not run, because the session ended first. The 1.2 figures of
-`bru_l3` were 0.355 / 0.213 / 0.137 ns of skew. `make check-gate` was not
-seen to finish in run 22; on commit 9d19b26 the gate-level runs were only
-run by `make gate-cases` on synthesized netlists (`runs/20_coef_port_bench.rst`).
-CI (`.ci/run` on a fresh clone of commit edc84f7, empty HOME) passed in 6,211 s
-while run 22 used the machine.
+the ungated-flip-flop, power-ratio, reset, scan-shift, electromigration,
+clock-skew and `check-gate` checks passed at both levels. Both `--release`
+runs ended `SIGNOFF PASS` with 31 passed, their DRC without the kit's extra
+rules (the sign-off leaves them out of a release of over 10,000 cells;
+the plain runs ran and passed them). No run checked metal density.
 
 ## Open items and known weaknesses
 
@@ -122,7 +118,9 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   `boundary` runs, since the sign-off's design check allows at most 12
   runs. At `bru` a new mutant of the default draw survives
   (`rule_ov_start[3]` stuck at 1 in `rule_ov_start >= 32`), which no test can
-  catch, and the mutants stand exactly at their bar of 26 of 30.
+  catch, and the plain sign-off's mutants stand exactly at their bar of 26
+  of 30. The `--release` run of run 23 proved that mutant equivalent and
+  counted 27; the plain run and both runs of `bru_l3` did not.
 - No scan test patterns exist, as before.
 
 - Mutants: the default draw leaves 3 of 30 and 2 of 20 survivors that change
@@ -248,10 +246,9 @@ of the current RTL (`make synth` to `route`, `spares`) still build the full
 flow, which the release does not use, and `make synth` gives the netlist that
 `equiv` compares.
 
-On a fresh clone `make signoff` took 85 minutes with both levels side by
-side, `bru_l3` being the longer, and `signoff run signoff/bru.toml
---release` about 8 more, `signoff run signoff/bru_l3.toml --release` about
-9 more.
+On a fresh clone (run 23) `make signoff` took 3 h 18 min with both levels
+side by side, the rebuild of the released layouts included, and the two
+`--release` runs side by side 18 more minutes.
 
 To rebuild release 1.0 itself, run `make signoff` and then `signoff run
 signoff/bru.toml --release` on a fresh clone of commit 800f61b. At 8 threads
