@@ -124,3 +124,7 @@ sign-off's note: a release of over 10,000 cells), which is why it took
 about 1,000 s and not 2,500 to 2,900 s; the plain runs of section 3 ran
 those rules and passed them. Neither kind of run checked metal density
 (note: density was not checked).
+
+The patch has no fill step of its own: it moves no cell, so the filler
+cells of the released layouts stay in place, and the project draws no metal
+fill at any level, as in every earlier release.

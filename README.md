@@ -93,6 +93,8 @@ clock-skew and `check-gate` checks passed at both levels. Both `--release`
 runs ended `SIGNOFF PASS` with 31 passed, their DRC without the kit's extra
 rules (the sign-off leaves them out of a release of over 10,000 cells;
 the plain runs ran and passed them). No run checked metal density.
+CI (`.ci/run` on a fresh clone of commit c8723c5, empty HOME) passed in
+1,793 s on an otherwise idle machine.
 
 ## Open items and known weaknesses
 
@@ -195,7 +197,7 @@ the white-box checkers of `tb/checkers` (`make checkers`), runs the flow from
 synthesis to detailed placement with its floorplan and constraint checks,
 `signoff run --early` on the placed database, the ungated flip-flop count and
 the four-state reset simulation. `.ci/run` installs what is missing and calls
-it. It took about 17 minutes here on an idle machine, and 104 minutes beside
+it. It took about 30 minutes here on an idle machine, and 104 minutes beside
 a full build.
 
 Every target below takes the level from `LEVEL`, `bru` by default or
