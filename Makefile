@@ -11,11 +11,12 @@ SHELL       := /bin/bash
 #  Levels
 # ------------------------------------------------------------------------------
 
-# LEVEL picks the design: bru or the three-lane derivative bru_l3. Each level has its own build folder, settings and thread count, and
-# the thread counts are pinned because the placer and router repeat exactly
-# only at a fixed count. Together they fit the 15 cores.
+# LEVEL picks the design: bru, the three-lane derivative bru_l3 or the
+# four-lane derivative bru_l4. Each level has its own build folder, settings
+# and thread count, and the thread counts are pinned because the placer and
+# router repeat exactly only at a fixed count.
 LEVEL  ?= bru
-LEVELS := bru bru_l3
+LEVELS := bru bru_l3 bru_l4
 
 ifeq ($(LEVEL),bru)
 THREADS        := 8
@@ -33,6 +34,14 @@ FLOW_CONFIG    := flow/bru_l3/config.mk
 TOP_RTL        := rtl/derived/bru_l3.sv
 LEVEL_SETTINGS := flow/bru_l3/settings.tcl
 RELEASED_STAGE := spares
+else ifeq ($(LEVEL),bru_l4)
+THREADS        := 7
+DESIGN_JSON    := design_bru_l4.json
+CASES          := tests/cases/bru_l4
+FLOW_CONFIG    := flow/bru_l4/config.mk
+TOP_RTL        := rtl/derived/bru_l4.sv
+LEVEL_SETTINGS := flow/bru_l4/settings.tcl
+RELEASED_STAGE :=
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
@@ -43,7 +52,9 @@ ORFS_OUT    := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 OPENROAD    := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -no_init -threads $(THREADS)
 TIMED       := /usr/bin/time -f '%e s elapsed, %M kB peak'
-LAYOUT_STAGE := patch
+# bru and bru_l3 are released layouts with the metal-only patch of release
+# 1.3; bru_l4 is built by the whole flow and ends with its spare cells
+LAYOUT_STAGE := $(if $(filter bru_l4,$(LEVEL)),spares,patch)
 LAYOUT      := $(BUILD)/$(LAYOUT_STAGE)
 export BUILD_DIR := $(BUILD)
 export LEVEL

@@ -147,7 +147,10 @@ module bru_long_comp #(
       .cs_i      (ram_select[macro]),
       .we_i      (ram_write),
       .addr_i    (ram_address),
-      .wdata_i   (ram_wdata),
+      // The second macro holds lane 3 in bits [19:0] only. Its data inputs
+      // above are tied off, as its mask is, so that only its live pins
+      // carry nets (design review, L2).
+      .wdata_i   ((macro == 0) ? ram_wdata : {44'd0, ram_wdata[19:0]}),
       .wmask_i   (ram_mask[macro]),
       .rdata_o   (ram_rdata[macro])
     );
