@@ -12,12 +12,13 @@ Plateau-BRU Design Review
 The plan was worked through concrete cases against the requirements, and a
 second pass did the same after the first fixes. Every finding below came with
 a failing case, and the plan was changed for every finding but R10 and D5.
-Findings R1 to R10 are from the first pass and S1 to S5 from the second. L1
+Findings R1 to R10 are from the first pass and S1 to S5 from the second. P1
 is the status word loss that release 1.0 lists among its limitations, and
 release 1.1 reports it with STATUS_LOST. Findings marked D are from the
-review of the three-lane derivative ``bru_l3``, and those marked F from a
+review of the three-lane derivative ``bru_l3``, those marked F from a
 reading of the RTL of release 1.2 against the interface specification, fixed
-in release 1.3 by a metal-only patch at both levels. The last column names the
+in release 1.3 by a metal-only patch at both levels, and those marked L from
+the review of the four-lane derivative ``bru_l4``. The last column names the
 testbench run (``+test=`` plusarg), or the flow run or script, that covers
 the finding.
 
@@ -81,7 +82,7 @@ S4    A four-slot stall across a PRI boundary lost a  medium    A FIFO of four b
 S5    A new long_shift or bank reached the long       medium    Both are taken at PRI start and applied   test=coefficients (bank and long_shift
       compressor before the previous PRI's last long            from that PRI's own long sweep.           change)
       bin was done.
-L1    A detector stall from before PRI n to after     medium    Status word bit 18, STATUS_LOST, is set   test=lost (one and two status words
+P1    A detector stall from before PRI n to after     medium    Status word bit 18, STATUS_LOST, is set   test=lost (one and two status words
       the status word of PRI n + 1 lost that status             by the loss and carried and cleared by    lost, flag cleared in the next status
       word, and the detector saw only a gap in the              the next status word that enters the      word and by reset, four-slot stalls at
       sequence field, which an abandoned PRI also               FIFO. One status word is due at a time,   every phase of the slot),
@@ -135,4 +136,29 @@ F3    The documents said that a dropped sample beat   low       Documents correc
       0 with it and starts a frame of 28 cycles.                and block specification, section 4.2.     sweep) and test=coefficients (a
                                                                                                           dropped long sweep) pass; no check
                                                                                                           measures the slot itself
+L1    At LANES = 4 an extra register stage for the    medium    The fourth input joins the existing add   test=workload at bru_l4, every bin
+      fourth lane-sum input would make LONG_LAT 37              stage, so LONG_LAT stays 36 and every     against the model; the checker assertion
+      and move the delay RAM's write to phase 9,                phase of the slot schedule is as          that the delay RAM never sees a read
+      where the output stage's first read                       released (block specification, section    request and a write in one cycle, at all
+      (READ_FIRST, a constant 9) lies for 11 of the             17.1).                                    three lane counts (make checkers)
+      28 start phases: the blend would take stale
+      long bins in about 4 of 10 merged PRIs.
+L2    The flow cuts rows inside each 20 um halo, so   low       The second RAM's A_DIN[63:20] are tied    Congestion map of the global route over
+      a 40 um channel between the stacked                       low in the RTL at LANES = 4, as its mask  the channel and the inner corner, and
+      coefficient RAMs holds no row for ties, hold              is, and the channel is at least 60 um     placed timing of lane 3's coefficient
+      buffers or capture flip-flops, and the                    wide with rows between the halos. The     capture, in the trial placement's record
+      replicated write data gave the second RAM                 second RAM is mirrored, so that its       (runs/24); equiv and the bench on the
+      about 90 live nets.                                       A_DOUT[19:0] sit at the channel's open    tied-off RTL
+                                                                end.
+L3    A cell ceiling of 111,600 (twice a corrected    low       69,200, twice the estimate at four lanes  The sign-off's size check of bru_l4;
+      estimate of 55,800) would pass a netlist                  from the requirements' figures (31,000    block specification, section 17.2
+      nearly twice the prediction of about 60,300               at three lanes and 3,600 a lane). The
+      placed cells.                                             first synthesis is reported beside that
+                                                                estimate and the prediction.
+L4    A fallback that put the second RAM under the    low       The stacked arrangement has no fallback   The trial placement's record (runs/24):
+      notch does not fit: the right arm's core is               inside the outline. A failure of placed   macro places, channel width and
+      about 799 um wide, against 804.5 um for the               timing or congestion is fixed at its      congestion map
+      macro and one halo.                                       cause within it (channel width, the
+                                                                second RAM's orientation and place, the
+                                                                capture registers' place).
 ====  ==============================================  ========  ========================================  ========================================

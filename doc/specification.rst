@@ -683,7 +683,8 @@ placed 49,309, so a lane costs about 6,500 placed cells against the plan's
 Placement adds fanout buffers, because a net is limited to a fanout of 8,
 and clock tree, repair and hold buffers add about 15 to 20% of the cell area.
 The cell ceiling of the sign-off limits is 62,000. The sizing of the
-three-lane derivative ``bru_l3`` is given in section 16.2.
+three-lane derivative ``bru_l3`` is given in section 16.2, and that of the
+four-lane derivative ``bru_l4`` in section 17.2.
 
 14. Spare cells and engineering changes
 =======================================
@@ -948,3 +949,82 @@ Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (
 Each cluster holds the cells of section 14.1, so the layout holds 496 spare
 gates and flip-flops with their 496 tie cells. Release 1.3 used five cells of
 cluster 13 for its metal-only fixes (section 14.2), and 491 remain.
+
+17. Derivative ``bru_l4``
+=========================
+
+17.1 Design
+-----------
+
+``bru_l4`` is the block at ``LANES`` = 4, a 112-tap long-pulse compressor for
+a 22.4 us long pulse, the longest that the block accepts. Its function, ports,
+clock, modes, port budgets and targets are those of ``bru``. Its RTL is the
+RTL of release 1.3 under the top module ``bru_l4``, which
+``scripts/derive_top.py`` writes to ``rtl/derived/bru_l4.sv``.
+
+The fourth lane reads a second ``RM_IHPSG13_1P_64x64_c2_bm_bist``. Both
+coefficient RAMs take the same address, write enable and clock. The first
+holds lanes 0 to 2 in bits [59:0], and the second holds lane 3 in bits
+[19:0]. The second RAM's data inputs [63:20] are tied low, as its write mask
+is, and its outputs [63:20] are left open, so that only its address,
+controls, ``A_DIN[19:0]`` and ``A_DOUT[19:0]`` carry nets. A configuration
+access to lane 3 selects the second RAM alone, and a read of lane 3 returns
+its bits [19:0]. The read of each RAM is registered at its pins behind its own
+capture gate. Outside long sweeps both RAMs are disabled but for a
+configuration access.
+
+A long sweep carries ``n_bins`` + 111 samples (367 at 256 bins), within the
+9-bit slot index. The fourth lane joins the existing add stage of the lane
+sum, so ``LONG_LAT`` stays 36 cycles and every phase of the slot schedule of
+section 4.2 is unchanged. An extra register stage would move the delay RAM's
+write onto the output stage's first read phase. The full-precision sum of 112
+products needs 31 bits, within the 32-bit lane sum, and ``long_shift`` reaches
+16 bits of shift. The identification register reads 4 in its lane field.
+
+The items that differ from ``bru`` and ``bru_l3`` are listed below.
+
+=======================  ======================  ======================  ======================
+Item                     ``bru``                 ``bru_l3``              ``bru_l4``
+=======================  ======================  ======================  ======================
+Taps, long pulse         56, 11.2 us             84, 16.8 us             112, 22.4 us
+Macros                   4                       4                       5
+Die bounding box         1,771.5 x 1,181 um      1,882.5 x 1,255 um      2,034 x 1,356 um
+Notch                    708.6 x 531.45 um       753 x 564.75 um         813.6 x 610.2 um
+Synthesized cells        37,109                  43,207                  49,685
+Flip-flops               5,023                   6,075                   7,193
+Clock gates              160                     191                     223
+Flow                     ECO on the 1.0 layout   Full flow from the RTL  Full flow from the RTL
+=======================  ======================  ======================  ======================
+
+17.2 Sizing and outline
+-----------------------
+
+The first synthesis of ``bru_l4`` held 49,685 cells without its 2,936
+synthesis buffers (52,621 with them), of which 26,110 in the long-pulse
+compressor, so the fourth lane costs 6,437 synthesized cells. The estimate at
+four lanes from the plan's figures is 34,600 cells (31,000 at three lanes and
+3,600 a lane), and the sign-off ceiling is 69,200, twice that estimate. The
+sizing of the two released levels, 7,746 placed cells a lane, predicts about
+52,500 synthesized and 60,300 placed cells. The synthesized count with its
+buffers matches that prediction.
+
+The outline follows the rule of section 11.1 from the synthesized netlist,
+as listed below, and is frozen in ``flow/bru_l4/settings.tcl``.
+
+============================================  ====================
+Item                                          Synthesized netlist
+============================================  ====================
+Scan flip-flops at 63.5 um^2                  456,784 um^2 (7,193)
+Other logic cells                             395,173 um^2 (42,487)
+Macros (242,647 + 50,489 um^2)                293,136 um^2
+Cells and macros                              1,145,093 um^2
+L-shaped core at 53%                          2,160,553 um^2
+H (m = 15 um)                                 1,356 um
+Die bounding box W x H                        2,034 x 1,356 um
+Notch                                         813.6 x 610.2 um
+Left arm, core width (0.6·W - 2m)             1,190.4 um
+Right arm, core height (0.55·H - 2m)          715.8 um
+============================================  ====================
+
+The bounding box, 2,758,104 um^2, is the die-area goal of ``bru_l4``
+(``signoff/bru_l4.toml``).

@@ -126,7 +126,8 @@ set edge_y(top)     $row_y1
 set edge_y(notch)   $notch_y
 
 dict for {role rule} $macro_roles {
-    lassign $rule master_name name_pattern side_x side_y orient
+    lassign $rule master_name name_pattern side_x side_y orient inset
+    if {$inset eq ""} { set inset 0 }
     set found {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $master_name && [string match $name_pattern [$inst getName]]} {
@@ -146,10 +147,11 @@ dict for {role rule} $macro_roles {
     } else {
         set x [expr {$edge_x(right) - $width}]
     }
+    set inset_dbu [expr {round($inset * $dbu)}]
     if {$side_y eq "bottom"} {
-        set y $edge_y(bottom)
+        set y [expr {$edge_y(bottom) + $inset_dbu}]
     } else {
-        set y [expr {$edge_y($side_y) - $height}]
+        set y [expr {$edge_y($side_y) - $height - $inset_dbu}]
     }
     set x [expr {$row_x0 + int(floor(double($x - $row_x0) / $site_width_dbu)) * $site_width_dbu}]
     set y [expr {$row_y0 + int(floor(double($y - $row_y0) / $site_height_dbu)) * $site_height_dbu}]

@@ -58,7 +58,8 @@ set site                CoreSite
 
 # Each role is found by master and instance name. The anchor gives the core
 # edges that the macro sits flush against: left or right, then bottom, top
-# (of the left arm) or notch (the edge under the notch).
+# (of the left arm) or notch (the edge under the notch). An optional last
+# field sets the macro that far in from the vertical edge, in um.
 set macro_halo          20.0
 set macro_channel       40.0
 set macro_roles {

@@ -193,7 +193,9 @@ class Checker:
         grid = round(self.block.getTech().getManufacturingGrid())
 
         for role in self.settings.items("[dict keys $macro_roles]"):
-            master, pattern, side_x, side_y, orient = self.settings.items(f"[dict get $macro_roles {role}]")
+            rule = self.settings.items(f"[dict get $macro_roles {role}]")
+            master, pattern, side_x, side_y, orient = rule[:5]
+            inset = round(float(rule[5]) * self.dbu) if len(rule) > 5 else 0
             found = [m for m in self.macros
                      if m.getMaster().getName() == master and fnmatch.fnmatchcase(m.getName(), pattern)]
             if len(found) != 1:
@@ -213,8 +215,9 @@ class Checker:
             distance_y = box[1] - edges["bottom"] if side_y == "bottom" else edges[side_y] - box[3]
             if not 0 <= distance_x < site.getWidth():
                 self.fail("macros", f"{role} RAM is {distance_x / self.dbu:.2f} um from the {side_x} edge")
-            if not 0 <= distance_y < site.getHeight():
-                self.fail("macros", f"{role} RAM is {distance_y / self.dbu:.2f} um from the {side_y} edge")
+            if not inset <= distance_y < inset + site.getHeight():
+                self.fail("macros", f"{role} RAM is {distance_y / self.dbu:.2f} um from the {side_y} edge, "
+                                    f"not {inset / self.dbu:.2f}")
             print(f"  {role:<12} {macro.getName():<36} {macro.getOrient():<3} "
                   f"({box[0] / self.dbu:.2f}, {box[1] / self.dbu:.2f})")
 

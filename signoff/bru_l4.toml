@@ -9,6 +9,12 @@ design  = "design_bru_l4.json"
 # time-outs
 patience = 5
 
+# Outline frozen with the first synthesis at LANES = 4: the bounding box of
+# the L, 2,034 x 1,356 um
+[[goal]]
+figure = "die_area_um2"
+max    = 2758104
+
 [files]
 synth = "build/bru_l4/synth/bru_l4.v"
 odb   = "build/bru_l4/spares/bru_l4.odb"
