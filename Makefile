@@ -192,8 +192,9 @@ $(BUILD)/global_place/$(LEVEL).odb: $(BUILD)/global_place/inputs.sha256
 $(BUILD)/detail_place/$(LEVEL).odb: $(BUILD)/detail_place/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place/log.txt
 
-# Placement picture, with each lane framed at three lanes
+# Placement picture, with each lane framed at three and four lanes
 LANE_MARKS_bru_l3 := $(foreach lane,0 1 2,'lane$(lane)=u_long_comp/g_lane??$(lane)??.u_lane/*')
+LANE_MARKS_bru_l4 := $(foreach lane,0 1 2 3,'lane$(lane)=u_long_comp/g_lane??$(lane)??.u_lane/*')
 
 $(BUILD)/detail_place/layout.png: $(call DB,detail_place) scripts/layout_image.py
 	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/detail_place/shapes.json $(LANE_MARKS_$(LEVEL))
@@ -477,6 +478,7 @@ own-checks: $(NETLIST)
 ci: unit-tests
 	$(MAKE) --no-print-directory LEVEL=bru level-ci
 	$(MAKE) --no-print-directory LEVEL=bru_l3 level-ci
+	$(MAKE) --no-print-directory LEVEL=bru_l4 level-ci
 
 level-ci: bench checkers ci-flow early own-checks
 
@@ -521,11 +523,17 @@ level-signoff: $(NETLIST) $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/
 final-checks: check-ungated check-power check-reset check-scan check-em check-clock check-gate
 
 # The coefficient-port runs on the patched layout's netlist, which must pass,
-# and on the released layout's, which must fail
+# and on the released layout's, which must fail. bru_l4 has no released
+# layout, and its final netlist must pass.
+ifeq ($(LEVEL),bru_l4)
+check-gate: $(LAYOUT)/$(LEVEL).odb
+	$(MAKE) --no-print-directory gate-cases GATE_ODB=$(LAYOUT)/$(LEVEL).odb GATE_WORK=$(BUILD)/gate_cases/final
+else
 check-gate: $(LAYOUT)/$(LEVEL).odb $(RELEASED_DB)
 	$(MAKE) --no-print-directory gate-cases GATE_ODB=$(LAYOUT)/$(LEVEL).odb GATE_WORK=$(BUILD)/gate_cases/patched
 	scripts/expect_failure.sh "gate_cases: FAIL" $(MAKE) --no-print-directory gate-cases \
 	    GATE_ODB=$(RELEASED_DB) GATE_WORK=$(BUILD)/gate_cases/released
+endif
 
 check-ungated: $(NETLIST)
 	python3 scripts/ungated_flops.py $< --top $(LEVEL) --limit 100

@@ -127,6 +127,7 @@ module bru_long_comp #(
   logic [MACROS-1:0][63:0] ram_rdata;
   logic [MACROS-1:0]       ram_select;
   logic [MACROS-1:0][63:0] ram_mask;
+  logic [MACROS-1:0][63:0] macro_wdata;
 
   assign ram_address = lane_access ? {bank_i, tap} : {coef_bank_i, coef_tap_i};
   assign ram_write   = coef_req_i & coef_we_i & ~lane_access;
@@ -134,11 +135,16 @@ module bru_long_comp #(
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     if (macro == 0) begin : g_first
-      assign ram_select[macro] = lane_access | (coef_req_i & (coef_lane_i != 2'd3));
-      assign ram_mask[macro]   = (coef_lane_i == 2'd3) ? 64'd0 : (64'hFFFFF << (20 * coef_lane_i));
+      assign ram_select[macro]  = lane_access | (coef_req_i & (coef_lane_i != 2'd3));
+      assign ram_mask[macro]    = (coef_lane_i == 2'd3) ? 64'd0 : (64'hFFFFF << (20 * coef_lane_i));
+      assign macro_wdata[macro] = ram_wdata;
     end else begin : g_second
-      assign ram_select[macro] = lane_access | (coef_req_i & (coef_lane_i == 2'd3));
-      assign ram_mask[macro]   = 64'hFFFFF;
+      // Lane 3 lives in bits [19:0] only. The data inputs above are tied
+      // low, as the mask is, so that only the live pins carry nets
+      // (design review, L2).
+      assign ram_select[macro]  = lane_access | (coef_req_i & (coef_lane_i == 2'd3));
+      assign ram_mask[macro]    = 64'hFFFFF;
+      assign macro_wdata[macro] = {44'd0, ram_wdata[19:0]};
     end
 
     bru_sram_64x64 u_coef_ram (
@@ -147,10 +153,7 @@ module bru_long_comp #(
       .cs_i      (ram_select[macro]),
       .we_i      (ram_write),
       .addr_i    (ram_address),
-      // The second macro holds lane 3 in bits [19:0] only. Its data inputs
-      // above are tied off, as its mask is, so that only its live pins
-      // carry nets (design review, L2).
-      .wdata_i   ((macro == 0) ? ram_wdata : {44'd0, ram_wdata[19:0]}),
+      .wdata_i   (macro_wdata[macro]),
       .wmask_i   (ram_mask[macro]),
       .rdata_o   (ram_rdata[macro])
     );

@@ -75,8 +75,8 @@ def dump(database, path, marks=()):
 # ------------------------------------------------------------------------------
 
 
-MARK_COLORS = [0xff00ff, 0x000000, 0x00c000]
-MARK_MARGINS = [12, 2, 2]
+MARK_COLORS = [0xff00ff, 0x000000, 0x00c000, 0x0060ff]
+MARK_MARGINS = [12, 2, 2, 2]
 PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
            0x17becf, 0xbcbd22, 0x393b79, 0x637939, 0x8c6d31, 0x843c39, 0x7b4173]
 
