@@ -4,8 +4,9 @@
 # -----------------------------------------------------------------------------
 """Writes stim.hex and expect.hex of every run of tb/bru_tb.sv, at each level.
 
-The cases of bru go to tests/cases/<run>/ and those of bru_l3, with 84 taps,
-to tests/cases/bru_l3/<run>/. --lanes picks one level.
+The cases of bru go to tests/cases/<run>/, those of bru_l3, with 84 taps, to
+tests/cases/bru_l3/<run>/ and those of bru_l4, with 112 taps, to
+tests/cases/bru_l4/<run>/. --lanes picks one level.
 
 Both files are read with $readmemh, so lines starting with // are comments.
 
@@ -63,12 +64,14 @@ SLOT = 28
 # The lane count of each level follows its RTL, so vectors and design agree
 LANES = int(re.search(r"LANES_DEFAULT\s*=\s*(\d+)", (ROOT / "rtl" / "bru_pkg.sv").read_text()).group(1))
 LANES_L3 = int(re.search(r"parameter int LANES = (\d+)", (ROOT / "rtl" / "derived" / "bru_l3.sv").read_text()).group(1))
+LANES_L4 = int(re.search(r"parameter int LANES = (\d+)", (ROOT / "rtl" / "derived" / "bru_l4.sv").read_text()).group(1))
 
 # Case folder of each level, by lane count
 CASES = ROOT / "tests" / "cases"
 FOLDERS = {
     LANES: CASES,
     LANES_L3: CASES / "bru_l3",
+    LANES_L4: CASES / "bru_l4",
 }
 RESET_CYCLES = 16
 LATENCY_ESTIMATE = 130
@@ -571,6 +574,76 @@ def setup(case: Case, taps, short_only: bool = False, **settings):
     case.control(short_only, 1)
 
 
+def untapped_address(case: Case) -> int:
+    """A coefficient address that holds no tap of this level."""
+    if case.lanes < 4:
+        return bm.coefficient_address(case.lanes, 27)
+
+    # At four lanes the lane field is full, and lane 4 would be a register
+    # address, so the address takes a tap number past 27 instead
+    return bm.coefficient_address(case.lanes - 1, 28)
+
+
+def read_lanes(case: Case, lanes, gap: int = 200):
+    """Reads back every tap of the given lanes of the inactive bank, one packet a lane."""
+    for lane in lanes:
+        case.read(bm.coefficient_address(lane, 0), SLOT, gap=gap)
+
+
+# -----------------------------------------------------------------------------
+# Parts of runs that move between runs with the lane count
+# -----------------------------------------------------------------------------
+
+def coefficient_access(case: Case, tap: int):
+    case.write(bm.coefficient_address(0, tap), [bm.coefficient_word(-20 - tap, 10 + tap)])
+    case.read(bm.coefficient_address(0, tap), 2)
+
+
+def dropped_long(case: Case, tlast: bool):
+    samples = [sample_pair(gaussian(case.rng, 200.0)) for _ in range(8)]
+    case.sweep(True, samples, noise_gates(case.rng, 2, 20.0), gap=200, tlast=tlast)
+
+
+def accesses_after_ended_long(case: Case, settle: int):
+    """Short-only at 64 bins, a long sweep with no PRI ended by tlast, then
+    coefficient accesses while idle and right after the next sweep start."""
+    case.write(bm.REG["CTRL"], [0x1])
+    case.registers(n_bins=64)
+    case.wait(settle)
+    dropped_long(case, True)
+    case.wait(300)
+    coefficient_access(case, 9)
+    case.wait(300)
+    short_pri(case, typical_scene(case.rng, 64), noise=0, during={0: lambda: coefficient_access(case, 10)})
+
+
+def access_after_cut_long(case: Case):
+    """A long sweep with no PRI cut by the next sweep start, and an access in that sweep."""
+    dropped_long(case, False)
+    short_pri(case, typical_scene(case.rng, 64), during={12: lambda: coefficient_access(case, 11)})
+
+
+def strong_clutter_pri(case: Case, pulse, gate_count: int):
+    """Strong clutter in both sweeps, so the cross products reach the top bits
+    of the multiplier. The noise power is read halfway through the noise
+    gates, where it must still hold the previous sweeps' values."""
+    scene = Scene(case.rng, case.model.shadow.n_bins)
+    scene.clutter(0, scene.n_bins - 1, 1500.0, long_ratio=0.18)
+    gates = noise_gates(case.rng, gate_count, 300.0)
+    case.sweep(False, scene.short_sweep(case.model.shadow.short_len, 20.0), gates,
+               noise_during={gate_count // 2: lambda: case.read(bm.REG["NOISE_S"], 2)})
+    case.sweep(True, scene.long_sweep(pulse, 20.0), noise_gates(case.rng, 4, 20.0))
+
+
+def cut_short_sweeps(case: Case):
+    """Sweeps cut by the next sweep start, while open and while running over,
+    and a sweep of noise gates alone, padded throughout."""
+    rng = case.rng
+    short_pri(case, typical_scene(rng, 64), end_early=9, tlast=False, gap=100)
+    short_pri(case, typical_scene(rng, 64), extra=3, tlast=False, gap=400)
+    case.sweep(False, [], noise_gates(rng, 4, 20.0))
+
+
 # =============================================================================
 # Runs
 # =============================================================================
@@ -582,7 +655,10 @@ def run_workload(case: Case):
     for _ in range(4):
         merged_pri(case, typical_scene(case.rng, 128), pulse)
     case.window_close()
-    case.wait(3200)
+
+    # The gains are read once the last PRI is sent. At four lanes the wait is
+    # cut so that the run stays within its budget.
+    case.wait(3200 if case.lanes < 4 else 2900)
     case.read(bm.REG["GAIN_I"], 5)
 
 
@@ -678,6 +754,12 @@ def run_reset(case: Case):
     # The reset made bank 0 active again, so reads go to bank 1
     case.read(bm.coefficient_address(0, 0), 2, gap=100)
 
+    # Protocol cases that leave the protocol run at four lanes for its budget
+    if case.lanes == 4:
+        case.write(bm.REG["CTRL"], [0x3], gap=200)
+        case.registers(n_bins=64)
+        cut_short_sweeps(case)
+
 
 def run_coefficients(case: Case):
     pulse = chirp(case.lanes)
@@ -687,7 +769,7 @@ def run_coefficients(case: Case):
     # Coefficient write and read at long sample 100
     def refused():
         case.write(bm.coefficient_address(0, 5), [bm.coefficient_word(100, -100)])
-        case.write(bm.coefficient_address(case.lanes, 27), [bm.coefficient_word(-7, 7)])
+        case.write(untapped_address(case), [bm.coefficient_word(-7, 7)])
         case.read(bm.coefficient_address(1, 0), 4)
 
     merged_pri(case, typical_scene(case.rng, 128), pulse, long_during={100: refused})
@@ -723,29 +805,34 @@ def run_coefficients(case: Case):
     case.read(bm.coefficient_address(0, 0), 28)
     case.sweep(True, long)
 
-    # Coefficient accesses after long sweeps that no PRI waits for
-    def access(tap):
-        case.write(bm.coefficient_address(0, tap), [bm.coefficient_word(-20 - tap, 10 + tap)])
-        case.read(bm.coefficient_address(0, tap), 2)
+    # Coefficient accesses after long sweeps that no PRI waits for. At four
+    # lanes they move to the boundary and lost runs, and the lane 3 sweep
+    # below takes their place.
+    if case.lanes < 4:
+        accesses_after_ended_long(case, 4000)
+        access_after_cut_long(case)
+        return
 
-    def dropped_long(tlast):
-        samples = [sample_pair(gaussian(rng, 200.0)) for _ in range(8)]
-        case.sweep(True, samples, noise_gates(rng, 2, 20.0), gap=200, tlast=tlast)
+    # Lane 3 of bank 1 rewritten with distinct taps, and all 112 taps of the
+    # bank read back
+    case.wait(400)
+    lane = case.lanes - 1
+    distinct = rng.sample(range(-511, 512), 2 * SLOT)
+    words = [bm.coefficient_word(distinct[2 * k], distinct[2 * k + 1]) for k in range(SLOT)]
+    case.write(bm.coefficient_address(lane, 0), words)
+    read_lanes(case, range(case.lanes))
 
-    case.write(bm.REG["CTRL"], [0x1])
-    case.registers(n_bins=64)
-    case.wait(4000)
-
-    # Ended by tlast, then accesses while idle and right after the next sweep start
-    dropped_long(True)
-    case.wait(300)
-    access(9)
-    case.wait(300)
-    short_pri(case, typical_scene(rng, 64), noise=0, during={0: lambda: access(10)})
-
-    # Cut by the next sweep start instead of tlast
-    dropped_long(False)
-    short_pri(case, typical_scene(rng, 64), during={12: lambda: access(11)})
+    # A 4096 impulse at long sample 64 adds tap 84 + k of lane 3 to bin
+    # 37 + k exactly, because long_shift 12 divides it out. Bins 33 to 64 lie
+    # past the window and are sent as long bins, so every tap of lane 3 shows
+    # in the output.
+    case.configure(n_bins=65, ov_start=32, ov_end=32, gap=200)
+    case.control(False, 1)
+    scene = typical_scene(rng, 65, targets=0)
+    samples = scene.long_sweep(pulse, 20.0)
+    samples[64] = (samples[64][0] + 4096, samples[64][1])
+    case.sweep(False, scene.short_sweep(case.model.shadow.short_len, 20.0), noise_gates(rng, 4, 20.0))
+    case.sweep(True, samples, noise_gates(rng, 4, 20.0))
 
 
 def run_settings(case: Case):
@@ -818,18 +905,11 @@ def run_statistics(case: Case):
     merged_pri(case, weak_scene(), pulse)
     merged_pri(case, weak_scene(), pulse, long_during={100: lambda: case.registers(long_shift=8)})
 
-    # Strong clutter in both sweeps, so the cross products reach the top bits
-    # of the multiplier. The noise power is read halfway through the noise
-    # gates, where it must still hold the previous sweeps' values. At three
-    # lanes the sweep has 24 gates instead of 40, which keeps the run within
-    # its budget with the smoothed PRI above.
-    scene = Scene(case.rng, 96)
-    scene.clutter(0, 95, 1500.0, long_ratio=0.18)
-    gate_count = 40 if case.lanes < 3 else 24
-    gates = noise_gates(case.rng, gate_count, 300.0)
-    case.sweep(False, scene.short_sweep(case.model.shadow.short_len, 20.0), gates,
-               noise_during={gate_count // 2: lambda: case.read(bm.REG["NOISE_S"], 2)})
-    case.sweep(True, scene.long_sweep(pulse, 20.0), noise_gates(case.rng, 4, 20.0))
+    # Strong clutter. At three lanes the short sweep has 24 noise gates
+    # instead of 40, which keeps the run within its budget with the smoothed
+    # PRI above. At four lanes the PRI moves to the lost run.
+    if case.lanes < 4:
+        strong_clutter_pri(case, pulse, 40 if case.lanes < 3 else 24)
 
 
 def run_solver(case: Case):
@@ -929,9 +1009,19 @@ def run_boundary(case: Case):
     case.load_taps(other)
     case.control(True, 0)
     case.wait(100)
+
+    # At four lanes every tap of bank 0 is read back, the last lane by the
+    # read across the swap
+    if case.lanes == 4:
+        read_lanes(case, range(case.lanes - 1))
+        case.wait(200)
     case.read(bm.coefficient_address(case.lanes - 1, 0), 28)
     short_pri(case, typical_scene(case.rng, 64))
     case.read(bm.coefficient_address(case.lanes - 1, 0), 2, gap=200)
+
+    # Access in a long sweep with no PRI, from the coefficients run at four lanes
+    if case.lanes == 4:
+        access_after_cut_long(case)
 
 
 def run_protocol(case: Case):
@@ -993,12 +1083,10 @@ def run_protocol(case: Case):
     short_pri(case, typical_scene(rng, 64), end_early=6, gap=100)
     short_pri(case, typical_scene(rng, 64), extra=4, gap=400)
 
-    # Sweeps cut by the next sweep start, while open and while running over
-    short_pri(case, typical_scene(rng, 64), end_early=9, tlast=False, gap=100)
-    short_pri(case, typical_scene(rng, 64), extra=3, tlast=False, gap=400)
-
-    # Sweep of noise gates alone, padded throughout
-    case.sweep(False, [], noise_gates(rng, 4, 20.0))
+    # Sweeps cut by the next sweep start and a sweep of noise gates alone. At
+    # four lanes they move to the reset run.
+    if case.lanes < 4:
+        cut_short_sweeps(case)
 
     # PRI abandoned by a new short sweep, long sweep with no PRI
     case.write(bm.REG["CTRL"], [0x2], gap=200)
@@ -1054,6 +1142,15 @@ def run_lost(case: Case):
     case.configure(n_bins=64, ov_start=32, ov_end=223)
     case.control(True, 0)
     pris(1)
+
+    # At four lanes the coefficients and statistics runs are full, and two of
+    # their cases come here. The accesses write taps 9 and 10 of lane 0 in
+    # bank 1, which the strong-clutter PRI then reads.
+    if case.lanes == 4:
+        accesses_after_ended_long(case, 200)
+        case.configure(n_bins=96, ov_start=32, ov_end=63, long_shift=8, smooth_k=4)
+        case.control(False, 1)
+        strong_clutter_pri(case, chirp(case.lanes), 24)
 
 
 RUNS = {

@@ -551,6 +551,23 @@ def test_register_reads_and_errors():
     assert [word.tdata for word in driver.model.replies()[-2:]] == [bm.ERROR_UNMAPPED] * 2
 
 
+# At four lanes every lane field holds a lane: taps 28 to 31 of each lane and
+# the addresses past lane 3 hold no tap, and the ID register reads 4
+def test_coefficient_map_at_four_lanes():
+    driver = Driver(lanes=4)
+    taps = [(k - 56, 3 * k - 200) for k in range(112)]
+    driver.load_bank(taps)
+    driver.write(0x100 + 96 + 28, [bm.coefficient_word(5, 5)])
+    driver.write(0x100 + 128 + 27, [bm.coefficient_word(6, 6)])
+    driver.read(0x100 + 96, 32)
+    driver.read(0x100 + 128 + 27, 1)
+    driver.read(bm.REG["ID"], 1)
+    replies = [word.tdata for word in driver.model.replies()]
+    assert replies[:28] == [bm.coefficient_word(*tap) for tap in taps[84:]]
+    assert replies[28:33] == [bm.ERROR_UNMAPPED] * 5
+    assert replies[33] == 0x04425255
+
+
 def test_coefficient_refused_during_a_long_sweep():
     rng = random.Random(4)
     driver = Driver()
