@@ -7,9 +7,10 @@
 The checkers reach inside the design, which the sign-off bench may not do, so
 they are built here and never listed in design.json. --design names the
 level's design description, whose bench defines give the DUT and the case
-folder (design_bru_l3.json for bru_l3, design.json by default). A run passes when it
-prints BENCH PASS and CHECK SUMMARY 0 failures, with no BENCH FAIL or CHECK
-FAIL line and no simulator error. --replace swaps one RTL file for a copy of
+folder (design_bru_l3.json for bru_l3, design_bru_l4.json for bru_l4,
+design.json by default). A run passes when it prints BENCH PASS and CHECK
+SUMMARY 0 failures, with no BENCH FAIL or CHECK FAIL line and no simulator
+error. --replace swaps one RTL file for a copy of
 the same name, for the bad inputs of tests/test_checkers.py.
 """
 
@@ -32,6 +33,7 @@ CHECKERS = [
     "tb/checkers/bru_sweep_check.sv",
     "tb/checkers/bru_sram_check.sv",
     "tb/checkers/bru_schedule_check.sv",
+    "tb/checkers/bru_delay_check.sv",
     "tb/checkers/bru_operand_check.sv",
     "tb/checkers/bru_checks.sv",
 ]

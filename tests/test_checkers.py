@@ -29,6 +29,14 @@ EXPECTED = {
     "late_operand_swap":      {"operands_held"},
 }
 
+# Bad inputs that the bench and the RTL's own assertions also fail, with the
+# checks that must fire on them, run at bru_l4. Verilator's error limit is
+# raised so that a run goes on past the first failed assertion.
+ALSO_FAILING = {
+    "read_on_delay_write": {"delay_read_write", "ram_schedule"},
+}
+ERROR_LIMIT = "+verilator+error+limit+1000000"
+
 # Two builds at a time of three jobs each keep the test at six threads
 WORKERS = 2
 JOBS = 3
@@ -64,8 +72,9 @@ def test_every_check_has_a_case():
     checks = set().union(*EXPECTED.values())
     source = "".join(path.read_text() for path in (ROOT / "tb" / "checkers").glob("*.sv"))
     named = set(re.findall(r'fail\("(\w+)"', source))
+    checks |= set().union(*ALSO_FAILING.values())
     assert named == checks, f"checks without a case: {sorted(named - checks)}, cases of no check: {sorted(checks - named)}"
-    assert sorted(path.name for path in CASES.iterdir() if path.is_dir()) == sorted(EXPECTED)
+    assert sorted(path.name for path in CASES.iterdir() if path.is_dir()) == sorted(list(EXPECTED) + list(ALSO_FAILING))
 
 
 def test_clean_design_passes(outcomes):
@@ -93,3 +102,30 @@ def test_bad_input_fails_at_bru_l3(tmp_path):
     assert all(result.finished and not result.errors and not result.bench_failures for result in results), \
         describe(results)
     assert set().union(*(result.checks for result in results)) == {"long_open_span"}, describe(results)
+
+
+# At bru_l4 as well, with the fourth lane and the second coefficient RAM
+def test_bad_input_fails_at_bru_l4(tmp_path):
+    design = "design_bru_l4.json"
+    binary = checker_bench.build(tmp_path, [bad_input("long_open_pad_inverted")], JOBS, design)
+    results = checker_bench.run_all(binary, design)
+    assert len(results) == len(checker_bench.design(design)["bench"]["plusargs"])
+    assert all(result.finished and not result.errors and not result.bench_failures for result in results), \
+        describe(results)
+    assert set().union(*(result.checks for result in results)) == {"long_open_span"}, describe(results)
+
+
+# A read phase on the delay RAM's write phase loses the read, which the
+# checker names. The read takes a stale long bin and the sequencer's
+# read-phase assertion fails as well.
+@pytest.mark.parametrize("name", list(ALSO_FAILING))
+def test_bad_input_fails_with_the_bench(tmp_path, name):
+    design = "design_bru_l4.json"
+    spec = checker_bench.design(design)
+    binary = checker_bench.build(tmp_path, [bad_input(name)], JOBS, design)
+    period = spec["clocks"][0]["period_ns"]
+    results = [checker_bench.run(binary, f"{plusargs} {ERROR_LIMIT}", period) for plusargs in spec["bench"]["plusargs"]]
+    assert all(result.finished for result in results), describe(results)
+    assert any(result.bench_failures for result in results), describe(results)
+    assert any("read_phase_free" in line for result in results for line in result.errors), describe(results)
+    assert set().union(*(result.checks for result in results)) == ALSO_FAILING[name], describe(results)

@@ -48,6 +48,16 @@ bind `DUT bru_schedule_check u_schedule_check (
   .stats_write_i  (u_stats_ram.we_i)
 );
 
+bind bru_sequencer bru_delay_check u_delay_check (
+  .clk_i          (clk_i),
+  .rst_ni         (rst_ni),
+  .phase_i        (phase),
+  .read_request_i (out_read_i & out_merged_i),
+  .read_addr_i    (out_addr_i),
+  .write_slot_i   (delay_we_next),
+  .write_due_i    (delay_cs_next & delay_we_next)
+);
+
 // -----------------------------------------------------------------------------
 // SRAM wrappers
 // -----------------------------------------------------------------------------
