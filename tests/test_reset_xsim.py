@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "reset_xsim"
 
@@ -44,15 +46,18 @@ def test_valid_held_by_its_own_gate(tmp_path):
     assert "m_axis_tvalid_o is x" in result.stdout
 
 
-# At bru_l3 the derived top is the module under test, so a description that
-# leaves its file out cannot compile
-def test_level_top_from_design(tmp_path):
-    design = json.loads((ROOT / "design_bru_l3.json").read_text())
-    design["files"] = [path for path in design["files"] if not path.endswith("bru_l3.sv")]
+# At each derivative the derived top is the module under test, so a
+# description that leaves its file out cannot compile
+@pytest.mark.parametrize("level", ["bru_l3", "bru_l4"])
+def test_level_top_from_design(tmp_path, level):
+    design = json.loads((ROOT / f"design_{level}.json").read_text())
+    design["files"] = [path for path in design["files"] if not path.endswith(f"{level}.sv")]
     description = tmp_path / "design.json"
     description.write_text(json.dumps(design))
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "reset_xsim.py"), "--design", str(description),
                              "--work", str(tmp_path / "work")], capture_output=True, text=True, timeout=600)
     assert result.returncode == 2, result.stdout + result.stderr
     assert "iverilog failed" in result.stderr
-    assert "-DDUT=bru_l3" in (tmp_path / "work" / "compile.log").read_text()
+    log = (tmp_path / "work" / "compile.log").read_text()
+    assert f"-DDUT={level}" in log
+    assert f"Unknown module type: {level}" in log, log[-2000:]
