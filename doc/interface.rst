@@ -189,10 +189,13 @@ Address            Name              Access  Fields                             
 0x012              ``WEIGHT``        RO      [15:0] latest w, unsigned Q0.16               0x0000_8000
 0x013              ``NOISE_S``       RO      [15:0] latest N_S                             0x0000_0000
 0x014              ``NOISE_L``       RO      [15:0] latest N_L                             0x0000_0000
-0x015              ``ID``            RO      0x0042_5255 + (``LANES`` << 24)               0x0242_5255
-                                                                                           (``LANES`` = 2)
+0x015              ``ID``            RO      [27:24] lane count ``LANES``,                 0x0242_5255
+                                             [23:0] 0x42_5255                              (``LANES`` = 2)
 0x100 + 32·l + k   ``COEF``          RW      [9:0] hI, [19:10] hQ of tap 28·l + k          none
 =================  ================  ======  ============================================  ===============
+
+The lane field of ``ID`` reads 2 in ``bru``, 3 in ``bru_l3`` and 4 in
+``bru_l4``, so the register reads 0x0242_5255, 0x0342_5255 and 0x0442_5255.
 
 ``COEF`` covers lanes l = 0 to ``LANES`` - 1 and taps k = 0 to 27, and it
 addresses the bank that is not active. Every other address is unmapped. Writes
@@ -200,6 +203,34 @@ to read-only and unmapped addresses are ignored. Bit 31 of a register value is
 always 0, so it cannot be mistaken for an error word. The read-only registers
 show the solver's and the noise estimator's latest results, which may belong
 to a PRI whose output has not started.
+
+The coefficient space is 0x100 to 0x17F, with the lane in address bits [6:5]
+and the tap in bits [4:0]. Which of its addresses hold a tap at each lane
+count is listed below. An address without a tap reads as 0x8000_0002 and
+ignores writes, and it is never refused during a long sweep, because no
+coefficient RAM access is made for it.
+
+=========  ============================  =========================================================
+``LANES``  Addresses with a tap          Addresses without a tap
+=========  ============================  =========================================================
+2          Taps 0 to 27 of lanes 0, 1    Taps 28 to 31 of lanes 0 and 1, lanes 2 and 3
+                                         (0x140 to 0x17F)
+3          Taps 0 to 27 of lanes 0 to 2  Taps 28 to 31 of lanes 0 to 2, lane 3 (0x160 to 0x17F)
+4          Taps 0 to 27 of lanes 0 to 3  Taps 28 to 31 of every lane (0x11C to 0x11F, 0x13C to
+                                         0x13F, 0x15C to 0x15F and 0x17C to 0x17F)
+=========  ============================  =========================================================
+
+At four lanes every lane field names a lane, so the only coefficient addresses
+without a tap are taps 28 to 31. An address past lane 3, such as 0x19B for
+lane 4 and tap 27, lies outside the coefficient space and is an unmapped
+register address. Lanes 0 to 2 are held in bits [59:0] of the first
+coefficient RAM, 20 bits a lane, and lane 3 in bits [19:0] of a second RAM
+of the same size, which is built only at four lanes. Both RAMs take the same
+word address (bank·32 + k). A write to lane 3 writes bits [19:0] of the second
+RAM alone, and a read of lane 3 returns those bits as [19:0] of the reply
+word, with [31:20] at 0, in the same way as a read of lanes 0 to 2 returns
+its field of the first RAM. The second RAM's bits [63:20] are never written
+or read.
 
 5.2 Packets
 -----------

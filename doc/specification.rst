@@ -793,8 +793,8 @@ for it. Both files of a run are written by ``tests/gen_cases.py``, which keeps
 each run under 46,000 cycles as it estimates them, and the testbench stops a
 run at 50,000 cycles. The defines ``DUT`` and ``CASES`` select the level and
 its case folder. Without them the testbench runs ``bru`` on
-``tests/cases``, and ``bru_l3`` is run on ``tests/cases/bru_l3``, whose cases
-are written for 84 taps.
+``tests/cases``. ``bru_l3`` is run on ``tests/cases/bru_l3`` and ``bru_l4`` on
+``tests/cases/bru_l4``, whose cases are written for 84 and 112 taps.
 
 A long sweep of ``bru_l3`` carries 28 more samples (784 cycles), and the
 setup of each run loads 28 more taps. To stay within the budget, the strong
@@ -802,37 +802,58 @@ clutter sweep of the statistics run of ``bru_l3`` has 24 short noise gates
 instead of 40, and the run keeps the rest of its sequence, the smoothed PRI
 on the widened window included. Every run ends with a register read, which
 must be answered, so that a reply engine that stops answering fails the run.
-The runs and their lengths in the testbench at both lane counts are listed
-below.
 
-================  ===============================================  ==============  ==============
-Run               Content                                          Cycles at       Cycles at
-                                                                   ``LANES`` = 2   ``LANES`` = 3
-================  ===============================================  ==============  ==============
-``workload``      Four merged PRIs at 128 bins, the full-load      39,608          42,773
+At ``bru_l4`` a long sweep is 28 samples longer again, and the statistics,
+coefficients and protocol runs would pass the budget (about 49,800, 48,300 and
+48,900 cycles as estimated). Their cases are kept, and some of them move to
+runs with room. The strong-clutter PRI of the statistics run moves to the lost
+run, with 24 short noise gates as at three lanes. The coefficient accesses
+after a long sweep that no PRI waits for move to the lost run (sweep ended by
+``tlast``) and to the boundary run (sweep cut by the next sweep start). The
+short sweeps cut by the next sweep start and the sweep of noise gates alone
+move from the protocol run to the reset run, and the workload run waits 2,900
+cycles instead of 3,200 before its closing gain read.
+
+The refused write to an address without a tap goes to lane 3, tap 28 (0x17C)
+at four lanes, because lane 4, tap 27 is a register address there. Both
+banks are read back whole. Bank 1 is read in the coefficients run after its
+lane 3 is rewritten with distinct taps, and bank 0 holds random taps in the
+boundary run. The coefficients run of ``bru_l4`` then ends with a merged PRI
+of 65 bins whose long sweep carries an impulse of 4096 at sample 64. With
+``long_shift`` = 12 the impulse adds tap 84 + k of lane 3 exactly to bin
+37 + k, past the window, so every tap of lane 3 is seen in the output.
+
+The runs and their lengths in the testbench at the three lane counts are
+listed below. The content is that of two lanes, with the moves above at four.
+
+================  ===============================================  ==============  ==============  ==============
+Run               Content                                          Cycles at       Cycles at       Cycles at
+                                                                   ``LANES`` = 2   ``LANES`` = 3   ``LANES`` = 4
+================  ===============================================  ==============  ==============  ==============
+``workload``      Four merged PRIs at 128 bins, the full-load      39,608          42,773          45,638
                   power window
-``short_only``    Eight short-only PRIs at 128 bins                30,780          30,809
-``idle``          Register accesses without sweeps                 24,817          24,846
-``reset``         Resets in mid-sweep, in mid-packet and in test   34,782          37,163
+``short_only``    Eight short-only PRIs at 128 bins                30,780          30,809          30,838
+``idle``          Register accesses without sweeps                 24,817          24,846          24,875
+``reset``         Resets in mid-sweep, in mid-packet and in test   34,782          37,163          46,079
                   mode, with an access after each release
-``coefficients``  Coefficient accesses in and after a long sweep,  37,495          39,904
+``coefficients``  Coefficient accesses in and after a long sweep,  37,495          39,904          43,806
                   a read header one cycle ahead of a long sweep
                   with no noise gates, bank change, gain on its
                   saturation edge
-``settings``      Settings and bank changed while a PRI is sent    34,336          38,864
-``window``        Window at the edge of its rule, widened window,  40,424          42,805
+``settings``      Settings and bank changed while a PRI is sent    34,336          38,864          41,245
+``window``        Window at the edge of its rule, widened window,  40,424          42,805          45,186
                   256 bins with a 40-slot stall
-``statistics``    Reset, short-only and merged PRIs at             42,244          45,745
+``statistics``    Reset, short-only and merged PRIs at             42,244          45,745          40,342
                   ``smooth_k`` = 4, wider window, strong clutter
-``solver``        Point targets, gain beyond the Q2.14 range,      34,656          39,389
+``solver``        Point targets, gain beyond the Q2.14 range,      34,656          39,389          44,122
                   zero and noise-level short bins, saturation
-``boundary``      Stall across a PRI boundary, boxcar lengths,     39,697          40,539
+``boundary``      Stall across a PRI boundary, boxcar lengths,     39,697          40,539          44,599
                   256 bins then 64, a coefficient read across a
                   bank-swapping PRI start
-``protocol``      Packet framing faults, sweeps cut short or run   39,298          41,679
+``protocol``      Packet framing faults, sweeps cut short or run   39,298          41,679          38,202
                   over, no noise gates
-``lost``          Status words lost in detector stalls             27,362          27,391
-================  ===============================================  ==============  ==============
+``lost``          Status words lost in detector stalls             27,362          27,391          41,548
+================  ===============================================  ==============  ==============  ==============
 
 16. Derivative ``bru_l3``
 =========================
