@@ -240,7 +240,26 @@ puts "[llength $root_leaves] root tree leaves resized to $root_leaf_buffer"
 set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable_setup
-estimate_parasitics -placement
+
+# Clock arrivals for the balance and the SRAM taps. On the larger die the
+# placement estimate put the flip-flops within 0.34 ns, and the routed tree
+# spread them over 0.46 ns, with the latest subtree carrying a delay cell that
+# it did not need. A global route of the whole design predicted the routed
+# spread to within 0.01 ns, so that level balances on it.
+proc clock_parasitics {} {
+    global clock_balance_estimate signal_layers layer_adjustments
+    if {$clock_balance_estimate eq "global_route"} {
+        set_routing_layers -signal $signal_layers -clock $signal_layers
+        foreach {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -allow_congestion
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+clock_parasitics
 
 proc flop_clock_arrivals {block flop_master} {
     set arrivals {}
@@ -363,7 +382,7 @@ proc balance_branches {branches target prefix} {
             lappend updated [list $sinks [list [$new_cell findITerm A]] 1]
         }
         set branches $updated
-        estimate_parasitics -placement
+        clock_parasitics
         puts "$prefix round $round: $inserted cells"
         if {$inserted == 0} break
     }
@@ -457,7 +476,7 @@ foreach pin $sram_clock_pins {
     puts $taps [format "%-50s %s" [[$pin getInst] getName] [$best_net getName]]
 }
 close $taps
-estimate_parasitics -placement
+clock_parasitics
 
 set tap_branches {}
 foreach pin $sram_clock_pins {

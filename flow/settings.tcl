@@ -110,6 +110,14 @@ set scan_band_height    40.0
 set scan_no_end_pattern *reset_sync*
 
 # ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+
+# Parasitics that the subtree balance and the SRAM taps are judged on:
+# placement or global_route
+set clock_balance_estimate placement
+
+# ------------------------------------------------------------------------------
 #  Power grid
 # ------------------------------------------------------------------------------
 

@@ -44,3 +44,11 @@ set macro_roles {
     delay       {RM_IHPSG13_1P_256x32_c2_bm_bist  *delay*    right notch  R0}
     short       {RM_IHPSG13_1P_256x32_c2_bm_bist  *short*    right bottom MX}
 }
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+
+# The subtrees are balanced on a global route, which predicted the routed
+# clock arrivals on this die where the placement estimate did not
+set clock_balance_estimate global_route
