@@ -241,7 +241,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable_setup
 
-# Clock arrivals for the balance and the SRAM taps. On the larger die the
+# Clock arrivals for the subtree balance. On the larger die the
 # placement estimate put the flip-flops within 0.34 ns, and the routed tree
 # spread them over 0.46 ns, with the latest subtree carrying a delay cell that
 # it did not need. A global route of the whole design predicted the routed
@@ -437,6 +437,7 @@ puts "[llength $subtree_cells] cells balance the subtrees"
 # 0.5 ns ahead of the flip-flops' mean. A tap that is still early gets a
 # buffer at the pin and delay cells in front of it, like a subtree.
 set sram_lead  0.5
+estimate_parasitics -placement
 set tap_reach  150.0
 set tap_target [expr {[mean [flop_clock_arrivals $block $scan_flop]] - $sram_lead}]
 
@@ -476,7 +477,7 @@ foreach pin $sram_clock_pins {
     puts $taps [format "%-50s %s" [[$pin getInst] getName] [$best_net getName]]
 }
 close $taps
-clock_parasitics
+estimate_parasitics -placement
 
 set tap_branches {}
 foreach pin $sram_clock_pins {
