@@ -206,6 +206,46 @@ while {[llength $wide_nets]} {
 }
 puts "$split_buffers buffers split wide clock nets"
 
+# The ungated flip-flops (the SRAM read strobes and the reset synchronizer)
+# share one leaf net. At four lanes it spread over 1.6 mm, and the strobe of a
+# coefficient RAM saw 194 ps of clock slew at the typical corner, against the
+# sign-off's 150 ps. A leaf net whose flip-flops spread further than
+# clock_leaf_span gets a buffer beside each of them.
+set span_buffers 0
+if {$clock_leaf_span > 0} {
+    set long_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set flops {}
+        set xs {}
+        set ys {}
+        foreach load [clock_net_loads $net] {
+            if {[[[$load getInst] getMaster] getName] ne $scan_flop} continue
+            lassign [$load getAvgXY] found x y
+            lappend flops $load
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $flops] < 2} continue
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$spread > $clock_leaf_span * $dbu} { lappend long_nets $flops }
+    }
+    foreach flops $long_nets {
+        foreach load $flops {
+            lassign [$load getAvgXY] found x y
+            insert_buffer -buffer_cell $tree_buffer \
+                -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkbuf_span_$span_buffers -net_name clknet_span_$span_buffers
+            incr span_buffers
+        }
+    }
+}
+puts "$span_buffers buffers split long leaf nets"
+
 # ------------------------------------------------------------------------------
 #  Root tree leaves
 # ------------------------------------------------------------------------------
@@ -505,7 +545,7 @@ estimate_parasitics -placement
 # Setup is repaired by sizing and pin swaps only. Rebuffering here strung
 # chains of 30 single-fanout buffers on side paths of the stats_shift cone,
 # and hold repair then lost another 0.4 ns on them.
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffering
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -skip_buffering
 estimate_parasitics -placement
 
 # Both corners are loaded, so hold is repaired at slow and fast together.

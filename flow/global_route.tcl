@@ -47,7 +47,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/global_route/congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffering
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization -skip_buffering
 estimate_parasitics -global_routing
 # At 0.05 ns, the SRAM data pins kept 1.6 ps of hold at the fast corner once
 # the routed database was extracted (run 08): the margin is 0.10 ns.

@@ -116,6 +116,9 @@ set scan_no_end_pattern *reset_sync*
 # Parasitics that the subtree balance and the SRAM taps are judged on:
 # placement or global_route
 set clock_balance_estimate placement
+# Leaf nets whose flip-flops spread further than this, in um, are split;
+# 0 leaves them as built
+set clock_leaf_span     0
 
 # ------------------------------------------------------------------------------
 #  Power grid
@@ -139,6 +142,8 @@ set place_density       0.62
 # Ceiling over the L-shaped core once placement buffers and repair are in
 set utilization_limit   0.63
 set setup_margin        0.0
+# Setup margin of the repairs after the tree and after global routing
+set route_setup_margin  $setup_margin
 set max_utilization     80
 
 # ------------------------------------------------------------------------------

@@ -52,3 +52,14 @@ set macro_roles {
 # The subtrees are balanced on a global route, which predicted the routed
 # clock arrivals on this die where the placement estimate did not
 set clock_balance_estimate global_route
+# The ungated read strobes lie 1.6 mm apart on this die
+set clock_leaf_span     300.0
+
+# ------------------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------------------
+
+# Route A kept +0.28 ns on the flow's nominal extraction, but the sign-off's
+# maximum RC at the slow corner left the address of lane 3's RAM 0.05 ns
+# short, so the repairs after the tree and global routing keep a margin
+set route_setup_margin  0.15
