@@ -209,15 +209,30 @@ puts "$split_buffers buffers split wide clock nets"
 # The ungated flip-flops (the SRAM read strobes and the reset synchronizer)
 # share one leaf net. At four lanes it spread over 1.6 mm, and the strobe of a
 # coefficient RAM saw 194 ps of clock slew at the typical corner, against the
-# sign-off's 150 ps. A leaf net whose flip-flops spread further than
+# sign-off's 150 ps. An ungated leaf net whose flip-flops spread further than
 # clock_leaf_span gets a buffer beside each of them.
+proc below_clock_gate {net} {
+    global clock_gate_cell
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return 0 }
+        if {[[$driver getMaster] getName] eq $clock_gate_cell} { return 1 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+}
+
 set span_buffers 0
 if {$clock_leaf_span > 0} {
     set long_nets {}
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]]} continue
         set net [[$inst findITerm X] getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [below_clock_gate $net]} continue
         set flops {}
         set xs {}
         set ys {}
