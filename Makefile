@@ -492,18 +492,21 @@ POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.po
 
 .PHONY: final-checks check-ungated power check-power check-reset check-scan check-em check-clock check-gate
 
-# Both levels side by side, each with its own log, at their pinned thread
-# counts. The target fails if either level failed.
+# The released levels side by side, each with its own log, at their pinned
+# thread counts. The target fails if either level failed. bru_l4 is not
+# released yet: make level-signoff LEVEL=bru_l4 runs it alone.
+SIGNOFF_LEVELS := bru bru_l3
+
 signoff:
 	mkdir -p build
 	$(MAKE) --no-print-directory released-sources
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level level-signoff > build/signoff_$$level.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    echo "== $$level (build/signoff_$$level.log)"; \
 	    grep -E '^SIGNOFF |^clock_skew:|^(power|em|scan|reset|ungated)[a-z_]*:|Error|\*\*\*' build/signoff_$$level.log || true; \
 	done; \

@@ -77,8 +77,8 @@ with ``tuser[2]`` = 0 on, every beat is a signal sample, whatever ``tuser[2]``
 says. The expected number of signal samples is ``n_bins`` + B - 1 for a short
 sweep (B = ``short_len``) and ``n_bins`` + 28·\ ``LANES`` - 1 for a long sweep,
 with the settings that the PRI took at its start. At the default settings these
-are 259 and 311 for ``bru`` (two lanes), and 259 and 339 for ``bru_l3`` (three
-lanes).
+are 259 and 311 for ``bru`` (two lanes), 259 and 339 for ``bru_l3`` (three
+lanes), and 259 and 367 for ``bru_l4`` (four lanes).
 
 A PRI is a short sweep, followed by a long sweep when the PRI is merged. A
 sweep of the wrong length, a sweep start inside an open sweep, a sample beat
