@@ -836,3 +836,21 @@ VSS     0.67 mV (0.056%)  773.72, 642.90     19.2 mA
 The current is the block's total power of 23.0 mW at 1.20 V. With the block
 at 0.06%, the chip's grid may take up to 2.94% at the straps if the sum is
 held to 3%.
+
+12. Integration of ``bru_l4``
+=============================
+
+The derivative ``bru_l4`` has the ports, modes, port budgets, reset and test
+procedure and abstract rules of ``bru``, so section 10 holds for it except
+for the figures given here. Its long sweep is ``n_bins`` + 111 samples
+(section 3.2), its identification register reads 4 in the lane field, and
+every lane field of a coefficient address names a lane (section 5.1). Its
+views are built under ``build/bru_l4/`` with the name ``bru_l4`` in place of
+``bru``, and the GDS is ``build/bru_l4/spares/bru_l4.gds``.
+
+The bounding box is 2,034 by 1,356 um, and the notch, 813.6 by 610.2 um,
+starts at x = 1,220.4 um and y = 745.8 um. The pins keep the edges, layers,
+order and pitch of ``bru``, with the clock at the middle of the left edge and
+the outputs spread between the two bottom RAMs. The pin table, the supply
+straps, the clock figures, the scan chains and the IR drop of ``bru_l4`` are
+read from its signed-off layout, which does not exist yet.

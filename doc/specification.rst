@@ -1049,3 +1049,41 @@ Right arm, core height (0.55·H - 2m)          715.8 um
 
 The bounding box, 2,758,104 um^2, is the die-area goal of ``bru_l4``
 (``signoff/bru_l4.toml``).
+
+17.3 Floorplan
+--------------
+
+A second 784.5 um RAM fits neither beside the first in the left arm, whose
+core is 1,190.4 um wide, nor in the right arm, whose core is about 799 um wide
+against 804.5 um for the macro and one halo. Turning it would break the
+Metal5 straps that cross its Metal4 supply pins. The two coefficient RAMs are
+therefore stacked at the top of the left arm, against its left core edge, as
+listed below (placement grid positions of the lower left corner).
+
+======================  =========================  ======  ================
+RAM                     Instance                   Orient  Place (um)
+======================  =========================  ======  ================
+Coefficient, lane 3     ``g_macro[1].u_coef_ram``  MY      15.36, 1,270.08
+Coefficient, lanes 0-2  ``g_macro[0].u_coef_ram``  R0      15.36, 1,145.34
+Statistics              ``u_stats_ram``            MX      15.36, 15.12
+Delay                   ``u_delay_ram``            R0      1,602.24, 608.58
+Short sweep             ``u_short_ram``            MX      1,602.24, 15.12
+======================  =========================  ======  ================
+
+Every pin of the 64x64 RAM is on its bottom edge, with the controls and
+address in the middle and bits [19:0] at the end that R0 puts on the left.
+Lane 3's RAM is flush with the top edge and mirrored, so that its live bits
+sit at the right, open end of the 60.38 um channel between the two RAMs. Five
+rows lie in the channel between the two 20 um halos, for the second RAM's tie
+cells, hold buffers and capture flip-flops, and the flow puts each capture
+flip-flop beside its pin. The first RAM keeps its pins facing down into the
+lanes. The other macros, the pins and the power grid follow section 11, with
+Metal5 straps over all five RAMs, and the wider die holds more TopMetal1
+straps at the same pitch.
+
+The placer stacks the four lanes in the left arm, lane 3 under the
+coefficient RAMs and lane 0 lowest, and puts the four-input lane sum at their
+lower right, next to the notch's inner corner at (1,220.4, 745.8) um. The
+lane sum is registered at both ends of its wire, as at two and three lanes.
+There is no fallback floorplan inside the outline, so placement and routing
+problems are fixed within this arrangement.
