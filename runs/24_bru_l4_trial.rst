@@ -187,7 +187,13 @@ coefficient RAMs, the statistics RAM and the reset synchronizer, over about
 1.6 mm of wire. Size, bench, structure, placement, coverage, antenna,
 crossings, grid, equiv, parasitics, electrical, corners, exceptions,
 constrained, sdc, routing, rtl, macros, power, gatesim, ir, mutants (27 of
-30, 18 of 20) and lvs passed.
+30, 18 of 20), lvs, drc (3,230 s, density not checked) and goals passed, and
+``record`` stopped because ``runs/signoff.csv`` had no row for ``bru_l4``.
+The run took 3,238 s at 7 threads and gave::
+
+    SIGNOFF FAIL bru_l4 (not signed off): 27 passed; failed: slack, clocks, record; not applicable: frozen, rebuilt, levels, faults
+    figures: synth_cells=52540 die_area_um2=2.7581e+06 cell_area_um2=9.7121e+05 power_mw=34.337
+             setup_slack_ns=-0.051215 hold_slack_ns=0.055953 timed_endpoints=31117
 
 The flow of route C therefore splits an ungated leaf net whose flip-flops
 spread over more than 300 um, with a buffer beside each flip-flop
