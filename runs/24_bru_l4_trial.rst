@@ -200,3 +200,53 @@ spread over more than 300 um, with a buffer beside each flip-flop
 (``clock_leaf_span``), and repairs setup after the tree and after global
 routing with a margin of 0.15 ns (``route_setup_margin``). ``bru`` and
 ``bru_l3`` keep neither.
+
+6. Route C
+==========
+
+Route C ran the tree, global route, detailed route and spare stage on the
+placement of section 3 with the fixes of sections 4 and 5. The tree builder
+split the ungated leaf net with 7 buffers, balanced the gated subtrees on a
+global route with 553 cells to a target of 2.771 ns, and repaired setup with
+the 0.15 ns margin. The global route had no overflow at 27.0% usage (Metal2
+51%, Metal3 55%, Metal4 12%, Metal5 15%), and setup read -0.385 ns on its own
+estimate after repair (``total_q[28]``, the lane sum) and +0.228 ns on the
+placement estimate, against the stage's limit of -0.10 ns. Hold repair
+inserted 272 buffers there.
+
+.. image:: 24_bru_l4_congestion.png
+
+The congestion map of that global route (``make congestion LEVEL=bru_l4``)
+was read by region with ``scripts/congestion_regions.py``, leaving out the
+notch and the macros:
+
+==============================================  ==========  ====  ====  ========
+Region (um)                                     Grid cells  Mean  Peak  Over 90%
+==============================================  ==========  ====  ====  ========
+Channel between the coefficient RAMs,           872         49%   74%   0
+x 15.4 to 799.8, y 1,209.7 to 1,270.1
+Channel's open end, x 799.8 to 900,             238         60%   90%   0
+y 1,145 to 1,270.1
+Within 100 um of the inner corner               547         64%   100%  15
+(1,220.4, 745.8)
+Whole core                                      36,354      62%   100%  269
+==============================================  ==========  ====  ====  ========
+
+No grid cell is over 100%. The channel carries the second RAM's address and
+controls from its middle to the open end at half the core's mean, and the
+inner corner, where the lane sum passes, runs about two points above the
+core's mean. The hottest band lies in the left arm between lanes 1 and 0, as
+at three lanes.
+
+The subtrees did not stay balanced. A global route of route C's global-route
+database, read as in section 4, put the flip-flops between 2.572 and
+2.997 ns (0.425 ns), with the means of the 224 clock gates' subtrees spread
+over 0.416 ns (lane 3's window words 14 and 13 at the two ends) and no
+subtree wider than 0.19 ns inside. Legalization and the repairs after the
+balance had moved the subtrees' delays by up to 0.2 ns either way. A trial
+balance of that database on its own global route (351 cells in three
+rounds, to the latest subtree) and a legalization gave 0.364 ns. The
+buffer insertion of that trial stopped with a floating-point exception in
+OpenROAD's resizer while the parasitics came from the global route, so the
+cells of each round go in on the placement estimate after the round's
+shortfalls are read.
