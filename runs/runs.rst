@@ -17,7 +17,9 @@ overflow. Runs 17 and 18 build the three-lane derivative ``bru_l3`` by the
 full flow, and run 19 builds both levels from one clean ``make signoff``.
 Runs 21 to 23 patch the released layouts of both levels in the metal
 layers, run 23 from one clean ``make signoff``, and their DRC column is the
-router's check of the patched layout. A record of each run stands beside this table. The mutant study
+router's check of the patched layout. Run 24 builds the four-lane
+derivative ``bru_l4`` by the full flow, its route A through a trial
+sign-off, whose slack column is the sign-off's. A record of each run stands beside this table. The mutant study
 (``07_mutants.rst``), the study of lost status words (``12_status_lost.rst``)
 and the benches of ``bru_l3`` (``16_bru_l3_bench.rst``) and of the
 coefficient-port faults (``20_coef_port_bench.rst``) ran no flow and have no
@@ -62,4 +64,6 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 23   ``23_release_clean.rst``   bru_l3, metal      +0.390  0       +0.045  0         0     837,014
                                 patch, sign-off,
                                 release
+24   ``24_bru_l4_trial.rst``    bru_l4, route A,   -0.051  -0.05   +0.056  0         0     971,210
+                                trial sign-off
 ===  =========================  =================  ======  ======  ======  ========  ====  =======
