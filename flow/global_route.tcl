@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load_tree.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 load_tree_stage $build_dir/cts/$design.odb
 
 set_dont_use $dont_use_cells
@@ -27,6 +28,29 @@ foreach {layer adjustment} $layer_adjustments {
 # fails before a congested design reaches detailed routing
 pin_access
 global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+#  Clock trim
+# ------------------------------------------------------------------------------
+
+# Legalization and repair after the tree moved the subtrees' delays by up to
+# 0.2 ns either way: on route C's global route of bru_l4 the subtrees' mean
+# arrivals spread over 0.42 ns. The early subtrees get more delay here,
+# judged on this route, and the route is run again with the new cells.
+if {$clock_trim} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    clock_parasitics
+    set branches [gate_branches $block]
+    set trim_target 0.0
+    foreach branch $branches {
+        set trim_target [expr {max($trim_target, [sinks_arrival [lindex $branch 0]])}]
+    }
+    set trim_cells [balance_branches $branches $trim_target clktrim]
+    puts [format "%d cells trim the subtrees to %.3f ns at the slow corner" [llength $trim_cells] $trim_target]
+    detailed_placement
+    global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
+}
 
 # ------------------------------------------------------------------------------
 #  Timing repair

@@ -119,6 +119,8 @@ set clock_balance_estimate placement
 # Leaf nets whose flip-flops spread further than this, in um, are split;
 # 0 leaves them as built
 set clock_leaf_span     0
+# A second balance of the gated subtrees on the global route, 1 or 0
+set clock_trim          0
 
 # ------------------------------------------------------------------------------
 #  Power grid

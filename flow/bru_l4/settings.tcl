@@ -54,6 +54,8 @@ set macro_roles {
 set clock_balance_estimate global_route
 # The ungated read strobes lie 1.6 mm apart on this die
 set clock_leaf_span     300.0
+# Legalization and repair after the tree undo part of the balance
+set clock_trim          1
 
 # ------------------------------------------------------------------------------
 #  Repair
