@@ -250,3 +250,73 @@ buffer insertion of that trial stopped with a floating-point exception in
 OpenROAD's resizer while the parasitics came from the global route, so the
 cells of each round go in on the placement estimate after the round's
 shortfalls are read.
+
+The detailed route ended with 0 violations after one antenna round, in
+3,171 s beside other runs, and the spare stage placed the 31 clusters (992
+cells with their ties) and routed their tie nets in 1,285 s. On the flow's
+nominal extraction the spare stage's database kept +0.301 ns of setup at the
+slow corner and +0.058 ns of hold at the fast corner. The routed tree, read
+with ``scripts/clock_skew.tcl`` at each corner on the detailed route's
+database, still missed the skew budget at the slow and typical corners::
+
+    clock_skew: slow FAIL: skew 0.463 ns over the limit 0.400 ns; 7145 registers from 2.202 to 2.664 ns
+    clock_skew: typical FAIL: skew 0.277 ns over the limit 0.250 ns; 7145 registers from 1.412 to 1.689 ns
+    clock_skew: fast PASS: skew 0.170 ns within the limit 0.170 ns; 7145 registers from 0.961 to 1.131 ns
+
+.. image:: 24_bru_l4_layout.png
+
+7. Route D
+==========
+
+Route D runs the flow of route C with the trim in the global-route stage
+(``clock_trim`` in ``flow/bru_l4/settings.tcl``, ``flow/clock_balance.tcl``):
+after the stage's first global route, the gated subtrees are balanced again
+on that route to the latest of them, legalized and routed again, ahead of
+the stage's repairs. Its tree stage balanced the subtrees with 563 cells,
+and its global-route stage trimmed them with 312 cells to 2.967 ns, then
+repaired setup to -0.446 ns on the route's estimate and +0.120 ns on the
+placement estimate, and inserted 413 hold buffers. A global route of the
+stage's database, read as in section 4, put the flip-flops between 2.677
+and 3.033 ns (0.356 ns) at the slow corner, against 0.425 ns for route C.
+Route D's detailed route was still running when this record was written,
+and nothing after its global route is reported here.
+
+8. Sign-off of route C
+======================
+
+Route C's spare-stage database and GDS went through ``signoff run
+signoff/bru_l4.toml`` with every check but ``drc`` and ``record`` (about an
+hour at this size, which did not fit before this record was written). The
+clock slew check passed with the split strobe net, and setup missed by the
+same amount on the same path::
+
+    FAIL  slack   38 of 39 items passed
+          fail setup/func/slow_1p08V_125C: -0.051887 ns (at least 0), u_sequencer/phase_o[2]$_DFF_PN0_/Q
+          to u_long_comp/g_macro[1].u_coef_ram/u_macro/A_ADDR[2]; 1 of 15055 endpoints miss
+    PASS  clocks  10 of 10 items passed
+    SIGNOFF FAIL bru_l4 (not signed off): 27 passed; failed: slack; not run: frozen, drc, rebuilt, levels, faults, record
+    figures: synth_cells=52540 cell_area_um2=9.745e+05 power_mw=34.468 setup_slack_ns=-0.051887 hold_slack_ns=0.044672
+
+The path's sign-off report shows the cause. The address leaves the lane
+access logic through a ``sg13g2_buf_2`` that drives 188 fF and a
+``sg13g2_buf_1``, inserted by placement repair, that drives 192 fF with
+1.2 ns of slew and 1.18 ns of delay, and the RAM then needs 0.628 ns of
+setup after that slew. Its clock pin leads the flip-flops by about 0.5 ns.
+The repairs after the tree and after global routing size gates only
+(``-skip_buffering``), and the 0.15 ns margin did not change the buffer.
+The fix belongs at that net: a stronger driver or a repeater on the address
+wire to lane 3's RAM, or a smaller clock lead for that RAM.
+
+9. Not run or not met
+=====================
+
+* No ``bru_l4`` layout is signed off. Route A failed slack, clocks and
+  record; route C failed slack, and its DRC was not run.
+* The routed skew of route C misses the slow and typical budgets. Route D's
+  trim predicts 0.356 ns at the slow corner on its global route; its routed
+  tree was not read.
+* The power ratios, scan shift, electromigration, views, pin table,
+  ``check-gate`` on the final netlist and ``--release`` were not run for
+  ``bru_l4``.
+* Route A's trial sign-off had no row in ``runs/signoff.csv``, so its
+  ``record`` check stopped. No ``--record`` run was made.

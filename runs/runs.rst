@@ -18,8 +18,8 @@ full flow, and run 19 builds both levels from one clean ``make signoff``.
 Runs 21 to 23 patch the released layouts of both levels in the metal
 layers, run 23 from one clean ``make signoff``, and their DRC column is the
 router's check of the patched layout. Run 24 builds the four-lane
-derivative ``bru_l4`` by the full flow, its route A through a trial
-sign-off, whose slack column is the sign-off's. A record of each run stands beside this table. The mutant study
+derivative ``bru_l4`` by the full flow, its routes A and C through trial
+sign-off runs, whose slack columns are the sign-off's. A record of each run stands beside this table. The mutant study
 (``07_mutants.rst``), the study of lost status words (``12_status_lost.rst``)
 and the benches of ``bru_l3`` (``16_bru_l3_bench.rst``) and of the
 coefficient-port faults (``20_coef_port_bench.rst``) ran no flow and have no
@@ -66,4 +66,7 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
                                 release
 24   ``24_bru_l4_trial.rst``    bru_l4, route A,   -0.051  -0.05   +0.056  0         0     971,210
                                 trial sign-off
+24   ``24_bru_l4_trial.rst``    bru_l4, route C,   -0.052  -0.05   +0.045  0         0     974,500
+                                sign-off without
+                                DRC
 ===  =========================  =================  ======  ======  ======  ========  ====  =======

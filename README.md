@@ -11,7 +11,10 @@ with two FIR lanes (`LANES` = 2, 56 taps) and four SRAM macros on an L-shaped
 outline of 1,771.5 x 1,181 um. It takes one sample and sends one merged bin
 every 28 cycles. The derivative `bru_l3` is the same block with three lanes
 (84 taps, a 16.8 us long pulse) on its own outline of 1,882.5 x 1,255 um, for
-a receiver that needs the longer pulse.
+a receiver that needs the longer pulse. The derivative `bru_l4`, with four
+lanes (112 taps, a 22.4 us long pulse) and a fifth SRAM on an outline of
+2,034 x 1,356 um, is being built for release 1.4 and is not signed off yet
+(see `bru_l4` below).
 
 ![Routed layout of release 1.3 of bru, drawn by run 22; run 23 wrote the same DEF](runs/22_bru_layout.png)
 
@@ -78,6 +81,36 @@ typical-only view, so they are estimates.
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
 | Scan chains | 8 | 8, of 759 or 760 | `scripts/scan_shift.py` |
+
+### bru_l4 (release 1.4, not signed off)
+
+`bru_l4` was synthesized, placed and routed by the full flow in run 24
+(`runs/24_bru_l4_trial.rst`). Route A (netlist of commit e37d3c2) went
+through one whole `signoff run`, which ended `SIGNOFF FAIL bru_l4` with 27
+checks passed. Route C (netlist of commit 8831962, flow of commit 7cd2e75,
+with a buffer beside each ungated read strobe, a 0.15 ns setup margin in the
+repairs after the tree and a tree balanced on a global route) went through
+a run without DRC and record, which ended with 27 checks passed and slack
+failed. No `bru_l4` layout is signed off.
+
+| Target | Limit | Route A | Route C | Source |
+|---|---|---|---|---|
+| Cycles per sample | 28 | 28 | 28 | bench `test=workload` |
+| Cycles per merged bin | 28 | 28 | 28 | bench `test=workload` |
+| Calibration latency | 320 cycles | 132 cycles | 132 cycles | bench, worst over all runs |
+| Synthesized cells | 69,200 | 52,540 | 52,540 | `signoff` size |
+| Setup slack, func, slow corner with 5% OCV | >= 0 | -0.051 ns, missed | -0.052 ns, missed | `signoff` slack (lane 3 RAM address) |
+| Hold slack, worst corner | >= 0 | +0.056 ns | +0.045 ns | `signoff` slack |
+| Clock slew at the flip-flops, typical | 150 ps | 193.8 ps, missed | met | `signoff` clocks |
+| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.457 ns at slow, missed | 0.463 / 0.277 / 0.170 ns, missed | `scripts/clock_skew.tcl` on the routed database |
+| Die area (bounding box of the L) | 2,758,104 um^2 | 2,758,104 um^2 | 2,758,104 um^2 | `signoff` goals |
+| DRC / LVS | clean | clean / clean (density not checked) | not run / clean | `signoff` drc, lvs |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
+| Line and branch coverage | 90% | 100%, 99.8% | 100%, 99.8% | `signoff` coverage |
+
+Route C's setup miss is a `sg13g2_buf_1`, put there by placement repair,
+that drives 192 fF of wire on lane 3's RAM address. The flow's repairs after
+the tree size gates only, and the margin did not reach it.
 
 The die-area goal of `bru_l3` is the outline frozen from its first synthesis
 (`runs/17_bru_l3_sizing.rst`), 2,362,538 um^2, and stands in its locked
@@ -176,6 +209,41 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   run has 24 short noise gates in its strong clutter sweep, not 40.
 - `bru_l3`: its spare clusters were placed after routing with every routed
   cell locked.
+- `bru_l4` is not signed off, so release 1.4 is not made. Route A's trial
+  sign-off missed setup by 0.051 ns at the slow corner with maximum RC (lane
+  3 RAM address) and the clock slew limit at four read strobes (193.8 ps
+  against 150 ps), and its routed tree missed the slow skew budget (0.457
+  against 0.40 ns). Route C, with a buffer beside each ungated strobe, a
+  0.15 ns setup margin in the repairs after the tree and a tree balanced on
+  a global route, passed the slew check but missed setup by 0.052 ns on the
+  same address path. Its repair sizes gates only, and a `sg13g2_buf_1` from
+  placement repair there drives 192 fF of wire (`runs/24_bru_l4_trial.rst`).
+  Route C's DRC was not run; route A's passed. On route C's
+  global route the subtrees' mean arrivals still spread over 0.42 ns, since
+  legalization and repair after the tree undo part of the balance. A second
+  balance on the global route (a trim) brought that figure to 0.364 ns in a
+  trial on route C's database. The flow now trims on the global route, and
+  route D, the first run with it, predicted 0.356 ns there; its detailed
+  route had not ended when these documents were written.
+- `bru_l4`: no power ratio, scan shift, electromigration, clock skew by
+  corner, `check-gate` on the final netlist, hand-off view, pin table or
+  abstract exists yet, and `--release` was not run.
+- `bru_l4`: `make signoff` builds only the released levels. One clean
+  `make signoff` of all three levels at thread counts that add up to the 15
+  cores is open: the released levels are rebuilt at 8 and 7 threads, and no
+  run has tried whether the placer and router give the same DEFs at other
+  counts.
+- `bru_l4`: the bench's `reset` run takes 46,079 cycles, about 3,900 under
+  the bench's limit of 50,000. The generator's estimate pads long sweeps that
+  no PRI waits for, which inflates `coefficients` and `protocol` at four
+  lanes. The `lost` run also carries the strong-clutter PRI and coefficient
+  accesses that moved from other runs.
+- `bru_l4`: the checker `delay_read_write` repeats the sequencer's own
+  assertion, which stops a run first, so its test raises Verilator's error
+  limit to see the checker fire.
+- `bru_l4`: the lanes are stacked in the left arm, as at three lanes, and
+  the 48 unloaded flip-flops that the floorplan stage sweeps include the
+  second coefficient RAM's capture flip-flops for bits [63:20].
 
 ## Tools
 
@@ -191,25 +259,27 @@ The test command is:
     make ci
 
 It runs the model and script tests (pytest) and checks that the test vectors
-of both levels are current. Then, for `bru` and then for `bru_l3`, it runs
+of every level are current. Then, for `bru`, `bru_l3` and `bru_l4` in turn,
+it runs
 `signoff` on lock, design, bench, coverage and mutants, runs the bench with
 the white-box checkers of `tb/checkers` (`make checkers`), runs the flow from
 synthesis to detailed placement with its floorplan and constraint checks,
 `signoff run --early` on the placed database, the ungated flip-flop count and
 the four-state reset simulation. `.ci/run` installs what is missing and calls
-it. It took about 30 minutes here on an idle machine, and 104 minutes beside
-a full build.
+it. On a fresh clone of commit 7cd2e75 with an empty HOME, `.ci/run` passed
+in 3,725 s (62 minutes) beside flow and sign-off runs of `bru_l4`. With the
+two released levels alone it took about 30 minutes on an idle machine.
 
-Every target below takes the level from `LEVEL`, `bru` by default or
-`bru_l3`, which picks the design description (`design.json` or
-`design_bru_l3.json`), the sign-off configuration (`signoff/LEVEL.toml`), the
-flow settings (`flow/settings.tcl`, and `flow/bru_l3/settings.tcl` for the
+Every target below takes the level from `LEVEL`, `bru` by default, `bru_l3`
+or `bru_l4`, which picks the design description (`design.json` or
+`design_LEVEL.json`), the sign-off configuration (`signoff/LEVEL.toml`), the
+flow settings (`flow/settings.tcl`, and `flow/LEVEL/settings.tcl` for a
 derivative), the build folder (`build/LEVEL/`) and the thread count, which is
-pinned at 8 for `bru` and 7 for `bru_l3` because the placer and router repeat
-exactly only at a fixed count. The top of `bru_l3` is generated from
-`rtl/bru.sv` by `scripts/derive_top.py` into `rtl/derived/bru_l3.sv`.
+pinned at 8 for `bru` and 7 for `bru_l3` and `bru_l4` because the placer and
+router repeat exactly only at a fixed count. The tops of the derivatives are
+generated from `rtl/bru.sv` by `scripts/derive_top.py` into `rtl/derived/`.
 
-`make signoff` builds both levels side by side, each with its log in
+`make signoff` builds the two released levels side by side, each with its log in
 `build/signoff_LEVEL.log`, and fails if either fails. For each level
 (`make level-signoff LEVEL=...`) it builds the block to GDS and the hand-off
 views (LEF abstract with the L outline and antenna figures, Liberty at the
@@ -218,6 +288,11 @@ slow and fast corners, scan-inserted netlist, SPEF, SDC by mode) under
 view back with the tool that consumes it (`make views-check`), and runs the
 project's own final checks (ungated flip-flops, power ratios, reset
 simulation, scan shift, electromigration, clock skew by corner).
+`bru_l4` is not part of `make signoff` until it is released: `make
+level-signoff LEVEL=bru_l4` builds it by the full flow from the current RTL,
+with its spare clusters (`build/bru_l4/spares/`), and signs it off the same
+way, its `make check-gate` running the coefficient-port runs on the final
+netlist only.
 The power reports of the full, short-only and idle loads are
 `build/bru/power/workload.power`, `short_only.power` and `idle.power`, and
 `make power` prints their totals by group. Each
@@ -260,12 +335,12 @@ these take about 53 and 17 minutes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file, and the generated top of `bru_l3` (`rtl/derived/`) |
+| `rtl/` | SystemVerilog of the block, one module per file, and the generated tops of `bru_l3` and `bru_l4` (`rtl/derived/`) |
 | `tb/` | Self-checking testbench, and checkers bound into the design (`tb/checkers`) |
 | `model/` | Bit-exact Python reference model |
-| `tests/` | Vector generator, vectors of both levels and script test inputs (`tests/cases/`, `tests/cases/bru_l3/`), pytest files |
+| `tests/` | Vector generator, vectors of each level and script test inputs (`tests/cases/`, `tests/cases/bru_l3/`, `tests/cases/bru_l4/`), pytest files |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Synthesis settings and the Tcl stages of the flow, with the settings of `bru_l3` in `flow/bru_l3/` |
+| `flow/` | Synthesis settings and the Tcl stages of the flow, with the settings of the derivatives in `flow/bru_l3/` and `flow/bru_l4/` |
 | `scripts/` | Own checks, probes and flow scripts |
 | `signoff/` | Sign-off configuration of each level and the locked limits |
 | `doc/` | Specification, interface specification with its pin table, design review, release notes |
