@@ -85,13 +85,14 @@ endif
 # ------------------------------------------------------------------------------
 
 .PHONY: synth outline floorplan place ci-flow check-floorplan check-constraints test-checks
-.PHONY: cts route finish views signoff level-signoff congestion base eco spares released patch
+.PHONY: cts route repair finish views signoff level-signoff congestion base eco spares released patch
 
 synth:     $(BUILD)/synth/$(LEVEL).v
 floorplan: $(BUILD)/grid/$(LEVEL).odb
 place:     $(BUILD)/detail_place/$(LEVEL).odb $(BUILD)/detail_place/layout.png
 cts:       $(BUILD)/cts/$(LEVEL).odb
 route:     $(BUILD)/final/$(LEVEL).odb
+repair:    $(BUILD)/repair/$(LEVEL).odb
 base:      $(BASE_BUILD)/final/bru.odb
 eco:       $(BUILD)/eco/bru.odb
 spares:    $(BUILD)/spares/$(LEVEL).odb
@@ -129,7 +130,8 @@ final_inputs        := $(call DB,global_route) flow/detail_route.tcl $(TREE_SETT
 eco_inputs          := $(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $(BASE_BUILD)/synth/bru.v \
                        $(BASE_BUILD)/global_place/scan_chains.txt \
                        $(NETLIST) flow/eco.tcl flow/spare_cells.tcl scripts/eco_patch.py $(TREE_SETTINGS)
-spares_inputs       := $(call DB,final) flow/spares.tcl flow/spare_cells.tcl $(TREE_SETTINGS)
+repair_inputs       := $(call DB,final) flow/repair.tcl flow/corner_parasitics.tcl $(TREE_SETTINGS)
+spares_inputs       := $(call DB,repair) flow/spares.tcl flow/spare_cells.tcl $(TREE_SETTINGS)
 patch_inputs        := $(RELEASED_DB) eco/$(LEVEL).tcl $(wildcard eco/$(LEVEL).release) eco/released.sha256 flow/eco_connect.tcl flow/eco_route.py flow/eco_wires.py flow/eco_final.tcl \
                        scripts/eco_splice.py $(TREE_SETTINGS)
 gds_inputs          := $(LAYOUT)/$(LEVEL).def
@@ -241,6 +243,20 @@ $(BUILD)/eco/bru.odb $(BUILD)/eco/bru.def $(BUILD)/eco/scan_chains.txt &: $(BUIL
 	ECO_BASE=$(BASE_BUILD)/final/bru.odb ECO_PATCH=$(BUILD)/eco/patch.tcl \
 	    ECO_CHAINS_IN=$(BASE_BUILD)/global_place/scan_chains.txt \
 	    $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/eco/log.txt
+
+# ------------------------------------------------------------------------------
+#  Timing ECO on the routed layout
+# ------------------------------------------------------------------------------
+
+# The routed layout is extracted at sign-off's RC corners, its setup misses
+# are repaired by resizing, and the resized layout is extracted again; hold
+# below zero at either corner fails the stage
+$(call DB,repair) $(BUILD)/repair/$(LEVEL).def &: $(BUILD)/repair/inputs.sha256
+	PARASITICS_DB=$(call DB,final) PARASITICS_DIR=$(BUILD)/repair/before \
+	    $(TIMED) $(OPENROAD) flow/corner_parasitics.tcl 2>&1 | tee $(BUILD)/repair/before_log.txt
+	$(TIMED) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/repair/log.txt
+	PARASITICS_DB=$(call DB,repair) PARASITICS_DIR=$(BUILD)/repair/after PARASITICS_HOLD_FLOOR=0 \
+	    $(TIMED) $(OPENROAD) flow/corner_parasitics.tcl 2>&1 | tee $(BUILD)/repair/after_log.txt
 
 # ------------------------------------------------------------------------------
 #  Spare cells on a routed layout

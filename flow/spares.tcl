@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load_tree.tcl]
-load_tree_stage $build_dir/final/$design.odb
+load_tree_stage $build_dir/repair/$design.odb
 
 set_dont_use $dont_use_cells
 set spares_dir $build_dir/spares

@@ -290,7 +290,10 @@ project's own final checks (ungated flip-flops, power ratios, reset
 simulation, scan shift, electromigration, clock skew by corner).
 `bru_l4` is not part of `make signoff` until it is released: `make
 level-signoff LEVEL=bru_l4` builds it by the full flow from the current RTL,
-with its spare clusters (`build/bru_l4/spares/`), and signs it off the same
+through a timing ECO on the routed layout (`build/bru_l4/repair/`: the
+routed layout extracted at sign-off's RC corners, setup misses repaired by
+resizing in place, only the resized cells' nets routed again) and its spare
+clusters (`build/bru_l4/spares/`), and signs it off the same
 way, its `make check-gate` running the coefficient-port runs on the final
 netlist only.
 The power reports of the full, short-only and idle loads are
@@ -298,8 +301,8 @@ The power reports of the full, short-only and idle loads are
 `make power` prints their totals by group. Each
 stage reruns only when the content of its inputs changed. The stages can also
 be run one by one: `make synth`, `outline`, `floorplan`, `place`, `cts`,
-`route`, `spares` (the full flow of the current RTL, which the release
-does not use), `released`, `patch`, `finish`, `views`. `make congestion` draws the global router's
+`route`, `repair`, `spares` (the full flow of the current RTL, which the
+release of `bru` and `bru_l3` does not use), `released`, `patch`, `finish`, `views`. `make congestion` draws the global router's
 congestion map of the routed netlist for the run records, and `make
 pin-table` writes `doc/pin_table.rst` from the abstract.
 
