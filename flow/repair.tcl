@@ -4,9 +4,12 @@
 
 # The routed database is timed on its extracted parasitics, with the
 # capacitance scaled to the RC corners that sign-off pairs with the slow and
-# fast libraries, and the setup misses left there are repaired by resizing
-# cells in place. Only resized cells move, and only their nets are routed
-# again. With nothing to repair, the stage changes no cell and no wire.
+# fast libraries. Setup misses left there are repaired by resizing cells in
+# place, and a capture flip-flop still short after that gets a later clock
+# from one cell in front of its clock pin, where the paths it launches and
+# its hold leave room. Only resized and new cells move, and only the nets
+# that they or the moved clock pins touch are routed again. With nothing to
+# repair, the stage changes no cell and no wire.
 
 source [file join [file dirname [info script]] load_tree.tcl]
 load_tree_stage $build_dir/final/$design.odb
@@ -16,6 +19,7 @@ set repair_dir $build_dir/repair
 file mkdir $repair_dir
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
 #  Settings
@@ -24,7 +28,7 @@ set block [ord::get_db_block]
 # Resizing must leave this much setup at the slow corner on sign-off's RC
 # corners; what the flow's timing still differs from sign-off's by (the clock
 # port's own load and transition) is below it.
-set repair_setup_margin 0.05
+set repair_setup_margin 0.10
 
 # ------------------------------------------------------------------------------
 #  Parasitics at sign-off's RC corners
@@ -60,30 +64,152 @@ foreach {layer adjustment} $layer_adjustments {
 remove_fillers
 global_route -start_incremental
 
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# Each cell's master and the net on each of its pins
+proc cell_connections {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] $pins]
 }
 
+set connections {}
+foreach inst [$block getInsts] {
+    dict set connections [$inst getName] [cell_connections $inst]
+}
+
+# Resizing only. Pin swaps and new buffers change nets whose extracted
+# parasitics the resizer then no longer has, and it judged them far too
+# well: on route D, four swaps on the lane sum were predicted to gain
+# 0.12 ns and gained nothing once routed and extracted.
 repair_timing -setup -setup_margin $repair_setup_margin -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_size_down -verbose
+    -skip_buffer_removal -skip_size_down -skip_pin_swap -verbose
 
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        error "repair: $name is a new cell; this stage only resizes"
-    }
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
+# ------------------------------------------------------------------------------
+#  Later clock at capture flip-flops
+# ------------------------------------------------------------------------------
+
+# A flip-flop whose input still misses the margin after resizing gets the
+# smallest cell in front of its clock pin that covers the shortfall, if the
+# paths that it launches keep the margin on top of that delay and its data
+# and scan inputs keep the hold reserve on top of it. The delays are those
+# of one cell driving one clock pin at the slow corner, and they only shrink
+# at the fast corner.
+set skew_cells {sg13g2_buf_2 0.18 sg13g2_dlygate4sd1_1 0.37}
+set skew_hold_reserve 0.05
+set skew_inserted {}
+set skew_plan {}
+
+proc pin_slack {pin kind} {
+    set value [get_property $pin $kind]
+    if {$value eq "" || $value eq "INF"} { return 1e30 }
+    return $value
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
-    error "repair: the cell count changed"
+
+proc cell_pin {cell name} {
+    return [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+}
+
+set short_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $repair_setup_margin]
+# Path ends last only until the next timing query: read them first
+set short_pins {}
+foreach path_end $short_ends {
+    lappend short_pins [list [$path_end pin] [expr {[$path_end slack] * 1e9}]]
+}
+foreach short $short_pins {
+    lassign $short pin slack
+    set pin_name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isSequential] || [get_property $pin lib_pin_name] ne "D"} {
+        puts [format "repair: %s keeps %.3f ns, not a flip-flop's data input" $pin_name $slack]
+        continue
+    }
+    set need [expr {$repair_setup_margin - $slack}]
+    set chosen ""
+    foreach {candidate delay} $skew_cells {
+        if {$delay >= $need} { set chosen $candidate; break }
+    }
+    if {$chosen eq ""} {
+        puts [format "repair: %s keeps %.3f ns, more than one cell's delay" $pin_name $slack]
+        continue
+    }
+    set launch [pin_slack [cell_pin $cell Q] slack_max]
+    set hold 1e30
+    foreach input {D SCD SCE} {
+        set hold [expr {min($hold, [pin_slack [cell_pin $cell $input] slack_min])}]
+    }
+    if {$launch < $delay + $repair_setup_margin || $hold < $delay + $skew_hold_reserve} {
+        puts [format "repair: %s keeps %.3f ns; launch slack %.3f, hold slack %.3f ns" $pin_name $slack $launch $hold]
+        continue
+    }
+    lappend skew_plan [list $inst $chosen [cell_pin $cell CLK]]
+    puts [format "repair: %s at %.3f ns gets %s (%.2f ns) at its clock; launch slack %.3f, hold slack %.3f ns" \
+        $pin_name $slack $chosen $delay $launch $hold]
+}
+
+# The timing paths above are gone once the netlist changes, so the cells go
+# in after every decision is made
+foreach step $skew_plan {
+    lassign $step inst chosen sta_clock_pin
+    set clock_pin [$inst findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set name clkskew_[llength $skew_inserted]
+    insert_buffer -buffer_cell $chosen -load_pins $sta_clock_pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+    # The new cell drives the clock pin's new net; the resizer adds the
+    # hierarchy and a number to the name given
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    if {$driver eq ""} { error "repair: no cell drives the clock pin of [$inst getName]" }
+    lappend skew_inserted $driver
 }
 
 # ------------------------------------------------------------------------------
-#  Legalization and wires of the resized cells
+#  Changed cells and nets
+# ------------------------------------------------------------------------------
+
+# Resized cells and new cells move and have every net routed again. A cell
+# whose pins changed keeps its place, and the nets that left or joined it
+# are routed again.
+set changed {}
+set rewired_nets {}
+set moved_pins 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [cell_connections $inst] new_master new_pins
+    if {![dict exists $connections $name]} {
+        if {$name ni $skew_inserted} {
+            error "repair: $name is a new cell that this stage did not insert"
+        }
+        lappend changed $inst
+        foreach {mterm net} $new_pins { if {$net ne ""} { dict set rewired_nets $net 1 } }
+        continue
+    }
+    lassign [dict get $connections $name] master pins
+    if {$master ne $new_master} {
+        lappend changed $inst
+        foreach {mterm net} $new_pins { if {$net ne ""} { dict set rewired_nets $net 1 } }
+    } elseif {$pins ne $new_pins} {
+        foreach {mterm net} $pins {mterm2 new_net} $new_pins {
+            if {$net ne $new_net} {
+                incr moved_pins
+                foreach n [list $net $new_net] { if {$n ne ""} { dict set rewired_nets $n 1 } }
+            }
+        }
+    }
+}
+if {[llength [$block getInsts]] != [dict size $connections] + [llength $skew_inserted]} {
+    error "repair: the cell count changed by more than the clock cells"
+}
+
+# ------------------------------------------------------------------------------
+#  Legalization and wires of the changed nets
 # ------------------------------------------------------------------------------
 
 set held {}
@@ -100,26 +226,23 @@ check_placement -verbose
 global_connect
 
 set rewired {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getName] ni $rewired} {
-            lappend rewired [$net getName]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-    }
+foreach name [dict keys $rewired_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend rewired $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
 set summary [open $repair_dir/resized.txt w]
-puts $summary "resized [llength $changed] cells, [llength $rewired] nets routed again"
+puts $summary "changed [llength $changed] cells ([llength $skew_inserted] new clock cells), $moved_pins pins moved to other nets, [llength $rewired] nets routed again"
 foreach inst $changed {
-    puts $summary [format "  %-40s %-20s -> %s" [$inst getName] \
-        [dict get $masters [$inst getName]] [[$inst getMaster] getName]]
+    set name [$inst getName]
+    set old [expr {[dict exists $connections $name] ? [lindex [dict get $connections $name] 0] : "new"}]
+    puts $summary [format "  %-40s %-20s -> %s" $name $old [[$inst getMaster] getName]]
 }
 close $summary
-puts "repair: resized [llength $changed] cells, [llength $rewired] nets routed again"
+puts "repair: changed [llength $changed] cells ([llength $skew_inserted] new clock cells), $moved_pins pins moved to other nets, [llength $rewired] nets routed again"
 
 global_route -end_incremental -congestion_report_file $repair_dir/congestion.rpt
 
