@@ -840,17 +840,99 @@ held to 3%.
 12. Integration of ``bru_l4``
 =============================
 
+12.1 Differences from ``bru``
+-----------------------------
+
 The derivative ``bru_l4`` has the ports, modes, port budgets, reset and test
-procedure and abstract rules of ``bru``, so section 10 holds for it except
-for the figures given here. Its long sweep is ``n_bins`` + 111 samples
-(section 3.2), its identification register reads 4 in the lane field, and
-every lane field of a coefficient address names a lane (section 5.1). Its
-views are built under ``build/bru_l4/`` with the name ``bru_l4`` in place of
-``bru``, and the GDS is ``build/bru_l4/spares/bru_l4.gds``.
+procedure, abstract rules and hand-off views of ``bru``, so section 10 holds
+for it except for the figures of this section. Its long sweep is
+``n_bins`` + 111 samples (section 3.2), its identification register reads 4
+in the lane field, and every lane field of a coefficient address names a
+lane (section 5.1). Its views are built under ``build/bru_l4/`` with the name
+``bru_l4`` in place of ``bru`` (``bru_l4.lef``, ``bru_l4_slow.lib`` and so
+on), and the GDS is ``build/bru_l4/spares/bru_l4.gds``. The figures below
+were read on the routed database with spare cells of run 25
+(``runs/25_bru_l4_signoff.rst``).
+
+12.2 Outline and pins
+---------------------
 
 The bounding box is 2,034 by 1,356 um, and the notch, 813.6 by 610.2 um,
 starts at x = 1,220.4 um and y = 745.8 um. The pins keep the edges, layers,
-order and pitch of ``bru``, with the clock at the middle of the left edge and
-the outputs spread between the two bottom RAMs. The pin table, the supply
-straps, the clock figures, the scan chains and the IR drop of ``bru_l4`` are
-read from its signed-off layout, which does not exist yet.
+order and pitch of ``bru``. The clock is at the middle of the left edge, and
+the outputs are spread between the two bottom RAMs, so their positions move
+with the outline as listed below.
+
+.. include:: pin_table_bru_l4.rst
+
+12.3 Supply straps
+------------------
+
+The TopMetal1 straps keep the width, pitch and offset of ``bru``, as listed
+below, with x the center line of a strap in um from the left edge.
+
+=================  ====================================  ====================================
+Figure             VDD                                   VSS
+=================  ====================================  ====================================
+Width              2.20 um                               2.20 um
+Pitch              75.60 um                              75.60 um
+Center lines       x = 66.76 + 75.60·k                   x = 28.96 + 75.60·k
+Left arm           k = 0 to 15, y = 14.90 to 1,338.34    k = 0 to 15, y = 14.90 to 1,338.34
+Right arm          k = 16 to 25, y = 14.90 to 744.16     k = 16 to 26, y = 14.90 to 744.16
+=================  ====================================  ====================================
+
+Some VSS straps reach 0.41 um further at one or both ends, and the abstract
+gives every strap exactly. The straps of the right arm end at y = 744.16 um,
+under the notch, so each net needs at least one TopMetal2 strap of the chip
+between y = 14.9 and 744.16 um to reach them.
+
+12.4 Clock insertion and skew
+-----------------------------
+
+The clock insertion delay from ``clk_i`` and the skew are listed below for
+each corner, in ``func`` mode with propagated clocks, the OCV derates of the
+constraints and extracted parasitics at nominal RC, as read by ``make
+check-clock LEVEL=bru_l4``. The 31 spare flip-flops have their clock pins
+held at tie cells and are not counted.
+
+=============================================  ===============  ===============  ===============
+Figure                                         Slow             Typical          Fast
+                                               1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
+=============================================  ===============  ===============  ===============
+Mean insertion delay to the flip-flops         2.544 ns         1.625 ns         1.103 ns
+Earliest and latest flip-flop                  2.321, 2.689 ns  1.472, 1.705 ns  0.992, 1.156 ns
+Skew over all flip-flops                       0.368 ns         0.234 ns         0.164 ns
+Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Port registers, offset from the mean           -0.082, +0.068   -0.055, +0.045   -0.038, +0.031
+Advance of the SRAM clock pins on the mean     0.557 to 0.770   0.345 to 0.479   0.230 to 0.326
+=============================================  ===============  ===============  ===============
+
+The insertion delay at the typical and fast corners is 0.64 and 0.43 of the
+slow figure, so the skew budgets of the block specification apply. Four
+capture flip-flops of the lane sum have one ``sg13g2_buf_2`` in front of
+their clock pins from the timing ECO of the block specification, section
+17.4; they lie inside the range above.
+
+12.5 Scan chains
+----------------
+
+The eight chains hold 7,145 flip-flops, 893 each on chains 0 to 6 and 894 on
+chain 7, so a load takes 894 shift cycles. The order of each chain is listed
+in ``build/bru_l4/spares/scan_chains.txt``.
+
+12.6 Static IR drop and supply current
+--------------------------------------
+
+The static IR drop of each rail from the sign-off run, with the same
+conditions as section 10.9, is listed below.
+
+======  ================  =================  ========
+Rail    Worst drop        Worst point (um)   Current
+======  ================  =================  ========
+VDD     0.94 mV (0.078%)  846.20, 722.43     28.8 mA
+VSS     0.91 mV (0.075%)  691.16, 960.42     28.8 mA
+======  ================  =================  ========
+
+The current is the block's total power of 34.6 mW at 1.20 V. With the block
+at 0.08%, the chip's grid may take up to 2.92% at the straps if the sum is
+held to 3%.

@@ -1087,3 +1087,80 @@ lower right, next to the notch's inner corner at (1,220.4, 745.8) um. The
 lane sum is registered at both ends of its wire, as at two and three lanes.
 There is no fallback floorplan inside the outline, so placement and routing
 problems are fixed within this arrangement.
+
+17.4 Clock tree and timing closure
+----------------------------------
+
+The tree follows section 10: clock gates at the centroids of their
+flip-flops, each subtree balanced below its gate, SRAM taps about 0.5 ns
+ahead. The die is 1.6 mm wide between the four SRAM read strobes, and three
+additions keep the tree within the skew budget of section 10 on it, each set
+in ``flow/bru_l4/settings.tcl``:
+
+* The ungated branch is split into leaf nets that span at most 300 um, so
+  that no leaf buffer drives strobes at both ends of the die
+  (``clock_leaf_span``).
+* The subtrees are balanced on a global route of the placed tree, not on
+  the placement estimate, which put the routed arrivals up to 0.2 ns off on
+  this die (``clock_balance_estimate``).
+* After the global-route stage's first route, legalization and the hold
+  buffers, the subtrees are balanced once more on that route to the latest
+  of them (``clock_trim``, 312 cells in run 25).
+
+The routed tree of run 25 has a skew over all flip-flops of 0.362, 0.232 and
+0.164 ns at the slow, typical and fast corners, within the budgets of 0.40,
+0.25 and 0.17 ns (``make check-clock LEVEL=bru_l4``).
+
+The flow times its stages on the kit's nominal extraction, and the
+sign-off times the slow corner at maximum RC (capacitance times 1.12). On
+the long wires of this die that difference reaches 0.35 ns, on lane 3's RAM
+address, whose wire runs from the lane access logic to the top of the left
+arm. The repairs after the tree and after global routing keep a setup
+margin of 0.15 ns, and after detailed routing a timing ECO (``make repair``,
+``flow/repair.tcl``) extracts the routed layout at the sign-off's RC corners
+and repairs the remaining setup misses to a margin of 0.10 ns: first by
+resizing cells in place, then by one ``sg13g2_buf_2`` in front of the clock
+pin of a capture flip-flop that is still short, where the paths it launches
+and its hold leave room. Every other cell stays locked, and only the nets
+that the changed cells touch are routed again. In run 25 it resized four
+address buffers of lane 3's RAM and one gate, and delayed the clock of four
+capture flip-flops of the lane sum, whose ripple adder has no larger gate
+sizes in the kit and whose capture registers are clocked 0.36 ns before the
+sequencer's register that launches it. The lane sum then kept +0.044 ns at
+the slow corner on the scaled extraction.
+
+17.5 Scan and spare cells
+-------------------------
+
+The synthesized netlist holds 7,193 flip-flops. The floorplan stage removes
+48 flip-flops without loads, the second coefficient RAM's capture
+flip-flops for bits [63:20] and four others, so 7,145 flip-flops lie on the
+eight chains, 893 each on chains 0 to 6 and 894 on chain 7, stitched by
+location after placement.
+
+The spare clusters follow the lattice rule of section 14.1 on the larger
+core, 250.4 um by 220.5 um apart, and 31 of the 48 points get a cluster. They
+are placed and their tie nets routed by the last stage of the flow
+(``flow/spares.tcl``), on the repaired routed layout and before fill, with
+every other cell locked. A cluster spreads over at most 55.7 by 49.1 um. The
+flip-flops are placed as listed below (``build/bru_l4/spares/spares.txt`` of
+run 25).
+
+=======  ===================  =======  ===================  =======  ===================
+Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
+=======  ===================  =======  ===================  =======  ===================
+00       891.8, 109.6         11       140.6, 533.0         22       883.7, 805.1
+01       1,134.2, 139.9       12       426.7, 582.1         23       1,136.2, 774.9
+02       1,424.2, 124.7       13       641.8, 551.9         24       140.6, 997.9
+03       136.8, 370.4         14       903.4, 570.8         25       391.2, 1,001.7
+04       389.8, 313.7         15       1,142.4, 589.7       26       639.8, 1,005.5
+05       647.0, 347.8         16       1,380.5, 585.9       27       892.3, 986.6
+06       878.4, 381.8         17       1,680.0, 555.7       28       1,169.3, 1,005.5
+07       1,114.1, 325.1       18       1,893.6, 567.0       29       891.8, 1,228.5
+08       1,393.0, 325.1       19       140.6, 816.5         30       1,142.4, 1,228.5
+09       1,640.6, 362.9       20       379.2, 752.2
+10       1,893.6, 347.8       21       639.8, 774.9
+=======  ===================  =======  ===================  =======  ===================
+
+Each cluster holds the cells of section 14.1, so the layout holds 496 spare
+gates and flip-flops with their 496 tie cells, none of them used.

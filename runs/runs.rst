@@ -19,7 +19,8 @@ Runs 21 to 23 patch the released layouts of both levels in the metal
 layers, run 23 from one clean ``make signoff``, and their DRC column is the
 router's check of the patched layout. Run 24 builds the four-lane
 derivative ``bru_l4`` by the full flow, its routes A and C through trial
-sign-off runs, whose slack columns are the sign-off's. A record of each run stands beside this table. The mutant study
+sign-off runs, whose slack columns are the sign-off's, and run 25 takes
+route D through a timing ECO on the routed layout to the sign-off. A record of each run stands beside this table. The mutant study
 (``07_mutants.rst``), the study of lost status words (``12_status_lost.rst``)
 and the benches of ``bru_l3`` (``16_bru_l3_bench.rst``) and of the
 coefficient-port faults (``20_coef_port_bench.rst``) ran no flow and have no
@@ -69,4 +70,7 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 24   ``24_bru_l4_trial.rst``    bru_l4, route C,   -0.052  -0.05   +0.045  0         0     974,500
                                 sign-off without
                                 DRC
+25   ``25_bru_l4_signoff.rst``  bru_l4, route D,   +0.033  0       +0.050  0         0     980,380
+                                timing ECO,
+                                sign-off
 ===  =========================  =================  ======  ======  ======  ========  ====  =======

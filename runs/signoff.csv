@@ -37,3 +37,22 @@ bru_l3,setup_slack_ns,0.389607
 bru_l3,synth_cells,45773
 bru_l3,timed_endpoints,26695
 bru_l3,wire_length_um,2.30956e+06
+bru_l4,bench_calibration_latency_cycles,132
+bru_l4,bench_cycles,45638
+bru_l4,bench_cycles_per_bin,28
+bru_l4,bench_cycles_per_sample,28
+bru_l4,bench_window_end_ns,303033
+bru_l4,bench_window_start_ns,1048
+bru_l4,cell_area_um2,980384
+bru_l4,core_area_um2,2.65066e+06
+bru_l4,die_area_um2,2.7581e+06
+bru_l4,excepted_endpoints,1472
+bru_l4,exceptions,8
+bru_l4,hold_slack_ns,0.050077
+bru_l4,max_delays_ns,47.142
+bru_l4,period_ns,7.142
+bru_l4,power_mw,34.5874
+bru_l4,setup_slack_ns,0.032909
+bru_l4,synth_cells,52540
+bru_l4,timed_endpoints,31117
+bru_l4,wire_length_um,2.79501e+06

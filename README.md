@@ -13,8 +13,8 @@ every 28 cycles. The derivative `bru_l3` is the same block with three lanes
 (84 taps, a 16.8 us long pulse) on its own outline of 1,882.5 x 1,255 um, for
 a receiver that needs the longer pulse. The derivative `bru_l4`, with four
 lanes (112 taps, a 22.4 us long pulse) and a fifth SRAM on an outline of
-2,034 x 1,356 um, is being built for release 1.4 and is not signed off yet
-(see `bru_l4` below).
+2,034 x 1,356 um, is signed off (run 25) but not released: release 1.4 waits
+for one clean `make signoff` of all three levels (see `bru_l4` below).
 
 ![Routed layout of release 1.3 of bru, drawn by run 22; run 23 wrote the same DEF](runs/22_bru_layout.png)
 
@@ -82,35 +82,49 @@ typical-only view, so they are estimates.
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
 | Scan chains | 8 | 8, of 759 or 760 | `scripts/scan_shift.py` |
 
-### bru_l4 (release 1.4, not signed off)
+### bru_l4 (signed off by run 25, release 1.4 not made)
 
-`bru_l4` was synthesized, placed and routed by the full flow in run 24
-(`runs/24_bru_l4_trial.rst`). Route A (netlist of commit e37d3c2) went
-through one whole `signoff run`, which ended `SIGNOFF FAIL bru_l4` with 27
-checks passed. Route C (netlist of commit 8831962, flow of commit 7cd2e75,
-with a buffer beside each ungated read strobe, a 0.15 ns setup margin in the
-repairs after the tree and a tree balanced on a global route) went through
-a run without DRC and record, which ended with 27 checks passed and slack
-failed. No `bru_l4` layout is signed off.
+`bru_l4` was synthesized, placed and routed by the full flow (run 24,
+`runs/24_bru_l4_trial.rst`) and taken through a timing ECO on the routed
+layout, its spare clusters and the sign-off in run 25
+(`runs/25_bru_l4_signoff.rst`): route D, the netlist of commit 8831962 with
+the clock trim on the global route, then `make repair` (four address
+buffers of lane 3's RAM and one gate resized, one `sg13g2_buf_2` at the
+clock pins of four lane-sum capture flip-flops) and `make spares`. The run
+`signoff run signoff/bru_l4.toml -j 7 --record` ended `SIGNOFF PASS bru_l4:
+29 passed` (frozen, rebuilt, levels, faults and record not applicable), in
+3,187 s, and wrote its row of `runs/signoff.csv`. The views were read back
+and every final check passed (`make -k views-check final-checks
+LEVEL=bru_l4`). This was one build in a working tree and not a clean
+`make signoff`.
 
-| Target | Limit | Route A | Route C | Source |
-|---|---|---|---|---|
-| Cycles per sample | 28 | 28 | 28 | bench `test=workload` |
-| Cycles per merged bin | 28 | 28 | 28 | bench `test=workload` |
-| Calibration latency | 320 cycles | 132 cycles | 132 cycles | bench, worst over all runs |
-| Synthesized cells | 69,200 | 52,540 | 52,540 | `signoff` size |
-| Setup slack, func, slow corner with 5% OCV | >= 0 | -0.051 ns, missed | -0.052 ns, missed | `signoff` slack (lane 3 RAM address) |
-| Hold slack, worst corner | >= 0 | +0.056 ns | +0.045 ns | `signoff` slack |
-| Clock slew at the flip-flops, typical | 150 ps | 193.8 ps, missed | met | `signoff` clocks |
-| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.457 ns at slow, missed | 0.463 / 0.277 / 0.170 ns, missed | `scripts/clock_skew.tcl` on the routed database |
-| Die area (bounding box of the L) | 2,758,104 um^2 | 2,758,104 um^2 | 2,758,104 um^2 | `signoff` goals |
-| DRC / LVS | clean | clean / clean (density not checked) | not run / clean | `signoff` drc, lvs |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
-| Line and branch coverage | 90% | 100%, 99.8% | 100%, 99.8% | `signoff` coverage |
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Cycles per sample | 28 | 28 | bench `test=workload` |
+| Cycles per merged bin | 28 | 28 | bench `test=workload` |
+| Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
+| Synthesized cells | 69,200 | 52,540 | `signoff` size |
+| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.033 ns (lane sum) | `signoff` slack |
+| Hold slack, worst corner | >= 0 | +0.050 ns | `signoff` slack |
+| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.368 / 0.234 / 0.164 ns | `make check-clock LEVEL=bru_l4` |
+| Die area (bounding box of the L) | 2,758,104 um^2 | 2,758,104 um^2 | `signoff` goals |
+| DRC / LVS | clean | clean / clean (density not checked) | `signoff` drc, lvs |
+| Idle power / full load (cells) | 15% | 8.3% | `scripts/power_ratio.py` |
+| Short-only power / full load (cells) | 40% | 11.9% | `scripts/power_ratio.py` |
+| Static IR drop, VDD / VSS | 3% | 0.94 / 0.91 mV (0.08%) | `signoff` ir |
+| Coefficient-port runs on the final netlist | pass | pass | `make check-gate LEVEL=bru_l4` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
+| Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
+| Scan chains | 8 | 8, of 893 or 894 | `scripts/scan_shift.py` |
 
-Route C's setup miss is a `sg13g2_buf_1`, put there by placement repair,
-that drives 192 fF of wire on lane 3's RAM address. The flow's repairs after
-the tree size gates only, and the margin did not reach it.
+Then `signoff run signoff/bru_l4.toml -j 7 --release` on the same
+database ended `SIGNOFF PASS bru_l4: 30 passed`, the record among them, in
+1,292 s; its DRC ran without the kit's extra rules (a release of over
+10,000 cells), which the plain run ran and passed.
+
+Run 24's routes A and C, which failed the sign-off on lane 3's RAM address
+(-0.051 and -0.052 ns at maximum RC), are recorded in
+`runs/24_bru_l4_trial.rst`.
 
 The die-area goal of `bru_l3` is the outline frozen from its first synthesis
 (`runs/17_bru_l3_sizing.rst`), 2,362,538 um^2, and stands in its locked
@@ -209,30 +223,23 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   run has 24 short noise gates in its strong clutter sweep, not 40.
 - `bru_l3`: its spare clusters were placed after routing with every routed
   cell locked.
-- `bru_l4` is not signed off, so release 1.4 is not made. Route A's trial
-  sign-off missed setup by 0.051 ns at the slow corner with maximum RC (lane
-  3 RAM address) and the clock slew limit at four read strobes (193.8 ps
-  against 150 ps), and its routed tree missed the slow skew budget (0.457
-  against 0.40 ns). Route C, with a buffer beside each ungated strobe, a
-  0.15 ns setup margin in the repairs after the tree and a tree balanced on
-  a global route, passed the slew check but missed setup by 0.052 ns on the
-  same address path. Its repair sizes gates only, and a `sg13g2_buf_1` from
-  placement repair there drives 192 fF of wire (`runs/24_bru_l4_trial.rst`).
-  Route C's DRC was not run; route A's passed. On route C's
-  global route the subtrees' mean arrivals still spread over 0.42 ns, since
-  legalization and repair after the tree undo part of the balance. A second
-  balance on the global route (a trim) brought that figure to 0.364 ns in a
-  trial on route C's database. The flow now trims on the global route, and
-  route D, the first run with it, predicted 0.356 ns there; its detailed
-  route had not ended when these documents were written.
-- `bru_l4`: no power ratio, scan shift, electromigration, clock skew by
-  corner, `check-gate` on the final netlist, hand-off view, pin table or
-  abstract exists yet, and `--release` was not run.
-- `bru_l4`: `make signoff` builds only the released levels. One clean
-  `make signoff` of all three levels at thread counts that add up to the 15
-  cores is open: the released levels are rebuilt at 8 and 7 threads, and no
-  run has tried whether the placer and router give the same DEFs at other
-  counts.
+- Release 1.4 is not made. `bru_l4` was signed off in a working tree (run
+  25), but no clean `make signoff` of all three levels was run, and `make
+  signoff` still builds only `bru` and `bru_l3`. The released levels are
+  rebuilt by the sources of commit 006cf75, whose settings pin OpenROAD at
+  8 and 7 threads, so the three levels side by side need 22 threads on the
+  15 cores, and the `bru_l4` build and sign-off alone took about four and a
+  half hours of stages here. Release notes 1.4 are not written.
+- `bru_l4`: setup keeps +0.033 ns at the lane sum, whose ripple adder has no
+  larger gates in the kit and whose capture registers are clocked 0.36 ns
+  before the sequencer's `long_shift` register; the timing ECO delays four
+  of their clocks. Fast-corner skew keeps 6 ps of its budget (0.164 of
+  0.17 ns).
+- `bru_l4`: the flow's stages time at nominal RC, and only the timing ECO
+  after detailed routing reads the sign-off's RC corners. Its first two
+  forms (with pin swaps, which the resizer judged without their extracted
+  parasitics) were run and discarded on route D
+  (`runs/25_bru_l4_signoff.rst`).
 - `bru_l4`: the bench's `reset` run takes 46,079 cycles, about 3,900 under
   the bench's limit of 50,000. The generator's estimate pads long sweeps that
   no PRI waits for, which inflates `coefficients` and `protocol` at four
