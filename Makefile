@@ -508,10 +508,13 @@ POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.po
 
 .PHONY: final-checks check-ungated power check-power check-reset check-scan check-em check-clock check-gate
 
-# The released levels side by side, each with its own log, at their pinned
-# thread counts. The target fails if either level failed. bru_l4 is not
-# released yet: make level-signoff LEVEL=bru_l4 runs it alone.
-SIGNOFF_LEVELS := bru bru_l3
+# The three levels side by side, each with its own log, at their pinned
+# thread counts. The target fails if any level failed. The counts add up to
+# 22 threads on the machine's 15 cores: bru's 8 and bru_l3's 7 are set by
+# their archived 1.2 settings (set_thread_count), which must stay as they are
+# for the released DEFs to come out byte for byte, and bru_l4 was built and
+# signed off at 7. Run 26 records the wall time this costs.
+SIGNOFF_LEVELS := bru bru_l3 bru_l4
 
 signoff:
 	mkdir -p build
