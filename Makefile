@@ -319,6 +319,22 @@ $(BUILD)/congestion/map.png: $(BUILD)/congestion/inputs.sha256
 	QT_QPA_PLATFORM=offscreen CONGESTION_DB=$(call DB,global_route) CONGESTION_OUT=$(BUILD)/congestion/map \
 	    THREADS=$(THREADS) openroad -gui -no_init scripts/congestion_map.tcl 2>&1 | tee $(BUILD)/congestion/log.txt
 
+# The worst setup paths of named groups on the final layout, extracted at
+# sign-off's RC corners, for the run records (bru_l4: the groups of its
+# design review, lane 3's coefficient RAM and the four-input lane sum)
+PATH_GROUPS_bru_l4 := lane3_capture {u_long_comp/g_macro[1].u_coef_ram/rdata_o*/D} \
+                      lane3_macro_inputs {u_long_comp/g_macro[1].u_coef_ram/u_macro/A_*} \
+                      lane3_mac {u_long_comp/g_lane[3].u_lane/*/D} \
+                      lane_sum {u_long_comp/total_*/D}
+
+.PHONY: worst-paths
+worst-paths: $(LAYOUT)/$(LEVEL).odb
+	mkdir -p $(BUILD)/paths
+	PARASITICS_DB=$(LAYOUT)/$(LEVEL).odb PARASITICS_DIR=$(BUILD)/paths \
+	    $(TIMED) $(OPENROAD) flow/corner_parasitics.tcl > $(BUILD)/paths/extract_log.txt 2>&1
+	TRIAL_DB=$(LAYOUT)/$(LEVEL).odb TRIAL_SPEF_DIR=$(BUILD)/paths TRIAL_GROUPS="$(PATH_GROUPS_$(LEVEL))" \
+	    $(TIMED) $(OPENROAD) scripts/trial_paths.tcl 2>&1 | tee $(BUILD)/paths/paths.txt
+
 # ------------------------------------------------------------------------------
 #  Layout
 # ------------------------------------------------------------------------------
