@@ -852,7 +852,8 @@ lane (section 5.1). Its views are built under ``build/bru_l4/`` with the name
 ``bru_l4`` in place of ``bru`` (``bru_l4.lef``, ``bru_l4_slow.lib`` and so
 on), and the GDS is ``build/bru_l4/spares/bru_l4.gds``. The figures below
 were read on the routed database with spare cells of run 25
-(``runs/25_bru_l4_signoff.rst``).
+(``runs/25_bru_l4_signoff.rst``), whose DEF the clean build of release 1.4
+(run 26) rebuilt byte for byte.
 
 12.2 Outline and pins
 ---------------------

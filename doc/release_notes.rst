@@ -6,7 +6,104 @@
 Plateau-BRU Release Notes
 ===========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds the derivative ``bru_l4``, the block at ``LANES`` = 4 with a
+112-tap long-pulse compressor for a 22.4 us long pulse and a second
+coefficient RAM, as a third hard block beside ``bru`` and ``bru_l3``. Both
+released levels stay as released in 1.3. One ``make signoff`` on a clean
+checkout builds and signs off all three levels, and the patched DEFs of
+``bru`` and ``bru_l3`` come out byte for byte as in release 1.3 (run 26,
+``runs/26_release_1_4.rst``).
+
+1.1 Contents of ``bru_l4``
+--------------------------
+
+``bru_l4`` has the ports, clock, modes, port budgets, reset and test
+procedure, registers and packets of ``bru``. Its RTL is that of release 1.3,
+under the top module ``bru_l4``, with the one change that the design review
+asked for (L2: the second coefficient RAM's data inputs above bit 19 tied
+low), which changes no function at any lane count. It holds five SRAM macros: the two
+coefficient RAMs are stacked at the top of the left arm, the first holding
+lanes 0 to 2 and the second lane 3 (block specification, section 17). Its
+outline is 2,034 by 1,356 um with a notch of 813.6 by 610.2 um, and its
+pins, straps, clock insertion, scan chains and IR drop are given in the
+interface specification, section 12. Its layout was built by the full flow
+from the RTL, with a timing ECO on the routed layout and 31 clusters of
+spare cells (block specification, sections 17.4 and 17.5).
+
+Its views are built under ``build/bru_l4/`` and are listed below. The pin
+table is ``doc/pin_table_bru_l4.rst``, written from the abstract by
+``make pin-table LEVEL=bru_l4``.
+
+=========================  =========================================  ==========================================
+View                       File under ``build/bru_l4/``               Use
+=========================  =========================================  ==========================================
+GDS                        ``spares/bru_l4.gds``                      Chip assembly, DRC and LVS
+LEF abstract               ``views/bru_l4.lef``                       Chip floorplan, placement and routing
+Liberty, slow and fast     ``views/bru_l4_slow.lib``,                 Chip timing in ``func`` mode
+                           ``views/bru_l4_fast.lib``
+Scan-inserted netlist      ``views/bru_l4.v``                         Chip netlist, test pattern generation
+SPEF, max and min RC       ``views/bru_l4_max.spef``,                 Flat chip timing
+                           ``views/bru_l4_min.spef``
+SDC, func and shift        ``views/bru_l4_func.sdc``,                 Flat chip timing, each file standing alone
+                           ``views/bru_l4_shift.sdc``
+Scan chain order           ``spares/scan_chains.txt``                 Test pattern generation
+=========================  =========================================  ==========================================
+
+Each Liberty model is written in a session of its own corner. The views of
+``bru`` and ``bru_l3`` are those of section 6 and section 3.1, built again
+from their patched layouts by the same make.
+
+1.2 Changes for software
+------------------------
+
+At ``bru`` and ``bru_l3`` nothing changed. At ``bru_l4`` the long sweep
+carries ``n_bins`` + 111 samples, the identification register reads 4 in its
+lane field, every lane field of a coefficient address names a lane, taps 28
+to 31 of a lane field have no coefficient, and a read of lane 3 returns the
+second RAM's bits [19:0] (interface specification, sections 3.2 and 5.1).
+
+1.3 Results
+-----------
+
+The figures of run 26 against the specification's targets are given in the
+README for each level. At ``bru_l4`` setup slack in ``func`` mode is
++0.033 ns at the slow corner, on the lane sum, and hold slack +0.050 ns at
+the fast corner. Clock skew is 0.368, 0.234 and 0.164 ns at the slow,
+typical and fast corners against budgets of 0.40, 0.25 and 0.17 ns. Idle
+power is 8.3% and short-only power 11.9% of full load, the static IR drop
+0.08%, and the block passes DRC and LVS with the SRAMs as black boxes.
+``bru`` and ``bru_l3`` keep the figures of release 1.3, their DEFs byte for
+byte, and passed the sign-off, the ``--release`` runs and the final checks
+again in run 26.
+
+1.4 Known limitations of ``bru_l4``
+-----------------------------------
+
+The limitations of ``bru`` in section 8 and of ``bru_l3`` in section 3.3
+hold for ``bru_l4`` as well, with a hold slack of +0.050 ns at the fast
+corner. In addition, the limitations below apply.
+
+* Setup slack is +0.033 ns at the slow corner, on the four-input lane sum.
+  Its ripple adder has no larger gate sizes in the kit, and its capture
+  registers are clocked about 0.36 ns before the sequencer's register that
+  launches it. The timing ECO delays the clocks of four of them.
+* The fast-corner skew keeps 6 ps of its budget (0.164 of 0.17 ns).
+* The flow times its stages at nominal RC. Only the timing ECO after
+  detailed routing reads the sign-off's RC corners.
+* The four lanes are stacked in the left arm, as at three lanes.
+* The bench's ``reset`` run takes 46,079 cycles, about 3,900 under the
+  bench's limit of 50,000.
+* The spare cells were never used in a metal-only change, and the spare
+  flip-flops are on no scan chain.
+* The pinned thread counts of the three levels add up to 22 threads on the
+  machine's 15 cores, since the released levels' counts are fixed by their
+  archived settings, and one clean ``make signoff`` of the three levels
+  took 6 h 9 min (run 26).
+
+2. Release 1.3
 ==============
 
 Release 1.3 fixes two faults of the parser's coefficient port at both levels
@@ -17,7 +114,7 @@ levels were built from a clean checkout by one ``make signoff`` in run 23,
 which passed the sign-off and the ``--release`` runs at both levels
 (``runs/23_release_clean.rst``).
 
-1.1 Changes for software
+2.1 Changes for software
 ------------------------
 
 * A coefficient read whose fetch falls in the cycle that accepts the first
@@ -36,7 +133,7 @@ which passed the sign-off and the ``--release`` runs at both levels
 
 No port, register, packet or port timing rule changed.
 
-1.2 Changes for the chip
+2.2 Changes for the chip
 ------------------------
 
 The patch uses five spare cells of cluster 13 at each level, two gates for
@@ -54,7 +151,7 @@ tools that consume it (``make views-check``). The Liberty models,
 netlist, SPEF and SDC were not compared with the released ones value by
 value. The GDS of each level is now ``build/LEVEL/patch/LEVEL.gds``.
 
-1.3 Results
+2.3 Results
 -----------
 
 The figures of run 23 against the specification's targets are given in the
@@ -65,16 +162,16 @@ corner and the worst hold slack +0.259 ns at the fast corner. The sign-off's
 ``frozen`` check kept ports, pins, pin order, outline, placement, base layers
 and the layers from Via4 up at both levels.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations of sections 2.3 and 7 hold, except that the statistics run
+The limitations of sections 3.3 and 8 hold, except that the statistics run
 of ``bru_l3`` covers the smoothed PRI on the widened window again. In
 addition, Metal4 and Via3 change at both levels, the patch's Metal2 and
 Metal3 routes near the spare cluster moved 23 neighbour nets at ``bru`` and
 34 at ``bru_l3``, and the new flip-flop is not scanned.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 adds the derivative ``bru_l3``, the block at ``LANES`` = 3 with
@@ -83,7 +180,7 @@ block beside ``bru``. ``bru`` stays as released in 1.1. One ``make signoff``
 builds both levels, and the routed DEF of ``bru`` is the one of release 1.1
 byte for byte (run 19, ``runs/19_release_1_2.rst``).
 
-2.1 Contents of ``bru_l3``
+3.1 Contents of ``bru_l3``
 --------------------------
 
 ``bru_l3`` has the ports, clock, modes, port budgets, memories, registers
@@ -93,12 +190,12 @@ reach lane 2. Its outline is 1,882.5 by 1,255 um with a notch of 753 by
 564.75 um, and its pins, straps, clock insertion, scan chains and IR drop are
 given in the interface specification, section 11. Its layout was built by
 the full flow from the RTL and holds 31 clusters of spare cells (block
-specification, section 16). Its views are those of section 5, built under
+specification, section 16). Its views are those of section 6, built under
 ``build/bru_l3/`` with the name ``bru_l3``, and its GDS is
 ``build/bru_l3/spares/bru_l3.gds``. The pin table is
 ``doc/pin_table_bru_l3.rst``.
 
-2.2 Results of ``bru_l3``
+3.2 Results of ``bru_l3``
 -------------------------
 
 The figures of run 19 against the specification's targets are given in the
@@ -107,10 +204,10 @@ clock skew is 0.355 ns at the slow corner against a budget of 0.40 ns, idle
 power is 9.3% and short-only power 14.2% of full load, and the block passes
 DRC and LVS with the SRAMs as black boxes.
 
-2.3 Known limitations of ``bru_l3``
+3.3 Known limitations of ``bru_l3``
 -----------------------------------
 
-The limitations of ``bru`` in section 7 hold for ``bru_l3`` as well, with a
+The limitations of ``bru`` in section 8 hold for ``bru_l3`` as well, with a
 hold slack of +0.045 ns at the fast corner on the same coefficient RAM input.
 In addition, the limitations below apply.
 
@@ -121,7 +218,7 @@ In addition, the limitations below apply.
   window, which the run of ``bru`` covers (block specification, section 15).
 * Its spare cells were never used in a metal-only change.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is the block ``bru`` of release 1.0 with one functional change:
@@ -134,10 +231,10 @@ routed. Release 1.1 was built and signed off by run 15
 (``runs/13_eco.rst``), one ``make signoff`` on a fresh clone of commit
 05382eb followed by ``signoff run signoff/bru.toml --release``.
 
-4. Changes for the chip
+5. Changes for the chip
 =======================
 
-4.1 Function
+5.1 Function
 ------------
 
 A status word that finds the output FIFO full is lost, as in release 1.0,
@@ -146,7 +243,7 @@ A detector can therefore tell a lost status word from an abandoned PRI, which
 both leave a gap in the sequence field. Bits [23:19] stay reserved and read
 as 0. No port, register, packet or timing rule of the interface changed.
 
-4.2 Layout
+5.2 Layout
 ----------
 
 The patch adds one register (``u_out/status_lost``) and five gates, and
@@ -156,7 +253,7 @@ the PRI clock gate's tree and is on scan chain 2, ahead of
 holds 27 clusters of spare cells, 432 gates and flip-flops with their tie
 cells, for later metal-only fixes (block specification, section 14).
 
-4.3 Views
+5.3 Views
 ---------
 
 The table below lists each hand-off view and whether it changed from release
@@ -178,7 +275,7 @@ SDC, func and shift        yes       Same budgets. The reference register at the
                                      arrival is another flip-flop
 =========================  ========  ==============================================================
 
-5. Contents
+6. Contents
 ===========
 
 The release consists of the sources in the repository and the views that
@@ -204,7 +301,7 @@ The documents that go with the views are the block specification
 integration notes in section 10 (``doc/interface.rst``), the pin table
 (``doc/pin_table.rst``) and the design review (``doc/design_review.rst``).
 
-6. Results
+7. Results
 ==========
 
 The figures of run 15 against the specification's targets are given in the
@@ -216,7 +313,7 @@ kept the ports, pins, pin order, outline, placement and clock tree of the 1.0
 layout, apart from the new register, the one removed gate and the spare
 cells.
 
-7. Known limitations
+8. Known limitations
 ====================
 
 The limitations of release 1.1 are listed below.
@@ -239,7 +336,7 @@ The limitations of release 1.1 are listed below.
   not analyzed. The full list is in the interface specification, section
   10.11.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 was built and signed off by run 10 (``runs/10_release.rst``) on

@@ -143,9 +143,12 @@ database and GDS, with the synthesized netlist of commit 8831962's RTL, took
     SIGNOFF PASS bru_l4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The worst setup path at the slow corner is the lane sum,
-``u_sequencer/long_shift_o[0]`` to ``u_long_comp/total_q[29]``, at
-+0.033 ns; the ECO stage's own extraction had read +0.044 ns on
-``total_q[28]``, 11 ps apart. Lane 3's RAM address keeps more. Hold is
+``u_sequencer/long_shift_o[0]`` to ``u_long_comp/total_q[28]``, at
++0.033 ns (the sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``; an
+earlier form of this record named ``total_q[29]``, which the report gives
+at +0.074 ns); the ECO stage's own extraction had read +0.044 ns on the same
+endpoint, 11 ps apart. Lane 3's RAM address keeps +0.383 ns (``make
+worst-paths LEVEL=bru_l4``, run later on this database; see run 26). Hold is
 +0.050 ns. Mutants caught 27 of 30 and 18 of 20 (survivors 6, 7, 12, 90 and
 102, as at ``bru_l3``), and coverage is 100% of lines and 99.77% of
 branches. The DRC note says that density was not checked.

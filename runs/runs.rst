@@ -20,7 +20,8 @@ layers, run 23 from one clean ``make signoff``, and their DRC column is the
 router's check of the patched layout. Run 24 builds the four-lane
 derivative ``bru_l4`` by the full flow, its routes A and C through trial
 sign-off runs, whose slack columns are the sign-off's, and run 25 takes
-route D through a timing ECO on the routed layout to the sign-off. A record of each run stands beside this table. The mutant study
+route D through a timing ECO on the routed layout to the sign-off. Run 26
+builds all three levels from one clean ``make signoff``. A record of each run stands beside this table. The mutant study
 (``07_mutants.rst``), the study of lost status words (``12_status_lost.rst``)
 and the benches of ``bru_l3`` (``16_bru_l3_bench.rst``) and of the
 coefficient-port faults (``20_coef_port_bench.rst``) ran no flow and have no
@@ -73,4 +74,11 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 25   ``25_bru_l4_signoff.rst``  bru_l4, route D,   +0.033  0       +0.050  0         0     980,380
                                 timing ECO,
                                 sign-off
+26   ``26_release_1_4.rst``     bru, metal patch,  +0.349  0       +0.031  0         0     703,530
+                                sign-off, release
+26   ``26_release_1_4.rst``     bru_l3, metal      +0.390  0       +0.045  0         0     837,014
+                                patch, sign-off,
+                                release
+26   ``26_release_1_4.rst``     bru_l4, sign-off,  +0.033  0       +0.050  0         0     980,380
+                                release
 ===  =========================  =================  ======  ======  ======  ========  ====  =======

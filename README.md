@@ -11,39 +11,47 @@ with two FIR lanes (`LANES` = 2, 56 taps) and four SRAM macros on an L-shaped
 outline of 1,771.5 x 1,181 um. It takes one sample and sends one merged bin
 every 28 cycles. The derivative `bru_l3` is the same block with three lanes
 (84 taps, a 16.8 us long pulse) on its own outline of 1,882.5 x 1,255 um, for
-a receiver that needs the longer pulse. The derivative `bru_l4`, with four
+a receiver that needs the longer pulse, and the derivative `bru_l4` has four
 lanes (112 taps, a 22.4 us long pulse) and a fifth SRAM on an outline of
-2,034 x 1,356 um, is signed off (run 25) but not released: release 1.4 waits
-for one clean `make signoff` of all three levels (see `bru_l4` below).
+2,034 x 1,356 um.
 
-![Routed layout of release 1.3 of bru, drawn by run 22; run 23 wrote the same DEF](runs/22_bru_layout.png)
+![Routed layout of release 1.3 of bru, drawn by run 22; runs 23 and 26 wrote the same DEF](runs/22_bru_layout.png)
 
-![Routed layout of release 1.3 of bru_l3, drawn by run 22; run 23 wrote the same DEF](runs/22_bru_l3_layout.png)
+![Routed layout of release 1.3 of bru_l3, drawn by run 22; runs 23 and 26 wrote the same DEF](runs/22_bru_l3_layout.png)
 
-This is release 1.3. It fixes two faults of the parser's coefficient port
-(design review, F1 and F2) at both levels by a metal-only change that uses
-spare cells of the released layouts: `bru` of release 1.1, which added the
-`STATUS_LOST` flag to release 1.0 as a functional ECO, and `bru_l3` of
-release 1.2, the block at `LANES` = 3 built by the full flow. Every cell and
-base layer stays as released. Contents, changes for software and for the
-chip, and known limitations are listed in `doc/release_notes.rst`, the bench
-cases in `runs/20_coef_port_bench.rst` and the patch in
-`runs/21_metal_patch.rst`.
+![Routed layout of bru_l4, drawn by run 25; run 26 wrote the same DEF](runs/25_bru_l4_layout.png)
+
+This is release 1.4. It adds `bru_l4`, built by the full flow from the RTL
+of release 1.3 with a timing ECO on the routed layout and spare clusters,
+and keeps `bru` and `bru_l3` as released in 1.3: their layouts come out byte
+for byte. Release 1.3 fixed two faults of the parser's coefficient port
+(design review, F1 and F2) at both earlier levels by a metal-only change
+that uses spare cells of the released layouts: `bru` of release 1.1, which
+added the `STATUS_LOST` flag to release 1.0 as a functional ECO, and
+`bru_l3` of release 1.2, the block at `LANES` = 3 built by the full flow.
+Every cell and base layer stays as released there. Contents, changes for
+software and for the chip, the views of each level and known limitations
+are listed in `doc/release_notes.rst`, the bench cases of the patch in
+`runs/20_coef_port_bench.rst`, the patch in `runs/21_metal_patch.rst` and
+the layout of `bru_l4` in `runs/25_bru_l4_signoff.rst`.
 
 ## Targets and results
 
-Both levels were built and signed off by run 23
-(`runs/23_release_clean.rst`). A fresh clone of commit afaa1cc, with an
-empty build folder and HOME and the locked limits beside it, ran one
-`make signoff` (exit status 0, 3 h 18 min). It built the release 1.2 layouts
-of both levels from commit 006cf75 (and the 1.0 base of `bru` from 800f61b),
-each DEF byte for byte as released, patched them, and ran the sign-off, the
-views read back and the final checks of both levels. Then
-`signoff run signoff/NAME.toml --release` ran for each level. The patched
-DEFs equal those of run 22 byte for byte. Power ratios rest on the SRAMs'
-typical-only view, so they are estimates.
+All three levels were built and signed off by run 26
+(`runs/26_release_1_4.rst`). A fresh clone of commit ff3f432, with an empty
+build folder and HOME and the locked limits beside it, ran one
+`make signoff` (exit status 0, 6 h 9 min, 22,132 s), the three levels side by side at 8,
+7 and 7 threads. It built the release 1.2 layouts of `bru` and `bru_l3`
+from commit 006cf75 (and the 1.0 base of `bru` from 800f61b), each DEF byte
+for byte as released, patched them, built `bru_l4` by the full flow from the
+RTL, and ran the sign-off, the views read back and the final checks of each
+level. The patched DEFs of `bru` and `bru_l3` equal those of release 1.3
+(runs 22 and 23) byte for byte, and the DEF of `bru_l4` equals run 25's.
+Then `signoff run signoff/NAME.toml --release` ran for each level. Later
+commits change documents and report scripts only. Power ratios rest on the
+SRAMs' typical-only view, so they are estimates.
 
-### bru (release 1.3, the 1.1 layout patched in metal)
+### bru (release 1.3 layout, unchanged in 1.4; run 26, commit ff3f432)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,10 +67,10 @@ typical-only view, so they are estimates.
 | Short-only power / full load (cells) | 40% | 19.8% | `scripts/power_ratio.py` |
 | Release 1.1 layout kept (ports, pins, pin order, outline, placement, base layers, Via4 and up) | all | kept; 0 cells added, removed, resized or moved, 39 nets rerouted | `signoff` frozen |
 | Coefficient-port runs on the patched / released netlist | pass / fail | pass / fail | `make check-gate` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff` mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
 
-### bru_l3 (release 1.3, the 1.2 layout patched in metal)
+### bru_l3 (release 1.3 layout, unchanged in 1.4; run 26, commit ff3f432)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -82,21 +90,17 @@ typical-only view, so they are estimates.
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
 | Scan chains | 8 | 8, of 759 or 760 | `scripts/scan_shift.py` |
 
-### bru_l4 (signed off by run 25, release 1.4 not made)
+### bru_l4 (release 1.4; run 26, commit ff3f432)
 
-`bru_l4` was synthesized, placed and routed by the full flow (run 24,
-`runs/24_bru_l4_trial.rst`) and taken through a timing ECO on the routed
-layout, its spare clusters and the sign-off in run 25
-(`runs/25_bru_l4_signoff.rst`): route D, the netlist of commit 8831962 with
-the clock trim on the global route, then `make repair` (four address
-buffers of lane 3's RAM and one gate resized, one `sg13g2_buf_2` at the
-clock pins of four lane-sum capture flip-flops) and `make spares`. The run
-`signoff run signoff/bru_l4.toml -j 7 --record` ended `SIGNOFF PASS bru_l4:
-29 passed` (frozen, rebuilt, levels, faults and record not applicable), in
-3,187 s, and wrote its row of `runs/signoff.csv`. The views were read back
-and every final check passed (`make -k views-check final-checks
-LEVEL=bru_l4`). This was one build in a working tree and not a clean
-`make signoff`.
+`bru_l4` is built by the full flow (run 24, `runs/24_bru_l4_trial.rst`),
+a timing ECO on the routed layout (`make repair`: four address buffers of
+lane 3's RAM and one gate resized, one `sg13g2_buf_2` at the clock pins of
+four lane-sum capture flip-flops) and its spare clusters (`make spares`),
+first signed off in a working tree by run 25
+(`runs/25_bru_l4_signoff.rst`), whose `--record` run wrote its row of
+`runs/signoff.csv`. Run 26 rebuilt the same DEF from the clean clone, and
+its sign-off ended `SIGNOFF PASS bru_l4: 30 passed` (frozen, rebuilt,
+levels and faults not applicable), the record among the passed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -118,9 +122,9 @@ LEVEL=bru_l4`). This was one build in a working tree and not a clean
 | Scan chains | 8 | 8, of 893 or 894 | `scripts/scan_shift.py` |
 
 Then `signoff run signoff/bru_l4.toml -j 7 --release` on the same
-database ended `SIGNOFF PASS bru_l4: 30 passed`, the record among them, in
-1,292 s; its DRC ran without the kit's extra rules (a release of over
-10,000 cells), which the plain run ran and passed.
+build ended `SIGNOFF PASS bru_l4: 30 passed` in 1,559 s; its DRC ran without
+the kit's extra rules (a release of over 10,000 cells), which the plain run
+ran and passed.
 
 Run 24's routes A and C, which failed the sign-off on lane 3's RAM address
 (-0.051 and -0.052 ns at maximum RC), are recorded in
@@ -131,17 +135,16 @@ The die-area goal of `bru_l3` is the outline frozen from its first synthesis
 limits, `signoff/bru_l3.limits.toml`. Figures not listed (shift-mode slack,
 IR drop, electromigration, cell counts) are in the run records.
 
-That `make signoff` ended with `SIGNOFF PASS bru: 31 passed` and
+That `make signoff` ended with `SIGNOFF PASS bru: 31 passed`,
 `SIGNOFF PASS bru_l3: 31 passed` (rebuilt, levels and faults not
-applicable), the lock check among the passed, and `frozen` judged on the
-base layers and on Via4 and up. Every view of both levels was read back, and
-the ungated-flip-flop, power-ratio, reset, scan-shift, electromigration,
-clock-skew and `check-gate` checks passed at both levels. Both `--release`
-runs ended `SIGNOFF PASS` with 31 passed, their DRC without the kit's extra
-rules (the sign-off leaves them out of a release of over 10,000 cells;
-the plain runs ran and passed them). No run checked metal density.
-CI (`.ci/run` on a fresh clone of commit c8723c5, empty HOME) passed in
-1,793 s on an otherwise idle machine.
+applicable) and `SIGNOFF PASS bru_l4: 30 passed`, the lock check among the
+passed, and `frozen` judged at `bru` and `bru_l3` on the base layers and on
+Via4 and up. Every view of each level was read back, and the
+ungated-flip-flop, power-ratio, reset, scan-shift, electromigration,
+clock-skew and `check-gate` checks passed at each level. The three
+`--release` runs ended `SIGNOFF PASS`, their DRC without the kit's extra
+rules (the sign-off leaves them out of a release of over 10,000 cells; the
+plain runs ran and passed them). No run checked metal density.
 
 ## Open items and known weaknesses
 
@@ -167,9 +170,9 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   `boundary` runs, since the sign-off's design check allows at most 12
   runs. At `bru` a new mutant of the default draw survives
   (`rule_ov_start[3]` stuck at 1 in `rule_ov_start >= 32`), which no test can
-  catch, and the plain sign-off's mutants stand exactly at their bar of 26
-  of 30. The `--release` run of run 23 proved that mutant equivalent and
-  counted 27; the plain run and both runs of `bru_l3` did not.
+  catch, unless the sign-off proves it equivalent: run 26's plain run and
+  run 23's `--release` run did and counted 27 of 30, run 23's plain run did
+  not and counted 26, exactly the bar.
 - No scan test patterns exist, as before.
 
 - Mutants: the default draw leaves 3 of 30 and 2 of 20 survivors that change
@@ -221,15 +224,23 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
 - `bru_l3`: its bench's runs come within 1,000 cycles of the generator's
   budget of 46,000 (statistics, coefficients, protocol), and its statistics
   run has 24 short noise gates in its strong clutter sweep, not 40.
+- `bru_l3`: the synthesized netlist of the current RTL, which `equiv`
+  proves against the patched layout, has 45,812 cells in run 26 against
+  45,773 in run 23, though the one RTL change since (L2) changes no function
+  at three lanes; the cause was not looked into.
 - `bru_l3`: its spare clusters were placed after routing with every routed
   cell locked.
-- Release 1.4 is not made. `bru_l4` was signed off in a working tree (run
-  25), but no clean `make signoff` of all three levels was run, and `make
-  signoff` still builds only `bru` and `bru_l3`. The released levels are
-  rebuilt by the sources of commit 006cf75, whose settings pin OpenROAD at
-  8 and 7 threads, so the three levels side by side need 22 threads on the
-  15 cores, and the `bru_l4` build and sign-off alone took about four and a
-  half hours of stages here. Release notes 1.4 are not written.
+- The pinned thread counts of `make signoff` add up to 22 threads on the 15
+  cores (8 for `bru`, 7 for `bru_l3` and `bru_l4`), not to 15: the released
+  levels are rebuilt by the sources of commit 006cf75, whose settings pin
+  OpenROAD at 8 and 7 threads, and `bru_l4` was signed off at 7. Run 26's
+  make took 6 h 9 min with the three levels side by side, which does not
+  fit an eight-hour session with time to land within six.
+- CI takes about 73 minutes, against the 20 aimed at, with the three levels
+  one after the other. A form of `make ci` that ran the unit tests and the
+  levels side by side was tried at the lowest priority beside run 26; its
+  unit tests failed there on a 900 s limit of one Verilator build, so it was
+  not kept, and it was never timed on an idle machine.
 - `bru_l4`: setup keeps +0.033 ns at the lane sum, whose ripple adder has no
   larger gates in the kit and whose capture registers are clocked 0.36 ns
   before the sequencer's `long_shift` register; the timing ECO delays four
@@ -273,9 +284,9 @@ the white-box checkers of `tb/checkers` (`make checkers`), runs the flow from
 synthesis to detailed placement with its floorplan and constraint checks,
 `signoff run --early` on the placed database, the ungated flip-flop count and
 the four-state reset simulation. `.ci/run` installs what is missing and calls
-it. On a fresh clone of commit 7cd2e75 with an empty HOME, `.ci/run` passed
-in 3,725 s (62 minutes) beside flow and sign-off runs of `bru_l4`. With the
-two released levels alone it took about 30 minutes on an idle machine.
+it. On a fresh clone of commit 6f61d6e with an empty HOME, `.ci/run` passed
+in 4,369 s (73 minutes), well over the 20 minutes aimed at; the three
+levels run one after the other.
 
 Every target below takes the level from `LEVEL`, `bru` by default, `bru_l3`
 or `bru_l4`, which picks the design description (`design.json` or
@@ -286,23 +297,29 @@ pinned at 8 for `bru` and 7 for `bru_l3` and `bru_l4` because the placer and
 router repeat exactly only at a fixed count. The tops of the derivatives are
 generated from `rtl/bru.sv` by `scripts/derive_top.py` into `rtl/derived/`.
 
-`make signoff` builds the two released levels side by side, each with its log in
-`build/signoff_LEVEL.log`, and fails if either fails. For each level
+`make signoff` builds the three levels side by side, each with its log in
+`build/signoff_LEVEL.log`, and fails if any fails. For each level
 (`make level-signoff LEVEL=...`) it builds the block to GDS and the hand-off
 views (LEF abstract with the L outline and antenna figures, Liberty at the
 slow and fast corners, scan-inserted netlist, SPEF, SDC by mode) under
 `build/LEVEL/`, runs the whole `signoff run signoff/LEVEL.toml`, reads each
 view back with the tool that consumes it (`make views-check`), and runs the
 project's own final checks (ungated flip-flops, power ratios, reset
-simulation, scan shift, electromigration, clock skew by corner).
-`bru_l4` is not part of `make signoff` until it is released: `make
-level-signoff LEVEL=bru_l4` builds it by the full flow from the current RTL,
-through a timing ECO on the routed layout (`build/bru_l4/repair/`: the
-routed layout extracted at sign-off's RC corners, setup misses repaired by
-resizing in place, only the resized cells' nets routed again) and its spare
-clusters (`build/bru_l4/spares/`), and signs it off the same
-way, its `make check-gate` running the coefficient-port runs on the final
-netlist only.
+simulation, scan shift, electromigration, clock skew by corner,
+`make check-gate`). The thread counts stay pinned at 8, 7 and 7, which adds
+up to 22 threads on the machine's 15 cores: the released levels are rebuilt
+by their archived settings, whose counts must not change if their DEFs are
+to come out byte for byte.
+`bru_l4` is built by the full flow from the current RTL, through a timing
+ECO on the routed layout (`build/bru_l4/repair/`: the routed layout
+extracted at sign-off's RC corners, setup misses repaired by resizing in
+place and by one buffer at the clock pin of a capture flip-flop still short,
+only the changed cells' nets routed again) and its spare clusters
+(`build/bru_l4/spares/`), and its `make check-gate` runs the
+coefficient-port runs on the final netlist only. `make worst-paths
+LEVEL=bru_l4` extracts the final layout at sign-off's RC corners and reports
+the worst setup paths of lane 3's coefficient RAM and of the lane sum for
+the run records.
 The power reports of the full, short-only and idle loads are
 `build/bru/power/workload.power`, `short_only.power` and `idle.power`, and
 `make power` prints their totals by group. Each
@@ -313,8 +330,8 @@ release of `bru` and `bru_l3` does not use), `released`, `patch`, `finish`, `vie
 congestion map of the routed netlist for the run records, and `make
 pin-table` writes `doc/pin_table.rst` from the abstract.
 
-For both levels, `make signoff` first builds the routed layouts of release
-1.2 from the sources of its release commit 006cf75 (`make released`, under
+For `bru` and `bru_l3`, `make signoff` first builds the routed layouts of
+release 1.2 from the sources of its release commit 006cf75 (`make released`, under
 `build/base_1.2/`, with that commit's own Makefile). For `bru` that build
 makes the 1.0 base from commit 800f61b and its 1.1 ECO (`build/bru/eco/` of
 that tree), and for `bru_l3` the full flow and its spare clusters
@@ -333,9 +350,10 @@ of the current RTL (`make synth` to `route`, `spares`) still build the full
 flow, which the release does not use, and `make synth` gives the netlist that
 `equiv` compares.
 
-On a fresh clone (run 23) `make signoff` took 3 h 18 min with both levels
-side by side, the rebuild of the released layouts included, and the two
-`--release` runs side by side 18 more minutes.
+On a fresh clone (run 26) `make signoff` took 6 h 9 min with the three
+levels side by side, the rebuild of the released layouts included; `bru`
+and `bru_l3` ended after 3 h 22 min and 4 h 6 min, and `bru_l4` set the
+time. Their `--release` runs took 19 to 26 minutes each, beside the make.
 
 To rebuild release 1.0 itself, run `make signoff` and then `signoff run
 signoff/bru.toml --release` on a fresh clone of commit 800f61b. At 8 threads
