@@ -19,7 +19,7 @@ LEVEL  ?= bru
 LEVELS := bru bru_l3 bru_l4
 
 ifeq ($(LEVEL),bru)
-THREADS        := 8
+THREADS        := 4
 DESIGN_JSON    := design.json
 CASES          := tests/cases
 FLOW_CONFIG    := flow/config.mk
@@ -27,7 +27,7 @@ TOP_RTL        := rtl/bru.sv
 LEVEL_SETTINGS :=
 RELEASED_STAGE := eco
 else ifeq ($(LEVEL),bru_l3)
-THREADS        := 7
+THREADS        := 5
 DESIGN_JSON    := design_bru_l3.json
 CASES          := tests/cases/bru_l3
 FLOW_CONFIG    := flow/bru_l3/config.mk
@@ -35,7 +35,7 @@ TOP_RTL        := rtl/derived/bru_l3.sv
 LEVEL_SETTINGS := flow/bru_l3/settings.tcl
 RELEASED_STAGE := spares
 else ifeq ($(LEVEL),bru_l4)
-THREADS        := 7
+THREADS        := 6
 DESIGN_JSON    := design_bru_l4.json
 CASES          := tests/cases/bru_l4
 FLOW_CONFIG    := flow/bru_l4/config.mk
@@ -54,7 +54,7 @@ OPENROAD_PY := openroad -python -no_init -threads $(THREADS)
 TIMED       := /usr/bin/time -f '%e s elapsed, %M kB peak'
 # bru and bru_l3 are released layouts with the metal-only patch of release
 # 1.3; bru_l4 is built by the whole flow and ends with its spare cells
-LAYOUT_STAGE := $(if $(filter bru_l4,$(LEVEL)),spares,patch)
+LAYOUT_STAGE := spares
 LAYOUT      := $(BUILD)/$(LAYOUT_STAGE)
 export BUILD_DIR := $(BUILD)
 export LEVEL

@@ -44,9 +44,18 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set clocked_inputs [get_ports {s_axis_t*_i m_axis_tready_i scan_en_i test_mode_i scan_in_i*}]
+set clocked_inputs [get_ports {s_axis_t*_i scan_en_i test_mode_i scan_in_i*}]
 set_input_delay {*}$outside -max 2.9 $clocked_inputs
 set_input_delay {*}$outside -min 0.0 $clocked_inputs
+
+# ------------------------------------------------------------------------------
+#  Output stream ready
+# ------------------------------------------------------------------------------
+
+# m_axis_tready_i comes from the detector, which sits across the die, so its
+# chip path is as long as the output stream's
+set_input_delay {*}$outside -max 3.6 [get_ports m_axis_tready_i]
+set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready_i]
 
 # ------------------------------------------------------------------------------
 #  Output stream and scan outputs

@@ -33,20 +33,30 @@ module bru
   // ---------------------------------------------------------------------------
 
   logic rst_n;
+  logic rst_edge_n;
   logic gates_open;
   logic unused_scan_in;
 
+  // rst_n falls with rst_ni and resets the registers that drive
+  // s_axis_tready_o and m_axis_tvalid_o, so that no port takes a transfer in
+  // reset. rst_edge_n is asserted and released at a rising edge of clk_i, one
+  // edge after rst_n, and resets every other register, so that no SRAM pin
+  // moves between clock edges when rst_ni falls: a coefficient write or a
+  // long sweep's read is never cut in a macro's setup or hold window.
   bru_reset_sync u_reset_sync (
     .clk_i       (clk_i),
     .rst_ni      (rst_ni),
     .test_mode_i (test_mode_i),
-    .rst_no      (rst_n)
+    .rst_no      (rst_n),
+    .rst_edge_no (rst_edge_n)
   );
 
   // Every clock gate also opens while reset is asserted, so that each gated
   // flip-flop sees clock edges and takes its reset value even in a simulation
-  // that starts with the reset pin already low and gives it no falling edge
-  assign gates_open = scan_en_i | ~rst_n;
+  // that starts with the reset pin already low and gives it no falling edge.
+  // The SRAM wrappers take the same signal, so their enables fall at a clock
+  // edge too.
+  assign gates_open = scan_en_i | ~rst_edge_n;
 
   // Chains are stitched after placement
   assign scan_out_o     = 8'd0;
@@ -205,7 +215,8 @@ module bru
     .LANES (LANES)
   ) u_parser (
     .clk_i                (clk_i),
-    .rst_ni               (rst_n),
+    .rst_ni               (rst_edge_n),
+    .port_rst_ni          (rst_n),
     .scan_en_i            (gates_open),
     .s_axis_tdata_i       (s_axis_tdata_i),
     .s_axis_tuser_i       (s_axis_tuser_i),
@@ -264,7 +275,7 @@ module bru
     .LANES (LANES)
   ) u_regs (
     .clk_i             (clk_i),
-    .rst_ni            (rst_n),
+    .rst_ni            (rst_edge_n),
     .scan_en_i         (gates_open),
     .write_i           (reg_write),
     .write_addr_i      (reg_write_addr),
@@ -307,7 +318,7 @@ module bru
     .LANES (LANES)
   ) u_sequencer (
     .clk_i                (clk_i),
-    .rst_ni               (rst_n),
+    .rst_ni               (rst_edge_n),
     .scan_en_i            (gates_open),
     .slot_open_o          (slot_open),
     .phase_o              (phase),
@@ -391,7 +402,7 @@ module bru
 
   bru_short_comp u_short_comp (
     .clk_i     (clk_i),
-    .rst_ni    (rst_n),
+    .rst_ni    (rst_edge_n),
     .scan_en_i (gates_open),
     .start_i   (short_start),
     .sample_i  (slot_sample),
@@ -404,7 +415,7 @@ module bru
     .LANES (LANES)
   ) u_long_comp (
     .clk_i         (clk_i),
-    .rst_ni        (rst_n),
+    .rst_ni        (rst_edge_n),
     .scan_en_i     (gates_open),
     .slot_start_i  (long_slot),
     .sample_i      (slot_sample),
@@ -429,7 +440,7 @@ module bru
 
   bru_stats u_stats (
     .clk_i          (clk_i),
-    .rst_ni         (rst_n),
+    .rst_ni         (rst_edge_n),
     .scan_en_i      (gates_open),
     .run_i          (stats_run),
     .stats_shift_i  (stats_shift),
@@ -460,7 +471,7 @@ module bru
 
   bru_solver u_solver (
     .clk_i     (clk_i),
-    .rst_ni    (rst_n),
+    .rst_ni    (rst_edge_n),
     .scan_en_i (gates_open),
     .start_i   (solve_start),
     .sum_xi_i  (sum_xi),
@@ -520,7 +531,7 @@ module bru
 
   bru_blend u_blend (
     .clk_i        (clk_i),
-    .rst_ni       (rst_n),
+    .rst_ni       (rst_edge_n),
     .scan_en_i    (gates_open),
     .run_i        (blend_run),
     .bin_i        (blend_bin),
@@ -537,7 +548,8 @@ module bru
 
   bru_out u_out (
     .clk_i           (clk_i),
-    .rst_ni          (rst_n),
+    .rst_ni          (rst_edge_n),
+    .port_rst_ni     (rst_n),
     .scan_en_i       (gates_open),
     .phase_i         (phase),
     .pending_i       (out_pending),
@@ -600,8 +612,8 @@ module bru
   assign delay_write    = delay_cs & delay_we;
   assign out_read_delay = out_read & out_merged;
 
-  always_ff @(posedge clk_i or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_i or negedge rst_edge_n) begin
+    if (!rst_edge_n) begin
       check_on      <= 1'b0;
       short_pending <= '0;
       delay_pending <= '0;

@@ -61,6 +61,12 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 against = "mean"
 
+# The detector's tready crosses the die, as the output stream does
+[[timing.port]]
+name = "m_axis_tready_i"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.6]
+
 # Throughput: one sample in and one merged bin out every 28 cycles
 [[goal]]
 figure = "bench_cycles_per_sample"
