@@ -25,7 +25,6 @@ CASES          := tests/cases
 FLOW_CONFIG    := flow/config.mk
 TOP_RTL        := rtl/bru.sv
 LEVEL_SETTINGS :=
-RELEASED_STAGE := eco
 else ifeq ($(LEVEL),bru_l3)
 THREADS        := 5
 DESIGN_JSON    := design_bru_l3.json
@@ -33,7 +32,6 @@ CASES          := tests/cases/bru_l3
 FLOW_CONFIG    := flow/bru_l3/config.mk
 TOP_RTL        := rtl/derived/bru_l3.sv
 LEVEL_SETTINGS := flow/bru_l3/settings.tcl
-RELEASED_STAGE := spares
 else ifeq ($(LEVEL),bru_l4)
 THREADS        := 6
 DESIGN_JSON    := design_bru_l4.json
@@ -41,7 +39,6 @@ CASES          := tests/cases/bru_l4
 FLOW_CONFIG    := flow/bru_l4/config.mk
 TOP_RTL        := rtl/derived/bru_l4.sv
 LEVEL_SETTINGS := flow/bru_l4/settings.tcl
-RELEASED_STAGE :=
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
@@ -52,26 +49,11 @@ ORFS_OUT    := $(ORFS_WORK)/results/ihp-sg13g2/$(LEVEL)/base
 OPENROAD    := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PY := openroad -python -no_init -threads $(THREADS)
 TIMED       := /usr/bin/time -f '%e s elapsed, %M kB peak'
-# bru and bru_l3 are released layouts with the metal-only patch of release
-# 1.3; bru_l4 is built by the whole flow and ends with its spare cells
+# Every level is built by the whole flow and ends with its spare cells
 LAYOUT_STAGE := spares
 LAYOUT      := $(BUILD)/$(LAYOUT_STAGE)
 export BUILD_DIR := $(BUILD)
 export LEVEL
-
-# Release 1.1 is a functional ECO on the routed layout of release 1.0, which
-# is built again from the sources of the 1.0 release commit
-BASE_COMMIT := 800f61be78191a3c9a9dbdc90fb3a2f188c0a690
-BASE        := build/base_1.0
-BASE_BUILD  := $(BASE)/src/build/bru
-
-# Release 1.3 is a metal-only patch on the layouts of release 1.2 (bru: the
-# 1.1 ECO layout; bru_l3: its spares layout), built again from the sources of
-# the 1.2 release commit
-RELEASED_COMMIT := 006cf753d39e932636b1bb430d03dc370468fa3a
-RELEASED        := build/base_1.2
-RELEASED_DIR    := $(RELEASED)/src/build/$(LEVEL)/$(RELEASED_STAGE)
-RELEASED_DB     := $(RELEASED_DIR)/$(LEVEL).odb
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow directory of OpenROAD-flow-scripts)
@@ -85,7 +67,7 @@ endif
 # ------------------------------------------------------------------------------
 
 .PHONY: synth outline floorplan place ci-flow check-floorplan check-constraints test-checks
-.PHONY: cts route repair finish views signoff level-signoff congestion base eco spares released patch
+.PHONY: cts route repair finish views signoff level-signoff congestion spares
 
 synth:     $(BUILD)/synth/$(LEVEL).v
 floorplan: $(BUILD)/grid/$(LEVEL).odb
@@ -93,11 +75,7 @@ place:     $(BUILD)/detail_place/$(LEVEL).odb $(BUILD)/detail_place/layout.png
 cts:       $(BUILD)/cts/$(LEVEL).odb
 route:     $(BUILD)/final/$(LEVEL).odb
 repair:    $(BUILD)/repair/$(LEVEL).odb
-base:      $(BASE_BUILD)/final/bru.odb
-eco:       $(BUILD)/eco/bru.odb
 spares:    $(BUILD)/spares/$(LEVEL).odb
-released:  $(RELEASED_DB)
-patch:     $(BUILD)/patch/$(LEVEL).odb
 finish:    $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/$(LAYOUT_STAGE).png
 
 # Legalization takes seconds, so CI judges the legal placement
@@ -127,13 +105,8 @@ TREE_SETTINGS       := $(SETTINGS) flow/load_tree.tcl
 cts_inputs          := $(call DB,detail_place) flow/cts.tcl $(TREE_SETTINGS)
 global_route_inputs := $(call DB,cts) flow/global_route.tcl $(TREE_SETTINGS)
 final_inputs        := $(call DB,global_route) flow/detail_route.tcl $(TREE_SETTINGS)
-eco_inputs          := $(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $(BASE_BUILD)/synth/bru.v \
-                       $(BASE_BUILD)/global_place/scan_chains.txt \
-                       $(NETLIST) flow/eco.tcl flow/spare_cells.tcl scripts/eco_patch.py $(TREE_SETTINGS)
 repair_inputs       := $(call DB,final) flow/repair.tcl flow/corner_parasitics.tcl $(TREE_SETTINGS)
 spares_inputs       := $(call DB,repair) flow/spares.tcl flow/spare_cells.tcl $(TREE_SETTINGS)
-patch_inputs        := $(RELEASED_DB) eco/$(LEVEL).tcl $(wildcard eco/$(LEVEL).release) eco/released.sha256 flow/eco_connect.tcl flow/eco_route.py flow/eco_wires.py flow/eco_final.tcl \
-                       scripts/eco_splice.py $(TREE_SETTINGS)
 gds_inputs          := $(LAYOUT)/$(LEVEL).def
 congestion_inputs   := $(call DB,global_route) scripts/congestion_map.tcl $(SETTINGS)
 views_inputs        := $(LAYOUT)/$(LEVEL).odb flow/views.tcl flow/timing_views.tcl flow/spef_view.tcl \
@@ -218,33 +191,6 @@ $(call DB,final) $(BUILD)/final/$(LEVEL).def &: $(BUILD)/final/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/final/log.txt
 
 # ------------------------------------------------------------------------------
-#  Release 1.0 base and functional ECO
-# ------------------------------------------------------------------------------
-
-# The base's own Makefile runs every time and rebuilds a stage only when the
-# content of that stage's inputs changed
-$(BASE)/src/Makefile: FORCE
-	@if [[ "$$(cat $(BASE)/commit.txt 2>/dev/null)" != $(BASE_COMMIT) ]]; then \
-	    rm -rf $(BASE)/src && mkdir -p $(BASE)/src && \
-	    git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src && \
-	    echo $(BASE_COMMIT) > $(BASE)/commit.txt; \
-	fi
-
-$(BASE_BUILD)/final/bru.odb $(BASE_BUILD)/final/bru.def $(BASE_BUILD)/synth/bru.v \
-$(BASE_BUILD)/global_place/scan_chains.txt &: $(BASE)/src/Makefile
-	$(MAKE) --no-print-directory -C $(BASE)/src route THREADS=$(THREADS)
-
-# The patch is the changed registers' cones of the new netlist, written as
-# OpenROAD commands, and the stage places and routes it with the spares
-$(BUILD)/eco/bru.odb $(BUILD)/eco/bru.def $(BUILD)/eco/scan_chains.txt &: $(BUILD)/eco/inputs.sha256
-	python3 scripts/eco_patch.py $(BASE_BUILD)/synth/bru.v $(NETLIST) --liberty $(LIBERTY) \
-	    --layout $(BASE_BUILD)/final/bru.def --output $(BUILD)/eco/patch.json --tcl $(BUILD)/eco/patch.tcl \
-	    2>&1 | tee $(BUILD)/eco/log.txt
-	ECO_BASE=$(BASE_BUILD)/final/bru.odb ECO_PATCH=$(BUILD)/eco/patch.tcl \
-	    ECO_CHAINS_IN=$(BASE_BUILD)/global_place/scan_chains.txt \
-	    $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/eco/log.txt
-
-# ------------------------------------------------------------------------------
 #  Timing ECO on the routed layout
 # ------------------------------------------------------------------------------
 
@@ -268,47 +214,6 @@ $(call DB,repair) $(BUILD)/repair/$(LEVEL).def &: $(BUILD)/repair/inputs.sha256
 # no target here: make would take it for out of date and run the stage again.
 $(BUILD)/spares/$(LEVEL).odb $(BUILD)/spares/$(LEVEL).def &: $(BUILD)/spares/inputs.sha256
 	$(TIMED) $(OPENROAD) flow/spares.tcl 2>&1 | tee $(BUILD)/spares/log.txt
-
-# ------------------------------------------------------------------------------
-#  Release 1.2 layouts and the metal-only patch
-# ------------------------------------------------------------------------------
-
-# The 1.2 sources are unpacked once, ahead of both levels' builds, and their
-# own Makefile rebuilds a stage only when the content of its inputs changed.
-# Their bru build unpacks the 1.0 sources in turn, hence GIT_DIR.
-.PHONY: released-sources
-released-sources: $(RELEASED)/src/Makefile
-
-$(RELEASED)/src/Makefile: FORCE
-	@if [[ "$$(cat $(RELEASED)/commit.txt 2>/dev/null)" != $(RELEASED_COMMIT) ]]; then \
-	    rm -rf $(RELEASED)/src && mkdir -p $(RELEASED)/src && \
-	    git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED)/src && \
-	    echo $(RELEASED_COMMIT) > $(RELEASED)/commit.txt; \
-	fi
-
-$(RELEASED_DB) $(RELEASED_DIR)/$(LEVEL).def $(RELEASED_DIR)/$(LEVEL).gds &: $(RELEASED)/src/Makefile
-	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(RELEASED)/src LEVEL=$(LEVEL) \
-	    build/$(LEVEL)/$(RELEASED_STAGE)/$(LEVEL).gds
-
-# The released DEF must be the one of its release, byte for byte. The patch
-# joins spare cells in eco/LEVEL.tcl, routes the changed nets on
-# Metal2 and Metal3 with every other wire held, and splices their wiring into
-# the released DEF
-$(BUILD)/patch/$(LEVEL).odb $(BUILD)/patch/$(LEVEL).def &: $(BUILD)/patch/inputs.sha256
-	grep ' $(RELEASED_DIR)/$(LEVEL).def$$' eco/released.sha256 | sha256sum --check --strict - | tee $(BUILD)/patch/log.txt
-	ECO_RELEASED=$(RELEASED_DB) ECO_PATCH=eco/$(LEVEL).tcl \
-	    $(TIMED) $(OPENROAD) flow/eco_connect.tcl 2>&1 | tee -a $(BUILD)/patch/log.txt
-	THREADS=$(THREADS) $(TIMED) $(OPENROAD_PY) flow/eco_route.py 2>&1 | tee -a $(BUILD)/patch/log.txt
-	python3 scripts/eco_splice.py $(BUILD)/patch/joined.def $(BUILD)/patch/routed.def $(BUILD)/patch/nets_routed.txt \
-	    $(BUILD)/patch/patched.def 2>&1 | tee -a $(BUILD)/patch/log.txt
-	$(TIMED) $(OPENROAD_PY) flow/eco_wires.py 2>&1 | tee -a $(BUILD)/patch/log.txt
-	$(TIMED) $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(BUILD)/patch/final_log.txt
-	cp $(RELEASED_DIR)/scan_chains.txt $(BUILD)/patch/scan_chains.txt
-
-$(BUILD)/patch/patch.png: $(BUILD)/patch/$(LEVEL).odb scripts/layout_image.py
-	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/patch/shapes.json \
-	    "patch=$$(sed -n 's/^spares used: //p' $(BUILD)/patch/joins.txt | tr ' ' ',')"
-	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/patch/shapes.json $@
 
 # The router's congestion map of a second global route of the stage's
 # database, for the run records. The heat map is filled only in a GUI
@@ -364,12 +269,7 @@ $(LAYOUT)/$(LEVEL).gds: $(BUILD)/gds/inputs.sha256
 $(LAYOUT)/layout.png: $(LAYOUT)/$(LEVEL).gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py layout $< $(PLATFORM_DIR)/sg13g2.lyp $@
 
-# Placement pictures with the patch and the spare cells framed
-$(BUILD)/eco/eco.png: $(BUILD)/eco/bru.odb scripts/layout_image.py
-	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/eco/shapes.json 'patch=eco_*,u_out/status_lost*' \
-	    'spares=spare_*'
-	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/eco/shapes.json $@
-
+# Placement picture with the spare cells framed
 $(BUILD)/spares/spares.png: $(BUILD)/spares/$(LEVEL).odb scripts/layout_image.py
 	$(OPENROAD_PY) scripts/layout_image.py dump $< $(BUILD)/spares/shapes.json 'spares=spare_*'
 	$(PYTHON_EXE) scripts/layout_image.py draw $(BUILD)/spares/shapes.json $@
@@ -525,16 +425,12 @@ POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.po
 .PHONY: final-checks check-ungated power check-power check-reset check-scan check-em check-clock check-gate
 
 # The three levels side by side, each with its own log, at their pinned
-# thread counts. The target fails if any level failed. The counts add up to
-# 22 threads on the machine's 15 cores: bru's 8 and bru_l3's 7 are set by
-# their archived 1.2 settings (set_thread_count), which must stay as they are
-# for the released DEFs to come out byte for byte, and bru_l4 was built and
-# signed off at 7. Run 26 records the wall time this costs.
+# thread counts of 4, 5 and 6 on the machine's 15 cores. The target fails if
+# any level failed.
 SIGNOFF_LEVELS := bru bru_l3 bru_l4
 
 signoff:
 	mkdir -p build
-	$(MAKE) --no-print-directory released-sources
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level level-signoff > build/signoff_$$level.log 2>&1 & \
@@ -547,11 +443,9 @@ signoff:
 	done; \
 	exit $$status
 
-# The synthesized netlist of the current RTL (files.synth, against which the
-# patched layout is proved), the whole build of one level to GDS and the
-# hand-off views, the sign-off
-# run, the views read back and the project's own final checks. Every part
-# runs, and the target fails if any part failed.
+# The synthesized netlist, the whole build of one level to GDS and the
+# hand-off views, the sign-off run, the views read back and the project's own
+# final checks. Every part runs, and the target fails if any part failed.
 level-signoff: $(NETLIST) $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/$(LAYOUT_STAGE).png views
 	status=0; \
 	$(TIMED) $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
@@ -560,18 +454,9 @@ level-signoff: $(NETLIST) $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/
 
 final-checks: check-ungated check-power check-reset check-scan check-em check-clock check-gate
 
-# The coefficient-port runs on the patched layout's netlist, which must pass,
-# and on the released layout's, which must fail. bru_l4 has no released
-# layout, and its final netlist must pass.
-ifeq ($(LEVEL),bru_l4)
+# The bench's coefficient-port runs on the final layout's netlist
 check-gate: $(LAYOUT)/$(LEVEL).odb
 	$(MAKE) --no-print-directory gate-cases GATE_ODB=$(LAYOUT)/$(LEVEL).odb GATE_WORK=$(BUILD)/gate_cases/final
-else
-check-gate: $(LAYOUT)/$(LEVEL).odb $(RELEASED_DB)
-	$(MAKE) --no-print-directory gate-cases GATE_ODB=$(LAYOUT)/$(LEVEL).odb GATE_WORK=$(BUILD)/gate_cases/patched
-	scripts/expect_failure.sh "gate_cases: FAIL" $(MAKE) --no-print-directory gate-cases \
-	    GATE_ODB=$(RELEASED_DB) GATE_WORK=$(BUILD)/gate_cases/released
-endif
 
 check-ungated: $(NETLIST)
 	python3 scripts/ungated_flops.py $< --top $(LEVEL) --limit 100

@@ -10,23 +10,8 @@ patience = 4
 
 [files]
 synth = "build/bru/synth/bru.v"
-odb   = "build/bru/patch/bru.odb"
-gds   = "build/bru/patch/bru.gds"
-
-# --------------------------------------------------------------------------
-# Metal-only patch on release 1.1
-# --------------------------------------------------------------------------
-
-# The layout is the routed release 1.1 layout with the coefficient-port
-# patch joined onto its spare cells and routed on Metal2 and Metal3. Nets
-# that lost a pin, and one neighbour over the spare cluster, are routed again
-# whole, and the Via3 and Metal4 shapes of their old wires go, so those two
-# masks change too.
-[frozen]
-start  = "build/base_1.2/src/build/bru/eco/bru.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only patch of the coefficient port on the release 1.1 layout: spare cells joined, every base layer and the layers from Via4 up kept; nets routed again below Metal4 leave a few Via3 and Metal4 shapes"
+odb   = "build/bru/spares/bru.odb"
+gds   = "build/bru/spares/bru.gds"
 
 # --------------------------------------------------------------------------
 # Modes

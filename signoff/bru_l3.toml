@@ -10,22 +10,8 @@ patience = 5
 
 [files]
 synth = "build/bru_l3/synth/bru_l3.v"
-odb   = "build/bru_l3/patch/bru_l3.odb"
-gds   = "build/bru_l3/patch/bru_l3.gds"
-
-# --------------------------------------------------------------------------
-# Metal-only patch on release 1.2
-# --------------------------------------------------------------------------
-
-# The layout is the routed release 1.2 layout with the coefficient-port
-# patch joined onto its spare cells and routed on Metal2 and Metal3. Nets
-# that lost a pin are routed again whole, and the Via3 and Metal4 shapes of
-# their old wires go, so those two masks change too.
-[frozen]
-start  = "build/base_1.2/src/build/bru_l3/spares/bru_l3.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only patch of the coefficient port on the release 1.2 layout: spare cells joined, every base layer and the layers from Via4 up kept; nets routed again below Metal4 leave a few Via3 and Metal4 shapes"
+odb   = "build/bru_l3/spares/bru_l3.odb"
+gds   = "build/bru_l3/spares/bru_l3.gds"
 
 # --------------------------------------------------------------------------
 # Modes
