@@ -92,12 +92,13 @@ block specification, section 6.
 Out of reset, ``s_axis_tready_o`` is high whenever the input register is free.
 It falls in the cycle after a sample beat is accepted and rises in the cycle
 after the beat is taken at the start of a slot. Every sample beat takes one
-slot of 28 cycles, a dropped beat included, whose slot stays empty. A sample
-accepted while the slot counter is stopped starts a slot in the next cycle,
-and one accepted while it runs waits for the next slot. With samples offered
-back to back, one sample is therefore accepted every 28 cycles. Configuration
-beats are accepted in any cycle in which ``s_axis_tready_o`` is high, one a
-cycle, and never lower it.
+slot of 28 cycles, a dropped beat included, whose slot stays empty. A beat
+dropped during padding takes the padding slot rather than a slot of its own.
+A sample accepted while the slot counter is stopped starts a slot in the next
+cycle, and one accepted while it runs waits for the next slot. With samples
+offered back to back, one sample is therefore accepted every 28 cycles.
+Configuration beats are accepted in any cycle in which ``s_axis_tready_o`` is
+high, one a cycle, and never lower it.
 
 The first beat of a short sweep is held in the input register, with
 ``s_axis_tready_o`` low, while the output stage has a PRI queued that it has

@@ -264,9 +264,10 @@ only when a slot starts, when a long bin is due in the next frame, or while
 the output stage has bins to read, and otherwise stays at 0 with its clock
 gated. A slot starts at phase 0. Every sample beat takes one slot, noise
 gates and padding included. A dropped beat also waits for phase 0 and takes a
-frame of 28 cycles, with no slot event in it. A sample
-accepted while the counter is stopped starts a slot in the next cycle, and one
-accepted while it runs waits for the next phase 0.
+frame of 28 cycles, with no slot event in it. A beat dropped during padding
+takes the padding slot rather than a frame of its own. A sample accepted while
+the counter is stopped starts a slot in the next cycle, and one accepted while
+it runs waits for the next phase 0.
 
 Each SRAM access and unit event has a fixed phase, listed in the table below.
 Phases above 27 fall in the next frame.
@@ -398,8 +399,9 @@ queued                               all bins of the next)                      
 ΣP = 0                               Previous G and w kept                                       SP_ZERO
 Weight denominator 0                 w = 0xFFFF                                                  none
 Sweep without noise gates            Previous noise power kept                                   NOISE_MISS
-Sweep ends (``tlast``) before its    Padded with zero samples, one a slot, while the next beat   LEN_ERR
-count                                waits in the input register
+Sweep ends (``tlast``) before its    Padded with zero samples, one a slot. A sweep start waits   LEN_ERR
+count                                in the input register until the padding ends, and a beat
+                                     without a sweep start is dropped in the next padding slot.
 Sweep count reached before           Further sample beats without a sweep start dropped, up to   LEN_ERR
 ``tlast``                            and including ``tlast`` or up to the next sweep start
 Sweep start inside an open sweep     Open sweep padded first, then the new sweep starts          LEN_ERR
