@@ -310,13 +310,14 @@ Flags 12, 13 and 17, and flag 16 for a dropped long sweep, record events on
 the input side. They collect until the end of a PRI's input, are then captured
 into that PRI and cleared, and later events go to the next PRI. The input of a
 short-only PRI ends with its last short sample and that of a merged PRI with
-its last long sample. The end is the acceptance of that sample, or the slot of
-the last padding sample when the sweep was padded. An event within two slots
-of the end of padding may go to either PRI. Flags 14 and 15 belong to the PRI
-whose sweep had the fault, flag 16 for an abandoned PRI to the PRI that
-replaced it, and flag 11 to the PRI at whose start the set was refused. Flag 18
-records a loss at the output FIFO and goes to the first status word that enters
-the FIFO after it.
+its last long sample. The end is the slot start of that sample (the cycle
+before ``s_axis_tready_o`` rises again), or that of the last padding sample
+when the sweep was padded, and an event in that cycle goes to the next PRI.
+An event within two slots of the end of padding may go to either PRI. Flags
+14 and 15 belong to the PRI whose sweep had the fault, flag 16 for an
+abandoned PRI to the PRI that replaced it, and flag 11 to the PRI at whose
+start the set was refused. Flag 18 records a loss at the output FIFO and goes
+to the first status word that enters the FIFO after it.
 
 7. Configuration timing
 =======================
