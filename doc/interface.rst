@@ -369,8 +369,11 @@ Reply word and a later write            Each reply word is fetched when it is fo
                                         a pending reply may show either value. The order is free.
 Read-only register and a solve          A read of ``GAIN_I``, ``GAIN_Q`` or ``WEIGHT`` within 320 cycles
                                         after the sample that completes gate ``ov_end``, or of ``NOISE_S``
-                                        or ``NOISE_L`` within 92 cycles after a sweep's last noise gate,
-                                        returns the old or the new value. The order is free.
+                                        or ``NOISE_L`` from a sweep's last noise gate until 92 cycles after
+                                        the acceptance of the beat that ends its gates (its first signal
+                                        sample, the next sweep start, or the last gate itself when it
+                                        carries ``tlast``), returns the old or the new value. The order is
+                                        free.
 Coefficient access and long sweep       Refused inside the window of section 7, served outside it. The
                                         long compressor is not disturbed.
 Coefficient access and bank swap        Stream order decides. Writes and read headers accepted before the PRI
