@@ -135,11 +135,13 @@ PRI. A word presented with ``m_axis_tvalid_o`` high stays on the port, with its
 ``tuser`` and ``tlast``, until it is accepted.
 
 The bins of a PRI are read from the RAMs on a fixed slot schedule whatever
-``m_axis_tready_i`` does. A bin that arrives while four bins are already queued
-is dropped, and the PRI's status word counts it (bits [7:0]). The fifth entry
-is kept for a status word, so a stall of up to four slots loses nothing and
-bins cannot displace a status word. With ``m_axis_tready_i`` high, one bin is
-sent every 28 cycles.
+``m_axis_tready_i`` does. A bin is dropped when four bins are queued, with or
+without a status word among them, or when all five places are taken, and the
+PRI's status word counts it (bits [7:0]). Bins never take more than four
+places, so a stall of up to four slots loses nothing and a bin never displaces
+a queued status word. A word that arrives in the cycle in which a word moves
+to the port sees the FIFO before that move. With ``m_axis_tready_i`` high, one
+bin is sent every 28 cycles.
 
 A status word that finds all five places taken is lost, which takes a stall
 that outlasts both the status word of one PRI and every bin of the next. The
