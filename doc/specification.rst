@@ -403,13 +403,16 @@ Sweep ends (``tlast``) before its    Padded with zero samples, one a slot. A swe
 count                                in the input register until the padding ends, and a beat
                                      without a sweep start is dropped in the next padding slot.
 Sweep count reached before           Further sample beats without a sweep start dropped, up to   LEN_ERR
-``tlast``                            and including ``tlast`` or up to the next sweep start
+``tlast``                            and including ``tlast`` or up to the next sweep start.
+                                     LEN_ERR is set when the last expected sample has no
+                                     ``tlast``, whether or not more beats follow, and the beats
+                                     dropped after it set no flag.
 Sweep start inside an open sweep     Open sweep padded first, then the new sweep starts          LEN_ERR
 Sample beat outside any sweep        Beat dropped                                                none
 (no sweep start)
 Short sweep while a merged PRI       Waiting PRI abandoned, and it sends nothing                 PRI_DROP
 waits for its long sweep                                                                         (new PRI)
-Long sweep with no PRI waiting       Whole sweep dropped                                         PRI_DROP
+Long sweep with no PRI waiting       Whole sweep dropped, and never padded                       PRI_DROP
                                                                                                  (next PRI)
 ===================================  ==========================================================  ============
 
