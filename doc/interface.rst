@@ -395,7 +395,9 @@ Status word and full FIFO               The status word is lost, and the next st
 Read header and pending reply           The header is dropped and READ_DROP is set.
 Reset and open packet                   The packet ends, and its remaining data beats are dropped with
                                         CFG_DROP. Registers written before the reset return to their reset
-                                        values, and coefficient words already written stay in the RAM.
+                                        values, and coefficient words already written stay in the RAM. A
+                                        data beat accepted in the cycle before the one in which ``rst_ni``
+                                        falls may be lost.
 Reset and PRI in progress               The PRI and every word not yet sent are lost, including a word held
                                         on the output port.
 ======================================  ===================================================================
