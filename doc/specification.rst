@@ -361,8 +361,8 @@ registers. At every PRI start the input side checks the shadow set against the
 rules below and takes the whole set if it passes.
 
 * 64 <= ``n_bins`` <= 256.
-* For a merged PRI, 32 <= ``ov_start`` <= ``ov_end`` <= ``n_bins`` - 33
-  (223 at 256 bins).
+* When the shadow ``range_mode`` is 0, 32 <= ``ov_start`` <= ``ov_end`` <=
+  ``n_bins`` - 33 (223 at 256 bins).
 
 A set that fails is refused as a whole, the previous working set is kept
 (its ``range_mode`` included) and the PRI's status word shows CFG_REJECT. The
