@@ -296,10 +296,12 @@ X + 11  Status word into the output FIFO, after the last bin            Output s
 
 The output stage picks the read phase X when it starts a PRI and keeps it
 until the status word. X is the phase at the start plus 2 when that lies in 9
-to 25, and 9 otherwise, so X avoids phases 4, 8 and 27. A PRI's status word is
-due once, at phase X + 11 of the frame of its last bin, and the output stage
-starts the next PRI only after that, so one status word is due at a time. All
-accesses are issued from flip-flops that are set one cycle earlier.
+to 25, and 9 otherwise, so X avoids phases 4, 8 and 27. Bin b is read at the
+first phase X that comes at least two cycles after the last RAM write that it
+needs. A PRI's status word is due once, at phase X + 11 of the frame of its
+last bin, and the output stage starts the next PRI only after that, so one
+status word is due at a time. All accesses are issued from flip-flops that are
+set one cycle earlier.
 
 The accesses of each memory in a frame are listed below.
 
