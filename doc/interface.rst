@@ -407,10 +407,10 @@ Reset and PRI in progress               The PRI and every word not yet sent are 
 
 ``rst_ni`` is asserted asynchronously and released through a two-stage
 synchronizer inside the block, so the block leaves reset two rising edges of
-``clk_i`` after ``rst_ni`` rises. While ``rst_ni`` is low, and until that
-release, ``s_axis_tready_o`` and ``m_axis_tvalid_o`` are low. The first
-beat offered after the release is accepted in the first cycle in which
-``s_axis_tready_o`` is high.
+``clk_i`` after ``rst_ni`` rises, and ``s_axis_tready_o`` is high from the
+third. While ``rst_ni`` is low, and until that release, ``s_axis_tready_o``
+and ``m_axis_tvalid_o`` are low. The first beat offered after the release is
+accepted in the first cycle in which ``s_axis_tready_o`` is high.
 
 After a reset every register holds its reset value, the active bank is 0, the
 PRI sequence number starts at 0, STATUS_LOST is clear and the first merged PRI
