@@ -406,10 +406,14 @@ Reset and PRI in progress               The PRI and every word not yet sent are 
 ========
 
 ``rst_ni`` is asserted asynchronously and released through a two-stage
-synchronizer inside the block, so the block leaves reset two rising edges of
+synchronizer inside the block, so the ports leave reset two rising edges of
 ``clk_i`` after ``rst_ni`` rises, and ``s_axis_tready_o`` is high from the
-third. While ``rst_ni`` is low, and until that release, ``s_axis_tready_o``
-and ``m_axis_tvalid_o`` are low. The first beat offered after the release is
+third. ``s_axis_tready_o`` and ``m_axis_tvalid_o`` fall with ``rst_ni`` and
+stay low until that release. The rest of the block is reset at the first
+rising edge of ``clk_i`` after ``rst_ni`` falls, not at once, and leaves reset
+one edge after the ports, so that every SRAM pin changes only at a rising edge
+of ``clk_i``. ``rst_ni`` must therefore be held low for at least one period of
+``clk_i`` with the clock running. The first beat offered after the release is
 accepted in the first cycle in which ``s_axis_tready_o`` is high.
 
 After a reset every register holds its reset value, the active bank is 0, the
@@ -537,14 +541,15 @@ Functional             0                0              section 9       140 MHz
 Test reset             1                0 or 1         0               stopped
 Shift                  1                1              1               up to 25 MHz, 629 cycles a load
 Capture                1                0              1               not timed (section 10.11)
-Return to ``func``     1, then 0        0              0, then 1       running at the release
+Return to ``func``     1, then 0        0              0, then 1       running from the switch on
 =====================  ===============  =============  ==============  ================================
 
-With ``test_mode_i`` at 1 the reset synchronizer is bypassed, and ``rst_ni``
-resets every flip-flop directly. It is asserted and released with the clock
-stopped, and it stays high while the chains shift. Every clock gate is open
-while ``scan_en_i`` is high, so every flip-flop shifts on each rising edge. A
-load of 629 cycles fills every chain. Chain 2 holds 629 flip-flops, since
+With ``test_mode_i`` at 1 both outputs of the reset synchronizer are
+``rst_ni`` itself, and ``rst_ni`` resets every flip-flop directly. It is
+asserted and released with the clock stopped, and it stays high while the
+chains shift. Every clock gate is open while ``scan_en_i`` is high, so every
+flip-flop shifts on each rising edge. A load of 629 cycles fills every chain.
+Chain 2 holds 629 flip-flops, since
 release 1.1 adds the ``STATUS_LOST`` register to it, and the others take one
 leading pad bit, or two for chains 0 and 4. The shift was simulated through
 every chain on the netlist of the routed database of run 14
@@ -559,9 +564,13 @@ inside the block, and the chip has no test access to them.
 
 To return to ``func`` mode, ``rst_ni`` is asserted while ``test_mode_i`` is
 still 1, ``test_mode_i`` is then set to 0, and ``rst_ni`` is released with the
-clock running. Both inputs of the reset multiplexer are low at the switch, and
-the block leaves reset through the synchronizer as in section 9. This order
-follows from the design of the synchronizer and was not simulated.
+clock running. At the switch the ports' reset multiplexer has both inputs low.
+The multiplexer of the rest of the block selects a synchronizer flip-flop that
+holds whatever test mode left in it, and that flip-flop takes its reset value
+only at a rising edge of ``clk_i``. At least one rising edge must therefore
+come with ``rst_ni`` low after ``test_mode_i`` falls and before ``rst_ni``
+rises. The block then leaves reset through the synchronizer as in section 9.
+This order follows from the design of the synchronizer and was not simulated.
 
 10.5 Outline, pins and supplies
 -------------------------------

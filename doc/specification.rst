@@ -422,9 +422,21 @@ Long sweep with no PRI waiting       Whole sweep dropped, and never padded      
 ========
 
 ``rst_ni`` is asserted asynchronously and released through a two-stage
-synchronizer, which ``test_mode_i`` bypasses. While it is asserted and until
-the synchronized release, ``s_axis_tready_o`` and ``m_axis_tvalid_o`` are low,
-so no port accepts or offers a transfer.
+synchronizer (``bru_reset_sync``) with two outputs. The first, ``rst_no``, is
+asserted with ``rst_ni`` and released at the second rising edge of ``clk_i``
+after ``rst_ni`` rises. It resets only the registers behind
+``s_axis_tready_o`` and ``m_axis_tvalid_o``, so both are low from the fall of
+``rst_ni`` until the release and no port accepts or offers a transfer in
+reset.
+
+The second, ``rst_edge_no``, follows ``rst_no`` one rising edge later, so it
+is asserted and released only at a rising edge of ``clk_i``. It resets every
+other register, opens every clock gate and disables every SRAM. The internal
+state is therefore cleared at the first rising edge after ``rst_ni`` falls,
+not at once, and every SRAM pin changes only at a rising edge of ``clk_i``, so
+that a coefficient write or a long sweep's read is never cut inside a macro's
+setup or hold window. In test mode (``test_mode_i`` = 1) both outputs are
+``rst_ni`` itself.
 
 A reset returns every control and configuration register, shadow and working,
 to its reset value, sets the active coefficient bank to 0, sets G, w and the
@@ -499,11 +511,11 @@ the idle run (``test=idle``) makes register accesses without sweeps.
 
 The clock enters at the middle of the left edge. Its tree has three parts: a
 root tree of ``sg13g2_buf_8`` from ``clk_i`` to the 160 clock gates, a
-subtree below each gate, and one branch of its own for the six flip-flops
-without a gate (the two reset synchronizer stages and the four SRAM read
-flags). Each clock gate is placed at the centroid of its flip-flops, so its
-subtree is short and the root tree ends at evenly spread points. A leaf
-buffer takes at most eight sinks.
+subtree below each gate, and one branch of its own for the seven flip-flops
+without a gate (the three flip-flops of the reset synchronizer and the four
+SRAM read flags). Each clock gate is placed at the centroid of its
+flip-flops, so its subtree is short and the root tree ends at evenly spread
+points. A leaf buffer takes at most eight sinks.
 
 The subtrees are one to four buffers deep. They are balanced below their
 gates: a branch that arrives early gets a buffer at its loads and delay
