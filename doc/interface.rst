@@ -468,20 +468,21 @@ mode.
 Skew between a chip register on a port path and the block's mean arrival is
 taken from the port budgets of section 10.3. A register that drives an input
 and is clocked s ns after the mean leaves 2.9 - s ns for the chip's path to
-the pin, and one clocked s ns before the mean needs a path of at least s ns,
-because hold was checked against an input delay of 0 ns. For an output the
-signs are reversed. A receiving register clocked s ns before the mean leaves
-3.6 - s ns from the pin, and one clocked s ns after the mean needs a path of
-at least s ns.
+the pin (3.6 - s ns for ``m_axis_tready_i``), and one clocked s ns before the
+mean needs a path of at least s ns, because hold was checked against an input
+delay of 0 ns. For an output the signs are reversed. A receiving register
+clocked s ns before the mean leaves 3.6 - s ns from the pin, and one clocked s
+ns after the mean needs a path of at least s ns.
 
 10.3 Port timing by mode
 ------------------------
 
-The ports are timed in both modes against the environment listed below. Every
-delay counts from the mean clock arrival at the block's registers, and the
-block meets these budgets at the slow, typical and fast corners with 5% OCV
-on cells and nets. The budgets are derived in the block specification,
-section 12.
+The ports are timed in both modes against the environment listed below, at
+the slow, typical and fast corners with 5% OCV on cells and nets. Every delay
+counts from the mean clock arrival at the block's registers. The budgets are
+derived in the block specification, section 12. The released layouts meet
+them with ``m_axis_tready_i`` timed at 2.9 ns, and whether a layout meets its
+budget of 3.6 ns is not yet known.
 
 =============================================  ========================  ========================
 Item                                           ``func``                  ``shift``
@@ -490,6 +491,7 @@ Clock ``clk`` on ``clk_i``                     7.142 ns (140 MHz)        40 ns (
 Setup and hold uncertainty                     0.21 ns and 0.05 ns       0.21 ns and 0.05 ns
 ``scan_en_i`` and ``test_mode_i``              held at 0 and 0           held at 1 and 1
 Input delay, max and min                       2.9 ns and 0.0 ns         2.9 ns and 0.0 ns
+Input delay of ``m_axis_tready_i``             3.6 ns and 0.0 ns         3.6 ns and 0.0 ns
 Output delay, max and min                      3.6 ns and 0.0 ns         3.6 ns and 0.0 ns
 Driving cell of every input, ``clk_i`` too     ``sg13g2_buf_4``          ``sg13g2_buf_4``
 Load on every output                           20 fF                     20 fF
@@ -498,8 +500,9 @@ Load on every output                           20 fF                     20 fF
 =============================================  ========================  ========================
 
 The clock uncertainty must cover the jitter of the clock generator. The input
-delays apply to ``s_axis_t*_i``, ``m_axis_tready_i``, ``scan_in_i``,
-``scan_en_i`` and ``test_mode_i``, and the output delays to
+delay of 2.9 ns applies to ``s_axis_t*_i``, ``scan_in_i``, ``scan_en_i`` and
+``test_mode_i``. ``m_axis_tready_i`` comes from the detector across the die,
+so its budget is that of the output stream. The output delays apply to
 ``s_axis_tready_o``, ``m_axis_t*_o`` and ``scan_out_o``. ``rst_ni`` has no
 port budget. Its assertion is bounded to one period, and its release is
 retimed inside the block in ``func`` mode and applied with the clock stopped

@@ -660,8 +660,9 @@ electromigration within the current limits of the technology LEF.
 
 Setup is met at the slow corner (1.08 V, 125 C) with 5% OCV and 210 ps of
 setup uncertainty, and hold at the slow and fast corners with 50 ps. The input
-delay is 2.9 ns and the output delay 3.6 ns. The budgets that shape the design
-are derived in the table below.
+delay is 2.9 ns and the output delay 3.6 ns. ``m_axis_tready_i`` comes from the
+detector across the die, so its input delay is 3.6 ns, as for the output
+stream. The budgets that shape the design are derived in the table below.
 
 ========================  ================================================  =================================
 Path                      Derivation                                        Consequence
@@ -670,6 +671,7 @@ SRAM read                 7.142 - 0.210 - 5.40 = 1.53 ns after the access   Capt
                           time (5.15 ns slow, 5.4 ns derated), less about   pins, no logic between
                           0.2 ns setup, leaves about 1.3 ns for the wire
 Input port                7.142 - 0.210 - 2.9 = 4.0 ns                      Registered at the left edge
+``m_axis_tready_i``       7.142 - 0.210 - 3.6 = 3.3 ns                      Not registered (see below)
 Output port               7.142 - 0.210 - 3.6 = 3.3 ns                      Registered at the bottom edge
 Booth MAC                 A 29-bit carry-propagate add takes most of a      Two stages: partial products and
                           clock on its own                                  compressor tree, then add and
@@ -678,6 +680,12 @@ Window read               28:1 multiplexer                                  Regi
 Lane sum to RAMs          Long wire past the inner corner                   Registered at both ends
 Divider                   One quotient bit a cycle                          Serial, inside the latency budget
 ========================  ================================================  =================================
+
+``m_axis_tready_i`` is not registered at its pin. In the output stage it
+drives ``port_free``, and through it the FIFO pop, the enables of the port and
+valid clock gates and ``reply_take_o`` into the parser's reply FIFO, so its
+3.3 ns must cover that logic and the setup of those registers and clock gates.
+Whether a layout meets this budget is not yet known.
 
 The SRAM models at the fast corner are characterized at -55 C, and they are
 used with the standard cells at -40 C. Placed timing at the slow corner, with
