@@ -454,7 +454,7 @@ Figure                                         Slow             Typical         
 Mean insertion delay to the flip-flops         2.001 ns         1.283 ns         0.871 ns
 Earliest and latest flip-flop                  1.894, 2.142 ns  1.205, 1.370 ns  0.821, 0.931 ns
 Skew over all flip-flops                       0.248 ns         0.165 ns         0.110 ns
-Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
 Port registers, offset from the mean           -0.041, +0.027   -0.030, +0.017   -0.021, +0.016
 Advance of the SRAM clock pins on the mean     0.422 to 0.534   0.264 to 0.332   0.180 to 0.221
 =============================================  ===============  ===============  ===============
@@ -825,7 +825,7 @@ Figure                                         Slow             Typical         
 Mean insertion delay to the flip-flops         2.144 ns         1.375 ns         0.937 ns
 Earliest and latest flip-flop                  2.008, 2.363 ns  1.293, 1.506 ns  0.882, 1.019 ns
 Skew over all flip-flops                       0.355 ns         0.213 ns         0.137 ns
-Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
 Port registers, offset from the mean           -0.055, +0.033   -0.036, +0.024   -0.027, +0.014
 Advance of the SRAM clock pins on the mean     0.450 to 0.601   0.283 to 0.374   0.193 to 0.246
 =============================================  ===============  ===============  ===============
@@ -924,13 +924,14 @@ Figure                                         Slow             Typical         
 Mean insertion delay to the flip-flops         2.544 ns         1.625 ns         1.103 ns
 Earliest and latest flip-flop                  2.321, 2.689 ns  1.472, 1.705 ns  0.992, 1.156 ns
 Skew over all flip-flops                       0.368 ns         0.234 ns         0.164 ns
-Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
 Port registers, offset from the mean           -0.082, +0.068   -0.055, +0.045   -0.038, +0.031
 Advance of the SRAM clock pins on the mean     0.557 to 0.770   0.345 to 0.479   0.230 to 0.326
 =============================================  ===============  ===============  ===============
 
 The insertion delay at the typical and fast corners is 0.64 and 0.43 of the
-slow figure, so the skew budgets of the block specification apply. Four
+slow figure, so the skew budgets of the block specification apply. The skews
+above are within the slow budget and exceed the typical and fast ones. Four
 capture flip-flops of the lane sum have one ``sg13g2_buf_2`` in front of
 their clock pins from the timing ECO of the block specification, section
 17.4; they lie inside the range above.

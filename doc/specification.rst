@@ -538,9 +538,9 @@ it.
 ========  ==========  ===================
 Corner    Budget      Share of the period
 ========  ==========  ===================
-Slow      0.40 ns     5.6%
-Typical   0.25 ns     3.5%
-Fast      0.17 ns     2.4%
+Slow      0.37 ns     5.2%
+Typical   0.23 ns     3.2%
+Fast      0.16 ns     2.2%
 ========  ==========  ===================
 
 The SRAM clock pins are tapped about 0.5 ns ahead of the flip-flops' mean
@@ -1121,8 +1121,8 @@ problems are fixed within this arrangement.
 The tree follows section 10: clock gates at the centroids of their
 flip-flops, each subtree balanced below its gate, SRAM taps about 0.5 ns
 ahead. The die is 1.6 mm wide between the four SRAM read strobes, and three
-additions keep the tree within the skew budget of section 10 on it, each set
-in ``flow/bru_l4/settings.tcl``:
+additions bring the tree within the slow-corner skew budget of section 10 on
+it, each set in ``flow/bru_l4/settings.tcl``:
 
 * The ungated branch is split into leaf nets that span at most 300 um, so
   that no leaf buffer drives strobes at both ends of the die
@@ -1135,8 +1135,9 @@ in ``flow/bru_l4/settings.tcl``:
   of them (``clock_trim``, 312 cells in run 25).
 
 The routed tree of run 25 has a skew over all flip-flops of 0.362, 0.232 and
-0.164 ns at the slow, typical and fast corners, within the budgets of 0.40,
-0.25 and 0.17 ns (``make check-clock LEVEL=bru_l4``).
+0.164 ns at the slow, typical and fast corners (``make check-clock
+LEVEL=bru_l4``). It is within the slow budget of section 10 and exceeds the
+typical and fast budgets.
 
 The flow times its stages on the kit's nominal extraction, and the
 sign-off times the slow corner at maximum RC (capacitance times 1.12). On
