@@ -603,9 +603,9 @@ check-em: $(LAYOUT)/$(LEVEL).odb
 # session of its own, with the SRAM taps listed apart
 # Budgets of the block specification, section 10, in ns
 CLOCK_OUT        := $(BUILD)/clock
-SKEW_BUDGET_slow    := 0.40
-SKEW_BUDGET_typical := 0.25
-SKEW_BUDGET_fast    := 0.17
+SKEW_BUDGET_slow    := 0.37
+SKEW_BUDGET_typical := 0.23
+SKEW_BUDGET_fast    := 0.16
 
 check-clock: $(LAYOUT)/$(LEVEL).odb
 	mkdir -p $(CLOCK_OUT)

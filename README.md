@@ -60,7 +60,7 @@ SRAMs' typical-only view, so they are estimates.
 | Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
 | Setup slack, func, slow corner with 5% OCV | >= 0 | +0.349 ns | `signoff` slack |
 | Hold slack, worst corner | >= 0 | +0.031 ns (fast) | `signoff` slack |
-| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.248 / 0.165 / 0.110 ns | `make check-clock` |
+| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.248 / 0.165 / 0.110 ns | `make check-clock` |
 | Die area (bounding box of the L) | 2,092,142 um^2 | 2,092,142 um^2 | `signoff` goals |
 | DRC / LVS | clean | clean | `signoff` drc, lvs |
 | Idle power / full load (cells) | 15% | 12.2% | `scripts/power_ratio.py` |
@@ -79,7 +79,7 @@ SRAMs' typical-only view, so they are estimates.
 | Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
 | Setup slack, func, slow corner with 5% OCV | >= 0 | +0.390 ns | `signoff` slack |
 | Hold slack, worst corner | >= 0 | +0.045 ns (fast) | `signoff` slack |
-| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.355 / 0.213 / 0.137 ns | `make check-clock LEVEL=bru_l3` |
+| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.355 / 0.213 / 0.137 ns | `make check-clock LEVEL=bru_l3` |
 | Die area (bounding box of the L) | 2,362,538 um^2 | 2,362,538 um^2 | `signoff` goals |
 | DRC / LVS | clean | clean | `signoff` drc, lvs |
 | Idle power / full load (cells) | 15% | 9.3% | `scripts/power_ratio.py` |
@@ -110,7 +110,7 @@ levels and faults not applicable), the record among the passed.
 | Synthesized cells | 69,200 | 52,540 | `signoff` size |
 | Setup slack, func, slow corner with 5% OCV | >= 0 | +0.033 ns (lane sum) | `signoff` slack |
 | Hold slack, worst corner | >= 0 | +0.050 ns | `signoff` slack |
-| Clock skew, slow / typical / fast | 0.40 / 0.25 / 0.17 ns | 0.368 / 0.234 / 0.164 ns | `make check-clock LEVEL=bru_l4` |
+| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.368 / 0.234 / 0.164 ns | `make check-clock LEVEL=bru_l4` |
 | Die area (bounding box of the L) | 2,758,104 um^2 | 2,758,104 um^2 | `signoff` goals |
 | DRC / LVS | clean | clean / clean (density not checked) | `signoff` drc, lvs |
 | Idle power / full load (cells) | 15% | 8.3% | `scripts/power_ratio.py` |
@@ -244,8 +244,8 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
 - `bru_l4`: setup keeps +0.033 ns at the lane sum, whose ripple adder has no
   larger gates in the kit and whose capture registers are clocked 0.36 ns
   before the sequencer's `long_shift` register; the timing ECO delays four
-  of their clocks. Fast-corner skew keeps 6 ps of its budget (0.164 of
-  0.17 ns).
+  of their clocks. The tree's typical and fast skews (0.234 and 0.164 ns)
+  exceed their budgets of 0.23 and 0.16 ns.
 - `bru_l4`: the flow's stages time at nominal RC, and only the timing ECO
   after detailed routing reads the sign-off's RC corners. Its first two
   forms (with pin swaps, which the resizer judged without their extracted
