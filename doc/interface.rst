@@ -92,12 +92,13 @@ block specification, section 6.
 Out of reset, ``s_axis_tready_o`` is high whenever the input register is free.
 It falls in the cycle after a sample beat is accepted and rises in the cycle
 after the beat is taken at the start of a slot. Every sample beat takes one
-slot of 28 cycles, a dropped beat included, whose slot stays empty. A sample
-accepted while the slot counter is stopped starts a slot in the next cycle,
-and one accepted while it runs waits for the next slot. With samples offered
-back to back, one sample is therefore accepted every 28 cycles. Configuration
-beats are accepted in any cycle in which ``s_axis_tready_o`` is high, one a
-cycle, and never lower it.
+slot of 28 cycles, a dropped beat included, whose slot stays empty. A beat
+dropped during padding takes the padding slot rather than a slot of its own.
+A sample accepted while the slot counter is stopped starts a slot in the next
+cycle, and one accepted while it runs waits for the next slot. With samples
+offered back to back, one sample is therefore accepted every 28 cycles.
+Configuration beats are accepted in any cycle in which ``s_axis_tready_o`` is
+high, one a cycle, and never lower it.
 
 The first beat of a short sweep is held in the input register, with
 ``s_axis_tready_o`` low, while the output stage has a PRI queued that it has
@@ -134,11 +135,13 @@ PRI. A word presented with ``m_axis_tvalid_o`` high stays on the port, with its
 ``tuser`` and ``tlast``, until it is accepted.
 
 The bins of a PRI are read from the RAMs on a fixed slot schedule whatever
-``m_axis_tready_i`` does. A bin that arrives while four bins are already queued
-is dropped, and the PRI's status word counts it (bits [7:0]). The fifth entry
-is kept for a status word, so a stall of up to four slots loses nothing and
-bins cannot displace a status word. With ``m_axis_tready_i`` high, one bin is
-sent every 28 cycles.
+``m_axis_tready_i`` does. A bin is dropped when four bins are queued, with or
+without a status word among them, or when all five places are taken, and the
+PRI's status word counts it (bits [7:0]). Bins never take more than four
+places, so a stall of up to four slots loses nothing and a bin never displaces
+a queued status word. A word that arrives in the cycle in which a word moves
+to the port sees the FIFO before that move. With ``m_axis_tready_i`` high, one
+bin is sent every 28 cycles.
 
 A status word that finds all five places taken is lost, which takes a stall
 that outlasts both the status word of one PRI and every bin of the next. The
@@ -309,13 +312,14 @@ Flags 12, 13 and 17, and flag 16 for a dropped long sweep, record events on
 the input side. They collect until the end of a PRI's input, are then captured
 into that PRI and cleared, and later events go to the next PRI. The input of a
 short-only PRI ends with its last short sample and that of a merged PRI with
-its last long sample. The end is the acceptance of that sample, or the slot of
-the last padding sample when the sweep was padded. An event within two slots
-of the end of padding may go to either PRI. Flags 14 and 15 belong to the PRI
-whose sweep had the fault, flag 16 for an abandoned PRI to the PRI that
-replaced it, and flag 11 to the PRI at whose start the set was refused. Flag 18
-records a loss at the output FIFO and goes to the first status word that enters
-the FIFO after it.
+its last long sample. The end is the slot start of that sample (the cycle
+before ``s_axis_tready_o`` rises again), or that of the last padding sample
+when the sweep was padded, and an event in that cycle goes to the next PRI.
+An event within two slots of the end of padding may go to either PRI. Flags
+14 and 15 belong to the PRI whose sweep had the fault, flag 16 for an
+abandoned PRI to the PRI that replaced it, and flag 11 to the PRI at whose
+start the set was refused. Flag 18 records a loss at the output FIFO and goes
+to the first status word that enters the FIFO after it.
 
 7. Configuration timing
 =======================
@@ -367,8 +371,11 @@ Reply word and a later write            Each reply word is fetched when it is fo
                                         a pending reply may show either value. The order is free.
 Read-only register and a solve          A read of ``GAIN_I``, ``GAIN_Q`` or ``WEIGHT`` within 320 cycles
                                         after the sample that completes gate ``ov_end``, or of ``NOISE_S``
-                                        or ``NOISE_L`` within 92 cycles after a sweep's last noise gate,
-                                        returns the old or the new value. The order is free.
+                                        or ``NOISE_L`` from a sweep's last noise gate until 92 cycles after
+                                        the acceptance of the beat that ends its gates (its first signal
+                                        sample, the next sweep start, or the last gate itself when it
+                                        carries ``tlast``), returns the old or the new value. The order is
+                                        free.
 Coefficient access and long sweep       Refused inside the window of section 7, served outside it. The
                                         long compressor is not disturbed.
 Coefficient access and bank swap        Stream order decides. Writes and read headers accepted before the PRI
@@ -388,7 +395,9 @@ Status word and full FIFO               The status word is lost, and the next st
 Read header and pending reply           The header is dropped and READ_DROP is set.
 Reset and open packet                   The packet ends, and its remaining data beats are dropped with
                                         CFG_DROP. Registers written before the reset return to their reset
-                                        values, and coefficient words already written stay in the RAM.
+                                        values, and coefficient words already written stay in the RAM. A
+                                        data beat accepted in the cycle before the one in which ``rst_ni``
+                                        falls may be lost.
 Reset and PRI in progress               The PRI and every word not yet sent are lost, including a word held
                                         on the output port.
 ======================================  ===================================================================
@@ -397,11 +406,15 @@ Reset and PRI in progress               The PRI and every word not yet sent are 
 ========
 
 ``rst_ni`` is asserted asynchronously and released through a two-stage
-synchronizer inside the block, so the block leaves reset two rising edges of
-``clk_i`` after ``rst_ni`` rises. While ``rst_ni`` is low, and until that
-release, ``s_axis_tready_o`` and ``m_axis_tvalid_o`` are low. The first
-beat offered after the release is accepted in the first cycle in which
-``s_axis_tready_o`` is high.
+synchronizer inside the block, so the ports leave reset two rising edges of
+``clk_i`` after ``rst_ni`` rises, and ``s_axis_tready_o`` is high from the
+third. ``s_axis_tready_o`` and ``m_axis_tvalid_o`` fall with ``rst_ni`` and
+stay low until that release. The rest of the block is reset at the first
+rising edge of ``clk_i`` after ``rst_ni`` falls, not at once, and leaves reset
+one edge after the ports, so that every SRAM pin changes only at a rising edge
+of ``clk_i``. ``rst_ni`` must therefore be held low for at least one period of
+``clk_i`` with the clock running. The first beat offered after the release is
+accepted in the first cycle in which ``s_axis_tready_o`` is high.
 
 After a reset every register holds its reset value, the active bank is 0, the
 PRI sequence number starts at 0, STATUS_LOST is clear and the first merged PRI
@@ -441,7 +454,7 @@ Figure                                         Slow             Typical         
 Mean insertion delay to the flip-flops         2.001 ns         1.283 ns         0.871 ns
 Earliest and latest flip-flop                  1.894, 2.142 ns  1.205, 1.370 ns  0.821, 0.931 ns
 Skew over all flip-flops                       0.248 ns         0.165 ns         0.110 ns
-Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
 Port registers, offset from the mean           -0.041, +0.027   -0.030, +0.017   -0.021, +0.016
 Advance of the SRAM clock pins on the mean     0.422 to 0.534   0.264 to 0.332   0.180 to 0.221
 =============================================  ===============  ===============  ===============
@@ -455,20 +468,21 @@ mode.
 Skew between a chip register on a port path and the block's mean arrival is
 taken from the port budgets of section 10.3. A register that drives an input
 and is clocked s ns after the mean leaves 2.9 - s ns for the chip's path to
-the pin, and one clocked s ns before the mean needs a path of at least s ns,
-because hold was checked against an input delay of 0 ns. For an output the
-signs are reversed. A receiving register clocked s ns before the mean leaves
-3.6 - s ns from the pin, and one clocked s ns after the mean needs a path of
-at least s ns.
+the pin (3.6 - s ns for ``m_axis_tready_i``), and one clocked s ns before the
+mean needs a path of at least s ns, because hold was checked against an input
+delay of 0 ns. For an output the signs are reversed. A receiving register
+clocked s ns before the mean leaves 3.6 - s ns from the pin, and one clocked s
+ns after the mean needs a path of at least s ns.
 
 10.3 Port timing by mode
 ------------------------
 
-The ports are timed in both modes against the environment listed below. Every
-delay counts from the mean clock arrival at the block's registers, and the
-block meets these budgets at the slow, typical and fast corners with 5% OCV
-on cells and nets. The budgets are derived in the block specification,
-section 12.
+The ports are timed in both modes against the environment listed below, at
+the slow, typical and fast corners with 5% OCV on cells and nets. Every delay
+counts from the mean clock arrival at the block's registers. The budgets are
+derived in the block specification, section 12. The released layouts meet
+them with ``m_axis_tready_i`` timed at 2.9 ns, and whether a layout meets its
+budget of 3.6 ns is not yet known.
 
 =============================================  ========================  ========================
 Item                                           ``func``                  ``shift``
@@ -477,6 +491,7 @@ Clock ``clk`` on ``clk_i``                     7.142 ns (140 MHz)        40 ns (
 Setup and hold uncertainty                     0.21 ns and 0.05 ns       0.21 ns and 0.05 ns
 ``scan_en_i`` and ``test_mode_i``              held at 0 and 0           held at 1 and 1
 Input delay, max and min                       2.9 ns and 0.0 ns         2.9 ns and 0.0 ns
+Input delay of ``m_axis_tready_i``             3.6 ns and 0.0 ns         3.6 ns and 0.0 ns
 Output delay, max and min                      3.6 ns and 0.0 ns         3.6 ns and 0.0 ns
 Driving cell of every input, ``clk_i`` too     ``sg13g2_buf_4``          ``sg13g2_buf_4``
 Load on every output                           20 fF                     20 fF
@@ -485,8 +500,9 @@ Load on every output                           20 fF                     20 fF
 =============================================  ========================  ========================
 
 The clock uncertainty must cover the jitter of the clock generator. The input
-delays apply to ``s_axis_t*_i``, ``m_axis_tready_i``, ``scan_in_i``,
-``scan_en_i`` and ``test_mode_i``, and the output delays to
+delay of 2.9 ns applies to ``s_axis_t*_i``, ``scan_in_i``, ``scan_en_i`` and
+``test_mode_i``. ``m_axis_tready_i`` comes from the detector across the die,
+so its budget is that of the output stream. The output delays apply to
 ``s_axis_tready_o``, ``m_axis_t*_o`` and ``scan_out_o``. ``rst_ni`` has no
 port budget. Its assertion is bounded to one period, and its release is
 retimed inside the block in ``func`` mode and applied with the clock stopped
@@ -528,14 +544,15 @@ Functional             0                0              section 9       140 MHz
 Test reset             1                0 or 1         0               stopped
 Shift                  1                1              1               up to 25 MHz, 629 cycles a load
 Capture                1                0              1               not timed (section 10.11)
-Return to ``func``     1, then 0        0              0, then 1       running at the release
+Return to ``func``     1, then 0        0              0, then 1       running from the switch on
 =====================  ===============  =============  ==============  ================================
 
-With ``test_mode_i`` at 1 the reset synchronizer is bypassed, and ``rst_ni``
-resets every flip-flop directly. It is asserted and released with the clock
-stopped, and it stays high while the chains shift. Every clock gate is open
-while ``scan_en_i`` is high, so every flip-flop shifts on each rising edge. A
-load of 629 cycles fills every chain. Chain 2 holds 629 flip-flops, since
+With ``test_mode_i`` at 1 both outputs of the reset synchronizer are
+``rst_ni`` itself, and ``rst_ni`` resets every flip-flop directly. It is
+asserted and released with the clock stopped, and it stays high while the
+chains shift. Every clock gate is open while ``scan_en_i`` is high, so every
+flip-flop shifts on each rising edge. A load of 629 cycles fills every chain.
+Chain 2 holds 629 flip-flops, since
 release 1.1 adds the ``STATUS_LOST`` register to it, and the others take one
 leading pad bit, or two for chains 0 and 4. The shift was simulated through
 every chain on the netlist of the routed database of run 14
@@ -550,9 +567,13 @@ inside the block, and the chip has no test access to them.
 
 To return to ``func`` mode, ``rst_ni`` is asserted while ``test_mode_i`` is
 still 1, ``test_mode_i`` is then set to 0, and ``rst_ni`` is released with the
-clock running. Both inputs of the reset multiplexer are low at the switch, and
-the block leaves reset through the synchronizer as in section 9. This order
-follows from the design of the synchronizer and was not simulated.
+clock running. At the switch the ports' reset multiplexer has both inputs low.
+The multiplexer of the rest of the block selects a synchronizer flip-flop that
+holds whatever test mode left in it, and that flip-flop takes its reset value
+only at a rising edge of ``clk_i``. At least one rising edge must therefore
+come with ``rst_ni`` low after ``test_mode_i`` falls and before ``rst_ni``
+rises. The block then leaves reset through the synchronizer as in section 9.
+This order follows from the design of the synchronizer and was not simulated.
 
 10.5 Outline, pins and supplies
 -------------------------------
@@ -804,7 +825,7 @@ Figure                                         Slow             Typical         
 Mean insertion delay to the flip-flops         2.144 ns         1.375 ns         0.937 ns
 Earliest and latest flip-flop                  2.008, 2.363 ns  1.293, 1.506 ns  0.882, 1.019 ns
 Skew over all flip-flops                       0.355 ns         0.213 ns         0.137 ns
-Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
 Port registers, offset from the mean           -0.055, +0.033   -0.036, +0.024   -0.027, +0.014
 Advance of the SRAM clock pins on the mean     0.450 to 0.601   0.283 to 0.374   0.193 to 0.246
 =============================================  ===============  ===============  ===============
@@ -903,13 +924,14 @@ Figure                                         Slow             Typical         
 Mean insertion delay to the flip-flops         2.544 ns         1.625 ns         1.103 ns
 Earliest and latest flip-flop                  2.321, 2.689 ns  1.472, 1.705 ns  0.992, 1.156 ns
 Skew over all flip-flops                       0.368 ns         0.234 ns         0.164 ns
-Skew budget (block specification, section 10)  0.40 ns          0.25 ns          0.17 ns
+Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
 Port registers, offset from the mean           -0.082, +0.068   -0.055, +0.045   -0.038, +0.031
 Advance of the SRAM clock pins on the mean     0.557 to 0.770   0.345 to 0.479   0.230 to 0.326
 =============================================  ===============  ===============  ===============
 
 The insertion delay at the typical and fast corners is 0.64 and 0.43 of the
-slow figure, so the skew budgets of the block specification apply. Four
+slow figure, so the skew budgets of the block specification apply. The skews
+above are within the slow budget and exceed the typical and fast ones. Four
 capture flip-flops of the lane sum have one ``sg13g2_buf_2`` in front of
 their clock pins from the timing ECO of the block specification, section
 17.4; they lie inside the range above.

@@ -264,9 +264,10 @@ only when a slot starts, when a long bin is due in the next frame, or while
 the output stage has bins to read, and otherwise stays at 0 with its clock
 gated. A slot starts at phase 0. Every sample beat takes one slot, noise
 gates and padding included. A dropped beat also waits for phase 0 and takes a
-frame of 28 cycles, with no slot event in it. A sample
-accepted while the counter is stopped starts a slot in the next cycle, and one
-accepted while it runs waits for the next phase 0.
+frame of 28 cycles, with no slot event in it. A beat dropped during padding
+takes the padding slot rather than a frame of its own. A sample accepted while
+the counter is stopped starts a slot in the next cycle, and one accepted while
+it runs waits for the next phase 0.
 
 Each SRAM access and unit event has a fixed phase, listed in the table below.
 Phases above 27 fall in the next frame.
@@ -295,10 +296,12 @@ X + 11  Status word into the output FIFO, after the last bin            Output s
 
 The output stage picks the read phase X when it starts a PRI and keeps it
 until the status word. X is the phase at the start plus 2 when that lies in 9
-to 25, and 9 otherwise, so X avoids phases 4, 8 and 27. A PRI's status word is
-due once, at phase X + 11 of the frame of its last bin, and the output stage
-starts the next PRI only after that, so one status word is due at a time. All
-accesses are issued from flip-flops that are set one cycle earlier.
+to 25, and 9 otherwise, so X avoids phases 4, 8 and 27. Bin b is read at the
+first phase X that comes at least two cycles after the last RAM write that it
+needs. A PRI's status word is due once, at phase X + 11 of the frame of its
+last bin, and the output stage starts the next PRI only after that, so one
+status word is due at a time. All accesses are issued from flip-flops that are
+set one cycle earlier.
 
 The accesses of each memory in a frame are listed below.
 
@@ -360,8 +363,8 @@ registers. At every PRI start the input side checks the shadow set against the
 rules below and takes the whole set if it passes.
 
 * 64 <= ``n_bins`` <= 256.
-* For a merged PRI, 32 <= ``ov_start`` <= ``ov_end`` <= ``n_bins`` - 33
-  (223 at 256 bins).
+* When the shadow ``range_mode`` is 0, 32 <= ``ov_start`` <= ``ov_end`` <=
+  ``n_bins`` - 33 (223 at 256 bins).
 
 A set that fails is refused as a whole, the previous working set is kept
 (its ``range_mode`` included) and the PRI's status word shows CFG_REJECT. The
@@ -398,16 +401,20 @@ queued                               all bins of the next)                      
 ΣP = 0                               Previous G and w kept                                       SP_ZERO
 Weight denominator 0                 w = 0xFFFF                                                  none
 Sweep without noise gates            Previous noise power kept                                   NOISE_MISS
-Sweep ends (``tlast``) before its    Padded with zero samples, one a slot, while the next beat   LEN_ERR
-count                                waits in the input register
+Sweep ends (``tlast``) before its    Padded with zero samples, one a slot. A sweep start waits   LEN_ERR
+count                                in the input register until the padding ends, and a beat
+                                     without a sweep start is dropped in the next padding slot.
 Sweep count reached before           Further sample beats without a sweep start dropped, up to   LEN_ERR
-``tlast``                            and including ``tlast`` or up to the next sweep start
+``tlast``                            and including ``tlast`` or up to the next sweep start.
+                                     LEN_ERR is set when the last expected sample has no
+                                     ``tlast``, whether or not more beats follow, and the beats
+                                     dropped after it set no flag.
 Sweep start inside an open sweep     Open sweep padded first, then the new sweep starts          LEN_ERR
 Sample beat outside any sweep        Beat dropped                                                none
 (no sweep start)
 Short sweep while a merged PRI       Waiting PRI abandoned, and it sends nothing                 PRI_DROP
 waits for its long sweep                                                                         (new PRI)
-Long sweep with no PRI waiting       Whole sweep dropped                                         PRI_DROP
+Long sweep with no PRI waiting       Whole sweep dropped, and never padded                       PRI_DROP
                                                                                                  (next PRI)
 ===================================  ==========================================================  ============
 
@@ -415,9 +422,21 @@ Long sweep with no PRI waiting       Whole sweep dropped                        
 ========
 
 ``rst_ni`` is asserted asynchronously and released through a two-stage
-synchronizer, which ``test_mode_i`` bypasses. While it is asserted and until
-the synchronized release, ``s_axis_tready_o`` and ``m_axis_tvalid_o`` are low,
-so no port accepts or offers a transfer.
+synchronizer (``bru_reset_sync``) with two outputs. The first, ``rst_no``, is
+asserted with ``rst_ni`` and released at the second rising edge of ``clk_i``
+after ``rst_ni`` rises. It resets only the registers behind
+``s_axis_tready_o`` and ``m_axis_tvalid_o``, so both are low from the fall of
+``rst_ni`` until the release and no port accepts or offers a transfer in
+reset.
+
+The second, ``rst_edge_no``, follows ``rst_no`` one rising edge later, so it
+is asserted and released only at a rising edge of ``clk_i``. It resets every
+other register, opens every clock gate and disables every SRAM. The internal
+state is therefore cleared at the first rising edge after ``rst_ni`` falls,
+not at once, and every SRAM pin changes only at a rising edge of ``clk_i``, so
+that a coefficient write or a long sweep's read is never cut inside a macro's
+setup or hold window. In test mode (``test_mode_i`` = 1) both outputs are
+``rst_ni`` itself.
 
 A reset returns every control and configuration register, shadow and working,
 to its reset value, sets the active coefficient bank to 0, sets G, w and the
@@ -492,11 +511,11 @@ the idle run (``test=idle``) makes register accesses without sweeps.
 
 The clock enters at the middle of the left edge. Its tree has three parts: a
 root tree of ``sg13g2_buf_8`` from ``clk_i`` to the 160 clock gates, a
-subtree below each gate, and one branch of its own for the six flip-flops
-without a gate (the two reset synchronizer stages and the four SRAM read
-flags). Each clock gate is placed at the centroid of its flip-flops, so its
-subtree is short and the root tree ends at evenly spread points. A leaf
-buffer takes at most eight sinks.
+subtree below each gate, and one branch of its own for the seven flip-flops
+without a gate (the three flip-flops of the reset synchronizer and the four
+SRAM read flags). Each clock gate is placed at the centroid of its
+flip-flops, so its subtree is short and the root tree ends at evenly spread
+points. A leaf buffer takes at most eight sinks.
 
 The subtrees are one to four buffers deep. They are balanced below their
 gates: a branch that arrives early gets a buffer at its loads and delay
@@ -519,9 +538,9 @@ it.
 ========  ==========  ===================
 Corner    Budget      Share of the period
 ========  ==========  ===================
-Slow      0.40 ns     5.6%
-Typical   0.25 ns     3.5%
-Fast      0.17 ns     2.4%
+Slow      0.37 ns     5.2%
+Typical   0.23 ns     3.2%
+Fast      0.16 ns     2.2%
 ========  ==========  ===================
 
 The SRAM clock pins are tapped about 0.5 ns ahead of the flip-flops' mean
@@ -641,8 +660,9 @@ electromigration within the current limits of the technology LEF.
 
 Setup is met at the slow corner (1.08 V, 125 C) with 5% OCV and 210 ps of
 setup uncertainty, and hold at the slow and fast corners with 50 ps. The input
-delay is 2.9 ns and the output delay 3.6 ns. The budgets that shape the design
-are derived in the table below.
+delay is 2.9 ns and the output delay 3.6 ns. ``m_axis_tready_i`` comes from the
+detector across the die, so its input delay is 3.6 ns, as for the output
+stream. The budgets that shape the design are derived in the table below.
 
 ========================  ================================================  =================================
 Path                      Derivation                                        Consequence
@@ -651,6 +671,7 @@ SRAM read                 7.142 - 0.210 - 5.40 = 1.53 ns after the access   Capt
                           time (5.15 ns slow, 5.4 ns derated), less about   pins, no logic between
                           0.2 ns setup, leaves about 1.3 ns for the wire
 Input port                7.142 - 0.210 - 2.9 = 4.0 ns                      Registered at the left edge
+``m_axis_tready_i``       7.142 - 0.210 - 3.6 = 3.3 ns                      Not registered (see below)
 Output port               7.142 - 0.210 - 3.6 = 3.3 ns                      Registered at the bottom edge
 Booth MAC                 A 29-bit carry-propagate add takes most of a      Two stages: partial products and
                           clock on its own                                  compressor tree, then add and
@@ -659,6 +680,12 @@ Window read               28:1 multiplexer                                  Regi
 Lane sum to RAMs          Long wire past the inner corner                   Registered at both ends
 Divider                   One quotient bit a cycle                          Serial, inside the latency budget
 ========================  ================================================  =================================
+
+``m_axis_tready_i`` is not registered at its pin. In the output stage it
+drives ``port_free``, and through it the FIFO pop, the enables of the port and
+valid clock gates and ``reply_take_o`` into the parser's reply FIFO, so its
+3.3 ns must cover that logic and the setup of those registers and clock gates.
+Whether a layout meets this budget is not yet known.
 
 The SRAM models at the fast corner are characterized at -55 C, and they are
 used with the standard cells at -40 C. Placed timing at the slow corner, with
@@ -1094,8 +1121,8 @@ problems are fixed within this arrangement.
 The tree follows section 10: clock gates at the centroids of their
 flip-flops, each subtree balanced below its gate, SRAM taps about 0.5 ns
 ahead. The die is 1.6 mm wide between the four SRAM read strobes, and three
-additions keep the tree within the skew budget of section 10 on it, each set
-in ``flow/bru_l4/settings.tcl``:
+additions bring the tree within the slow-corner skew budget of section 10 on
+it, each set in ``flow/bru_l4/settings.tcl``:
 
 * The ungated branch is split into leaf nets that span at most 300 um, so
   that no leaf buffer drives strobes at both ends of the die
@@ -1108,8 +1135,9 @@ in ``flow/bru_l4/settings.tcl``:
   of them (``clock_trim``, 312 cells in run 25).
 
 The routed tree of run 25 has a skew over all flip-flops of 0.362, 0.232 and
-0.164 ns at the slow, typical and fast corners, within the budgets of 0.40,
-0.25 and 0.17 ns (``make check-clock LEVEL=bru_l4``).
+0.164 ns at the slow, typical and fast corners (``make check-clock
+LEVEL=bru_l4``). It is within the slow budget of section 10 and exceeds the
+typical and fast budgets.
 
 The flow times its stages on the kit's nominal extraction, and the
 sign-off times the slow corner at maximum RC (capacitance times 1.12). On
