@@ -14,7 +14,9 @@ SHELL       := /bin/bash
 # LEVEL picks the design: bru, the three-lane derivative bru_l3 or the
 # four-lane derivative bru_l4. Each level has its own build folder, settings
 # and thread count, and the thread counts are pinned because the placer and
-# router repeat exactly only at a fixed count.
+# router repeat exactly only at a fixed count. OpenROAD takes its count from
+# the level's settings (set_thread_count in flow/load.tcl), which must match
+# THREADS here.
 LEVEL  ?= bru
 LEVELS := bru bru_l3 bru_l4
 
@@ -374,8 +376,10 @@ SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(THREADS)
 cases-current:
 	python3 tests/gen_cases.py --check
 
+# The ECO scripts of releases 1.1 and 1.3 are kept with their tests, which
+# run with them at commit c8f7658, outside this build
 unit-tests:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests --ignore=tests/test_eco_patch.py --ignore=tests/test_eco_splice.py
 
 bench: cases-current
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_bench/$(LEVEL)

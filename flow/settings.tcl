@@ -9,12 +9,11 @@
 # LEVEL names the design: bru, or a derivative whose own settings follow at
 # the end of this file
 set design              [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bru"}]
-set threads             8
+set threads             4
 set build_dir           [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set func_sdc            constraints/bru_func.sdc
-# The released layout with the metal-only patch of release 1.3 is the one
-# that the views and checks read
-set layout_dir          $build_dir/patch
+# The views and checks read the last stage, with the spare cells
+set layout_dir          $build_dir/spares
 # The flow times the shift paths with the functional ones, so that one
 # session repairs both.
 set ::flow_scan_enable_free 1

@@ -8,8 +8,9 @@
 #  Run
 # ------------------------------------------------------------------------------
 
-# Seven threads, so that bru at eight and bru_l3 fit the 15 cores together
-set threads             7
+# Five threads, so that bru at four, bru_l3 and bru_l4 at six fit the 15
+# cores together
+set threads             5
 
 # ------------------------------------------------------------------------------
 #  Floorplan: outline

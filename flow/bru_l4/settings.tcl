@@ -8,7 +8,8 @@
 #  Run
 # ------------------------------------------------------------------------------
 
-set threads             7
+# Six threads, beside bru at four and bru_l3 at five on the 15 cores
+set threads             6
 # The routed layout gets its spare clusters in a stage of its own, which the
 # views and checks read
 set layout_dir          $build_dir/spares
