@@ -294,6 +294,7 @@ class Case:
                   for _ in range(extra)]
 
         mark_index = None
+        claimed = not long or self.waiting_pri is not None
         if long and self.waiting_pri is not None:
             mark_index = self.waiting_pri.ov_end + SLOT * self.lanes - 1
             if len(noise) + mark_index >= len(beats):
@@ -324,7 +325,7 @@ class Case:
         settings = self.working
         expected = bm.expected_samples("long" if long else "short", settings.n_bins, settings.short_len, self.lanes)
         padded = expected - (signal_index + 1)
-        if tlast and padded > 0:
+        if tlast and padded > 0 and claimed:
             self.slot_floor = self.sample_free + SLOT * padded
         if not long and settings.range_mode == 1:
             self._short_output(self.last_accept if first_signal is None else first_signal)
