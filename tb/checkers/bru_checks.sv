@@ -26,9 +26,11 @@ bind `DUT bru_check_summary u_check_summary (
   .clk_i (clk_i)
 );
 
+// The parser, sequencer and RAM enables are reset by rst_edge_n, one edge
+// after rst_n, which resets only the registers behind tready and tvalid
 bind `DUT bru_sweep_check u_sweep_check (
   .clk_i         (clk_i),
-  .rst_ni        (rst_n),
+  .rst_ni        (rst_edge_n),
   .long_start_i  (long_start),
   .input_end_i   (input_end),
   .long_open_i   (long_open),
@@ -38,7 +40,7 @@ bind `DUT bru_sweep_check u_sweep_check (
 
 bind `DUT bru_schedule_check u_schedule_check (
   .clk_i          (clk_i),
-  .rst_ni         (rst_n),
+  .rst_ni         (rst_edge_n),
   .phase_i        (phase),
   .short_enable_i (u_short_ram.macro_enable),
   .short_write_i  (u_short_ram.we_i),

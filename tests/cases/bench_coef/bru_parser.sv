@@ -2,13 +2,16 @@
 // bru_parser.sv  Parser of release 1.2, before the coefficient port fix
 // -----------------------------------------------------------------------------
 
-// Bad input of tests/test_bench_coef.py, copied unchanged below from rtl/bru_parser.sv of commit 006cf75.
+// Bad input of tests/test_bench_coef.py, copied from rtl/bru_parser.sv of commit
+// 006cf75. Only the reset of ready_q is moved to port_rst_ni, the port reset
+// of the current top, so that the copy fits it.
 
 module bru_parser #(
   parameter int LANES = 3
 ) (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        port_rst_ni,
   input  logic        scan_en_i,
 
   input  logic [31:0] s_axis_tdata_i,
@@ -127,10 +130,16 @@ module bru_parser #(
   always_ff @(posedge input_ctrl_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       beat_valid <= 1'b0;
-      ready_q    <= 1'b0;
     end else begin
       beat_valid <= accept | (beat_valid & ~beat_consume);
-      ready_q    <= ~sample_held_next;
+    end
+  end
+
+  always_ff @(posedge input_ctrl_clk or negedge port_rst_ni) begin
+    if (!port_rst_ni) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~sample_held_next;
     end
   end
 

@@ -22,6 +22,7 @@ module outputs_reset (
 );
 
   logic rst_n;
+  logic rst_edge_n;
   logic output_clk;
   logic [31:0] held_data;
 
@@ -29,7 +30,8 @@ module outputs_reset (
     .clk_i       (clk_i),
     .rst_ni      (rst_ni),
     .test_mode_i (test_mode_i),
-    .rst_no      (rst_n)
+    .rst_no      (rst_n),
+    .rst_edge_no (rst_edge_n)
   );
 
   bru_clock_gate u_output_gate (
@@ -42,10 +44,16 @@ module outputs_reset (
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid_o <= 1'b0;
+    end else begin
+      m_axis_tvalid_o <= s_axis_tvalid_i;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_edge_n) begin
+    if (!rst_edge_n) begin
       m_axis_tlast_o <= 1'b0;
       m_axis_tuser_o <= 2'd0;
     end else begin
-      m_axis_tvalid_o <= s_axis_tvalid_i;
       m_axis_tlast_o <= s_axis_tlast_i;
       m_axis_tuser_o <= s_axis_tuser_i[1:0];
     end

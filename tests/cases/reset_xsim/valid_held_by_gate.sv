@@ -22,6 +22,7 @@ module valid_held_by_gate (
 );
 
   logic rst_n;
+  logic rst_edge_n;
   logic output_clk;
   logic [31:0] held_data;
 
@@ -29,7 +30,8 @@ module valid_held_by_gate (
     .clk_i       (clk_i),
     .rst_ni      (rst_ni),
     .test_mode_i (test_mode_i),
-    .rst_no      (rst_n)
+    .rst_no      (rst_n),
+    .rst_edge_no (rst_edge_n)
   );
 
   logic valid_clk;
@@ -41,8 +43,8 @@ module valid_held_by_gate (
     .gclk_o    (output_clk)
   );
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_edge_n) begin
+    if (!rst_edge_n) begin
       m_axis_tlast_o <= 1'b0;
       m_axis_tuser_o <= 2'd0;
     end else begin

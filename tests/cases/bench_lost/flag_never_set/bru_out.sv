@@ -11,6 +11,7 @@ module bru_out
 (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        port_rst_ni,
   input  logic        scan_en_i,
 
   input  logic [4:0]  phase_i,
@@ -340,8 +341,9 @@ module bru_out
     .gclk_o    (valid_clk)
   );
 
-  always_ff @(posedge valid_clk or negedge rst_ni) begin
-    if (!rst_ni) begin
+  // tvalid falls with the reset pin, so that no word goes out in reset
+  always_ff @(posedge valid_clk or negedge port_rst_ni) begin
+    if (!port_rst_ni) begin
       m_axis_tvalid_o <= 1'b0;
     end else begin
       m_axis_tvalid_o <= port_load;

@@ -10,6 +10,7 @@ module bru_parser #(
 ) (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        port_rst_ni,
   input  logic        scan_en_i,
 
   input  logic [31:0] s_axis_tdata_i,
@@ -128,10 +129,17 @@ module bru_parser #(
   always_ff @(posedge input_ctrl_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       beat_valid <= 1'b0;
-      ready_q    <= 1'b0;
     end else begin
       beat_valid <= accept | (beat_valid & ~beat_consume);
-      ready_q    <= ~sample_held_next;
+    end
+  end
+
+  // tready falls with the reset pin, so that no beat is taken in reset
+  always_ff @(posedge input_ctrl_clk or negedge port_rst_ni) begin
+    if (!port_rst_ni) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~sample_held_next;
     end
   end
 
@@ -195,8 +203,18 @@ module bru_parser #(
 
   // Slot, drop and sweep-start decisions for a sample beat at the head. Every
   // sample beat, dropped or not, waits for a slot, so samples are taken at
-  // most once a slot. A configuration beat is consumed in the cycle it is
-  // processed.
+  // most once a slot. A sweep start is decided in the cycle in which it
+  // reaches the head in every state that does not pad: idle, after a sweep
+  // that reached its count without tlast, and in a dropped sweep, which the
+  // start closes in the same cycle. A configuration beat is consumed in the
+  // cycle it is processed.
+  logic start_free;
+  logic cut_close;
+
+  assign start_free = (sweep_state == SWEEP_IDLE) | (sweep_state == SWEEP_SKIP) |
+                      ((sweep_state == SWEEP_OPEN) & ~sweep_claimed);
+  assign cut_close  = (sweep_state == SWEEP_OPEN) & ~sweep_claimed & sample_beat & beat_start;
+
   always_comb begin
     sample_consume    = 1'b0;
     new_sweep         = 1'b0;
@@ -209,55 +227,46 @@ module bru_parser #(
     pri_abandon_o     = 1'b0;
     long_start_o      = 1'b0;
     event_long_drop_o = 1'b0;
-    case (sweep_state)
-      SWEEP_IDLE: begin
-        if (sample_beat) begin
-          if (!beat_start) begin
-            sample_consume = slot_open_i;
-          end else if (!beat_long) begin
-            if (slot_open_i && !pri_wait) begin
-              sample_consume = 1'b1;
-              new_sweep      = 1'b1;
-              new_claimed    = 1'b1;
-              take_sample    = 1'b1;
-              pri_start_o    = 1'b1;
-              pri_abandon_o  = await_long;
-            end
-          end else if (await_long) begin
-            if (slot_open_i) begin
-              sample_consume = 1'b1;
-              new_sweep      = 1'b1;
-              new_long       = 1'b1;
-              new_claimed    = 1'b1;
-              take_sample    = 1'b1;
-              long_start_o   = 1'b1;
-            end
-          end else if (slot_open_i) begin
-            sample_consume    = 1'b1;
-            new_sweep         = 1'b1;
-            new_long          = 1'b1;
-            count_only        = 1'b1;
-            event_long_drop_o = 1'b1;
+    if (sample_beat && beat_start) begin
+      if (start_free) begin
+        if (!beat_long) begin
+          if (slot_open_i && !pri_wait) begin
+            sample_consume = 1'b1;
+            new_sweep      = 1'b1;
+            new_claimed    = 1'b1;
+            take_sample    = 1'b1;
+            pri_start_o    = 1'b1;
+            pri_abandon_o  = await_long;
           end
-        end
-      end
-      SWEEP_OPEN: begin
-        if (sample_beat && !beat_start) begin
+        end else if (await_long) begin
           if (slot_open_i) begin
             sample_consume = 1'b1;
-            count_only     = ~sweep_claimed;
-            take_sample    = sweep_claimed;
+            new_sweep      = 1'b1;
+            new_long       = 1'b1;
+            new_claimed    = 1'b1;
+            take_sample    = 1'b1;
+            long_start_o   = 1'b1;
           end
+        end else if (slot_open_i) begin
+          sample_consume    = 1'b1;
+          new_sweep         = 1'b1;
+          new_long          = 1'b1;
+          count_only        = 1'b1;
+          event_long_drop_o = 1'b1;
         end
       end
-      SWEEP_PAD: begin
-        take_pad       = slot_open_i;
-        sample_consume = sample_beat & ~beat_start & slot_open_i;
+    end else if (sample_beat && slot_open_i) begin
+      // A beat without a sweep start: dropped outside a sweep, taken or
+      // counted in an open one, dropped in a padding slot
+      sample_consume = 1'b1;
+      if (sweep_state == SWEEP_OPEN) begin
+        count_only  = ~sweep_claimed;
+        take_sample = sweep_claimed;
       end
-      default: begin
-        sample_consume = sample_beat & ~beat_start & slot_open_i;
-      end
-    endcase
+    end
+    if (sweep_state == SWEEP_PAD) begin
+      take_pad = slot_open_i;
+    end
   end
 
   assign beat_consume = config_beat | sample_consume;
@@ -304,9 +313,11 @@ module bru_parser #(
   assign is_signal          = ~noise_gate;
   assign count_done         = is_signal & (current_count == expected_last);
 
-  // The sweep closes on its last counted sample, or when an unclaimed sweep is cut
-  assign close_sweep = (processing & (count_done | (beat_last & ~take_pad & ~current_claimed)))
-                     | ((sweep_state == SWEEP_OPEN) & sample_beat & beat_start & ~sweep_claimed);
+  // The processed sweep closes on its last counted sample, or on the tlast of
+  // a dropped sweep. A dropped sweep that a sweep start cuts closes with
+  // cut_close, in the same cycle as the new sweep's first sample if that is
+  // taken at once.
+  assign close_sweep = processing & (count_done | (beat_last & ~take_pad & ~current_claimed));
 
   assign noise_miss_o = (take_sample | take_pad) & is_signal & ~current_noise_seen;
   assign input_end_o  = close_sweep & current_claimed & (current_long | range_mode_i);
@@ -376,8 +387,13 @@ module bru_parser #(
   logic       coef_window_en;
   logic       coef_window_clk;
 
+  logic       long_cut;
+  logic       long_open;
+
   assign long_seen      = sample_beat & beat_start & beat_long;
-  assign long_close     = close_sweep & current_long;
+  assign long_cut       = cut_close & sweep_long;
+  assign long_close     = (close_sweep & current_long) | long_cut;
+  assign long_open      = new_sweep & new_long & ~close_sweep;
   // The lanes read tap 0 in the cycle that accepts the long beat, so fetches
   // are refused from that cycle on, a cycle ahead of coef_open
   assign coef_busy      = long_seen | coef_open | (coef_hold != 7'd0);
@@ -395,9 +411,9 @@ module bru_parser #(
       coef_open <= 1'b0;
       coef_hold <= 7'd0;
     end else begin
-      coef_open <= (long_seen | coef_open) & ~long_close;
+      coef_open <= long_open | ((long_seen | coef_open) & ~long_close);
       if (long_close) begin
-        coef_hold <= current_claimed ? COEF_HOLD_SWEEP : COEF_HOLD_DROP;
+        coef_hold <= (close_sweep & current_claimed) ? COEF_HOLD_SWEEP : COEF_HOLD_DROP;
       end else if (coef_hold != 7'd0) begin
         coef_hold <= coef_hold - 7'd1;
       end
