@@ -419,6 +419,25 @@ synchronizer, which ``test_mode_i`` bypasses. While it is asserted and until
 the synchronized release, ``s_axis_tready_o`` and ``m_axis_tvalid_o`` are low,
 so no port accepts or offers a transfer.
 
+The synchronizer has two outputs, listed below. In test mode both follow
+``rst_ni`` directly.
+
+=================  ========================================  ==============================================
+Output             Asserted and released                     Resets
+=================  ========================================  ==============================================
+``rst_no``         Asserted with ``rst_ni``, released two    ``s_axis_tready_o`` and ``m_axis_tvalid_o``
+                   rising edges after it
+``rst_edge_no``    At the rising edge after ``rst_no``, in   Every other register. It also opens the clock
+                   both directions                           gates and holds the SRAM enables low
+=================  ========================================  ==============================================
+
+A reset asserted between clock edges therefore changes no SRAM pin before the
+next rising edge. A coefficient write or a long sweep's read in progress ends
+at that edge as it would without the reset, and every input pin of an SRAM
+changes only at a rising edge of ``clk_i``. The testbench places resets 300 ps
+before and 0.8 ns after a rising edge, in coefficient writes and in a long
+sweep (section 15).
+
 A reset returns every control and configuration register, shadow and working,
 to its reset value, sets the active coefficient bank to 0, sets G, w and the
 noise powers to their reset values, restarts the PRI sequence number at 0,
@@ -815,6 +834,34 @@ short sweeps cut by the next sweep start and the sweep of noise gates alone
 move from the protocol run to the reset run, and the workload run waits 2,900
 cycles instead of 3,200 before its closing gain read.
 
+Two bench commands judge time at the ports. A hold command gives the number
+of cycles for which ``s_axis_tready_o`` stays low after the next beat is
+accepted, which fixes the cycle of that beat's slot start (section 4.2). A
+placement command makes the next reset fall at a set time from the edge that
+accepts a beat, between two clock edges.
+
+The reset run of ``bru`` and ``bru_l3`` ends with sweep starts and with
+resets between edges. Two short-only PRIs of 64 bins with ``short_len`` = 1
+end at their count without ``tlast``, and the second starts one cycle ahead
+of phase 0 while the first is still sent. A long sweep that no PRI waits for
+is left open after 20 beats, and a short sweep start cuts it once the slot
+counter has stopped. That start opens a merged PRI of 80 bins with
+``short_len`` = 2, whose short sweep of one noise gate and 81 signal samples
+also ends at its count, and its long sweep starts 35 cycles after the last
+short slot. Each of these starts must take its slot in the cycle after its
+acceptance, so ``s_axis_tready_o`` is low for one cycle exactly. A reset
+0.8 ns after a rising edge then cuts the long sweep while the lanes read the
+coefficient RAM. Two packets into the inactive bank are each cut by a reset
+in the cycle that writes their last beat sent, 300 ps before the edge that
+ends it and 0.8 ns after the edge that starts it. A read of every tap of
+that bank must return each tap written before the resets. The protocol run
+adds a long sweep that no PRI waits for, left open after 20 beats while the
+output stage still sends a merged PRI, and a short-only PRI whose first beat
+is accepted one cycle ahead of the phase 0 that ends the last dropped beat's
+frame, so its slot starts at that phase 0. At ``bru_l4`` the cases of the
+reset run go to the protocol run, and the case of the protocol run goes to
+the statistics run with PRIs of 96 bins.
+
 The refused write to an address without a tap goes to lane 3, tap 28 (0x17C)
 at four lanes, because lane 4, tap 27 is a register address there. Both
 banks are read back whole. Bank 1 is read in the coefficients run after its
@@ -835,8 +882,10 @@ Run               Content                                          Cycles at    
                   power window
 ``short_only``    Eight short-only PRIs at 128 bins                30,780          30,809          30,838
 ``idle``          Register accesses without sweeps                 24,817          24,846          24,875
-``reset``         Resets in mid-sweep, in mid-packet and in test   34,782          37,163          46,079
-                  mode, with an access after each release
+``reset``         Resets in mid-sweep, in mid-packet and in test   41,955          44,400          46,079
+                  mode, with an access after each release,
+                  sweep starts after sweeps ended at their count,
+                  resets between clock edges
 ``coefficients``  Coefficient accesses in and after a long sweep,  37,495          39,904          43,806
                   a read header one cycle ahead of a long sweep
                   with no noise gates, bank change, gain on its
@@ -844,15 +893,16 @@ Run               Content                                          Cycles at    
 ``settings``      Settings and bank changed while a PRI is sent    34,336          38,864          41,245
 ``window``        Window at the edge of its rule, widened window,  40,424          42,805          45,186
                   256 bins with a 40-slot stall
-``statistics``    Reset, short-only and merged PRIs at             42,244          45,745          40,342
+``statistics``    Reset, short-only and merged PRIs at             42,244          45,745          43,016
                   ``smooth_k`` = 4, wider window, strong clutter
 ``solver``        Point targets, gain beyond the Q2.14 range,      34,656          39,389          44,122
                   zero and noise-level short bins, saturation
 ``boundary``      Stall across a PRI boundary, boxcar lengths,     39,697          40,539          44,599
                   256 bins then 64, a coefficient read across a
                   bank-swapping PRI start
-``protocol``      Packet framing faults, sweeps cut short or run   39,298          41,679          38,202
-                  over, no noise gates
+``protocol``      Packet framing faults, sweeps cut short or run   42,279          44,660          45,536
+                  over, no noise gates, a start that cuts a
+                  dropped sweep
 ``lost``          Status words lost in detector stalls             27,362          27,391          41,548
 ================  ===============================================  ==============  ==============  ==============
 

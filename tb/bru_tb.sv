@@ -31,6 +31,8 @@ module bru_tb;
   localparam logic [7:0] COMMAND_OPEN    = 8'h04;
   localparam logic [7:0] COMMAND_CLOSE   = 8'h05;
   localparam logic [7:0] COMMAND_TEST    = 8'h06;
+  localparam logic [7:0] COMMAND_HOLD    = 8'h07;
+  localparam logic [7:0] COMMAND_PLACE   = 8'h08;
 
   localparam logic [3:0] KIND_BIN    = 4'h0;
   localparam logic [3:0] KIND_STATUS = 4'h1;
@@ -281,8 +283,52 @@ module bru_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Input hold after a checked beat
+  // ---------------------------------------------------------------------------
+
+  // A hold command names the number of cycles that s_axis_tready_o stays low
+  // after the next beat is accepted, which fixes the cycle of its slot start.
+  // The count starts at the first falling edge after the accepting edge.
+  int hold_armed = -1;
+  int hold_target = -1;
+  int hold_line = 0;
+  int hold_from = 0;
+  int hold_low = 0;
+
+  always @(negedge clk_i) begin
+    if (hold_target >= 0 && cycle > hold_from) begin
+      if (!s_axis_tready_o) begin
+        hold_low++;
+      end else begin
+        if (hold_low != hold_target) begin
+          report_failure($sformatf("stimulus line %0d: tready low for %0d cycles after the beat was accepted in cycle %0d, %0d expected",
+                                   hold_line, hold_low, hold_from, hold_target));
+        end
+        hold_target = -1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
+
+  // Reset placed against the edge that accepts a beat. A reset command
+  // follows the beat and holds the reset from the placed time on.
+  int place_edges = 0;
+  int place_offset_ps = 0;
+  bit place_armed = 1'b0;
+  bit place_pending = 1'b0;
+
+  task automatic place_reset();
+    fork
+      begin
+        @(posedge clk_i);
+        #(place_edges * period_ns + place_offset_ps / 1000.0);
+        rst_ni = 1'b0;
+      end
+    join_none
+  endtask
 
   // Inputs change a quarter period after the rising edge and tready is sampled
   // at the falling edge, so bench and design never race on an edge.
@@ -365,6 +411,10 @@ module bru_tb;
             end
           end
           COMMAND_RESET: begin
+            if (place_pending) begin
+              wait (!rst_ni);
+              place_pending = 1'b0;
+            end
             rst_ni = 1'b0;
             segment++;
             advance(argument);
@@ -382,6 +432,14 @@ module bru_tb;
           COMMAND_TEST: begin
             test_mode_i = data[8];
           end
+          COMMAND_HOLD: begin
+            hold_armed = argument;
+          end
+          COMMAND_PLACE: begin
+            place_edges = int'(data[31:24]);
+            place_offset_ps = int'(signed'(data[23:8]));
+            place_armed = 1'b1;
+          end
           default: begin
             report_failure($sformatf("stimulus line %0d: unknown command %02x", line, data[7:0]));
           end
@@ -398,6 +456,18 @@ module bru_tb;
       do begin
         @(negedge clk_i);
         accepted = rst_ni && s_axis_tready_o;
+        if (accepted && hold_armed >= 0) begin
+          hold_target = hold_armed;
+          hold_line = line;
+          hold_from = cycle;
+          hold_low = 0;
+          hold_armed = -1;
+        end
+        if (accepted && place_armed) begin
+          place_armed = 1'b0;
+          place_pending = 1'b1;
+          place_reset();
+        end
         advance(1);
         waited++;
         if (waited > ACCEPT_TIMEOUT) begin
@@ -841,6 +911,12 @@ module bru_tb;
       if (expect_memory[index][39:36] == KIND_RESET) begin
         resets++;
       end
+    end
+    if (hold_target >= 0) begin
+      report_failure($sformatf("stimulus line %0d: tready still low %0d cycles after the beat was accepted", hold_line, hold_low));
+    end
+    if (hold_armed >= 0 || place_armed || place_pending) begin
+      report_failure("a hold or reset placement was left without its beat or reset");
     end
     if (resets != segment) begin
       report_failure($sformatf("%0d reset markers expected, %0d resets applied", resets, segment));

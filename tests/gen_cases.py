@@ -26,6 +26,11 @@ PRI, from whose acceptance the bench counts the calibration latency.
     code 0x04  open the power window (FIGURE window_start_ns)
     code 0x05  close the power window (FIGURE window_end_ns)
     code 0x06  drive test_mode_i with argument bit 0
+    code 0x07  s_axis_tready_o stays low for exactly argument cycles after the
+               next beat is accepted, then rises
+    code 0x08  the reset command after the next beat asserts rst_ni
+               argument[15:0] ps (signed) after the rising edge that comes
+               argument[23:16] periods after the edge accepting that beat
 
 expect.hex holds one line per expected output word, "%01x%01x%08x":
 
@@ -84,6 +89,8 @@ WAIT = 0x03
 WINDOW_OPEN = 0x04
 WINDOW_CLOSE = 0x05
 TEST_MODE = 0x06
+HOLD = 0x07
+PLACE = 0x08
 
 MARK = 0x20
 TLAST = 0x10
@@ -199,6 +206,16 @@ class Case:
     def test_mode(self, value: bool):
         self.command(TEST_MODE, int(value))
 
+    def hold(self, cycles: int = 1):
+        """The next beat keeps s_axis_tready_o low for exactly this many cycles."""
+        self.command(HOLD, cycles)
+
+    def place_reset(self, edges: int, offset_ps: int):
+        """The next reset falls offset_ps after the given edge past the next beat's acceptance."""
+        if not 0 <= edges < 256 or not -32768 <= offset_ps < 32768:
+            raise ValueError(f"{self.name}: reset placement {edges}, {offset_ps} ps out of range")
+        self.command(PLACE, (edges << 16) | (offset_ps & 0xFFFF))
+
     def reset(self, cycles: int = 20):
         cycle = self.offer
         self.command(RESET, cycles)
@@ -298,7 +315,11 @@ class Case:
         if long and self.waiting_pri is not None:
             mark_index = self.waiting_pri.ov_end + SLOT * self.lanes - 1
             if len(noise) + mark_index >= len(beats):
-                raise SystemExit(f"{self.name}: long sweep ends before gate ov_end")
+                if tlast:
+                    raise SystemExit(f"{self.name}: long sweep ends before gate ov_end")
+
+                # An open sweep that ends before the gate is cut by a reset
+                mark_index = None
         signal_index = -1
         first_signal = None
         for index, (sample, tuser) in enumerate(beats):
@@ -645,6 +666,96 @@ def cut_short_sweeps(case: Case):
     case.sweep(False, [], noise_gates(rng, 4, 20.0))
 
 
+def count_ended_starts(case: Case, bank: int):
+    """Two short-only PRIs whose sweeps end at their count without tlast, the
+    second started one cycle ahead of the next slot while the first is still
+    sent, then a long sweep that no PRI waits for, left open after 20 beats."""
+    rng = case.rng
+    case.write(bm.REG["CTRL"], [0x1 | (bank << 1)])
+    case.registers(n_bins=64, short_cfg=0x00)
+    scene = typical_scene(rng, 64)
+    case.sweep(False, scene.short_sweep(1, 20.0), noise_gates(rng, 1, 20.0), tlast=False)
+
+    # A sample offered back to back is accepted in the cycle after the slot
+    # of the one before and waits 27 cycles for its own, so a gap of 53
+    # offers the start one cycle ahead of the phase 0 after the last slot
+    case.hold()
+    scene = typical_scene(rng, 64)
+    case.sweep(False, scene.short_sweep(1, 20.0), noise_gates(rng, 1, 20.0), gap=53, tlast=False)
+    case.sweep(True, [sample_pair(gaussian(rng, 200.0)) for _ in range(20)], tlast=False)
+
+
+def long_start_after_count(case: Case, pulse, bank: int, cut_at: int):
+    """A merged PRI at 80 bins whose short sweep starts on a stopped slot
+    counter, cutting the open dropped sweep, and ends at its count without
+    tlast. Its long sweep starts once the counter has stopped again, and a
+    reset 0.8 ns after the edge that accepts signal sample cut_at cuts it while
+    the lanes read the coefficient RAM."""
+    rng = case.rng
+    case.write(bm.REG["CTRL"], [bank << 1])
+    case.write(bm.REG["N_BINS"], [80, 32, 47, 0x01])
+    case.hold()
+    scene = typical_scene(rng, 80)
+    case.sweep(False, scene.short_sweep(2, 20.0), noise_gates(rng, 1, 20.0), gap=60, tlast=False)
+
+    # The last short sample's slot starts 27 cycles after its acceptance, so a
+    # gap of 61 offers the long start 35 cycles after that
+    case.hold()
+    samples = scene.long_sweep(pulse, 20.0)
+    case.sweep(True, samples[:cut_at + 1], noise_gates(rng, 4, 20.0), gap=61, tlast=False,
+               during={cut_at - 1: lambda: case.place_reset(0, 800)})
+    case.reset()
+
+
+def start_cutting_dropped(case: Case):
+    """A long sweep that no PRI waits for, left open after 20 beats while the
+    output stage still sends a merged PRI, then a short-only PRI started one
+    cycle ahead of the phase 0 that ends the last dropped beat's frame."""
+    rng = case.rng
+    case.sweep(True, [sample_pair(gaussian(rng, 200.0)) for _ in range(20)], tlast=False)
+    case.write(bm.REG["CTRL"], [0x3])
+
+    # The packet is accepted in the two cycles after the last dropped beat's
+    # slot starts, so a gap of 24 offers the start at phase 27
+    case.hold()
+    short_pri(case, typical_scene(rng, case.model.shadow.n_bins), gap=24)
+
+
+def read_every_tap(case: Case, gap: int = 100):
+    """Reads the inactive bank from tap 0 of lane 0 to tap 27 of the last lane
+    in one packet, and waits until the whole reply has been sent."""
+    count = 32 * (case.lanes - 1) + SLOT
+    case.read(bm.coefficient_address(0, 0), count, gap=gap)
+    case.wait(2 * count + 100)
+
+
+def coefficient_resets(case: Case):
+    """Packets into the inactive bank, each cut by a reset in the cycle that
+    writes its last beat sent: 300 ps before the edge that ends that cycle,
+    and 0.8 ns after the edge that starts it. Every tap is then read back."""
+    rng = case.rng
+    for lane, count, edges, offset in ((0, 13, 1, -300), (case.lanes - 1, 21, 0, 800)):
+        values = rng.sample(range(-511, 512), 2 * count)
+        words = [bm.coefficient_word(values[2 * k], values[2 * k + 1]) for k in range(count)]
+        case.beat(bm.config_header(False, bm.coefficient_address(lane, 0), SLOT),
+                  bm.TUSER_CONFIG | bm.TUSER_START)
+        for word in words[:-1]:
+            case.beat(word, bm.TUSER_CONFIG)
+        case.place_reset(edges, offset)
+        case.beat(words[-1], bm.TUSER_CONFIG)
+        case.reset()
+    read_every_tap(case)
+
+
+def starts_and_edge_resets(case: Case, pulse):
+    """The sweep starts of count_ended_starts and long_start_after_count,
+    whose long sweep is cut by a reset, then the coefficient packets cut by
+    resets. Bank 1 holds the taps of the long sweep."""
+    count_ended_starts(case, 1)
+    long_start_after_count(case, pulse, 1, cut_at=4)
+    coefficient_resets(case)
+
+
 # =============================================================================
 # Runs
 # =============================================================================
@@ -760,6 +871,11 @@ def run_reset(case: Case):
         case.write(bm.REG["CTRL"], [0x3], gap=200)
         case.registers(n_bins=64)
         cut_short_sweeps(case)
+
+    # Sweep starts and resets between clock edges. At four lanes they go to
+    # the protocol run, which has room for them.
+    if case.lanes < 4:
+        starts_and_edge_resets(case, pulse)
 
 
 def run_coefficients(case: Case):
@@ -911,6 +1027,10 @@ def run_statistics(case: Case):
     # PRI above. At four lanes the PRI moves to the lost run.
     if case.lanes < 4:
         strong_clutter_pri(case, pulse, 40 if case.lanes < 3 else 24)
+        return
+
+    # From the protocol run, with short-only PRIs of 96 bins
+    start_cutting_dropped(case)
 
 
 def run_solver(case: Case):
@@ -1095,12 +1215,22 @@ def run_protocol(case: Case):
     scene = typical_scene(rng, 80)
     case.sweep(False, scene.short_sweep(4, 20.0), noise_gates(rng, 4, 20.0), gap=200)
     merged_pri(case, typical_scene(rng, 80), pulse)
+
+    # Start that cuts a dropped sweep while the slot counter runs. At four
+    # lanes it moves to the statistics run.
+    if case.lanes < 4:
+        start_cutting_dropped(case)
     case.sweep(True, [sample_pair(gaussian(rng, 200.0)) for _ in range(8)], noise_gates(rng, 2, 20.0), gap=300)
     case.write(bm.REG["CTRL"], [0x3], gap=200)
     short_pri(case, typical_scene(rng, 80), gap=200)
 
     # The write among the dropped beats of a running-over sweep was taken
     case.read(bm.coefficient_address(0, 7), 1, gap=300)
+
+    # Sweep starts and resets between clock edges, from the reset run at four
+    # lanes
+    if case.lanes == 4:
+        starts_and_edge_resets(case, pulse)
 
 
 def run_lost(case: Case):

@@ -251,11 +251,11 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   forms (with pin swaps, which the resizer judged without their extracted
   parasitics) were run and discarded on route D
   (`runs/25_bru_l4_signoff.rst`).
-- `bru_l4`: the bench's `reset` run takes 46,079 cycles, about 3,900 under
-  the bench's limit of 50,000. The generator's estimate pads long sweeps that
-  no PRI waits for, which inflates `coefficients` and `protocol` at four
-  lanes. The `lost` run also carries the strong-clutter PRI and coefficient
-  accesses that moved from other runs.
+- `bru_l4`: the bench's `reset` and `protocol` runs take 46,079 and 45,536
+  cycles, about 3,900 and 4,500 under the bench's limit of 50,000, and
+  `protocol` is estimated at 45,799 of the generator's 46,000. The `lost` run
+  also carries the strong-clutter PRI and coefficient accesses that moved
+  from other runs.
 - `bru_l4`: the checker `delay_read_write` repeats the sequencer's own
   assertion, which stops a run first, so its test raises Verilator's error
   limit to see the checker fire.
