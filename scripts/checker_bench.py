@@ -35,6 +35,7 @@ CHECKERS = [
     "tb/checkers/bru_schedule_check.sv",
     "tb/checkers/bru_delay_check.sv",
     "tb/checkers/bru_operand_check.sv",
+    "tb/checkers/bru_pin_check.sv",
     "tb/checkers/bru_checks.sv",
 ]
 CLOCK_GATES = "scripts/sg13g2_clock_gates.v"

@@ -37,6 +37,14 @@ ALSO_FAILING = {
 }
 ERROR_LIMIT = "+verilator+error+limit+1000000"
 
+# Bad inputs that the bench's own runs fail as well, at bru, with the checks
+# that must fire on them and the runs that must fail. An edge reset that
+# follows rst_ni at once cuts the coefficient writes under reset, and their
+# taps are missing from the read-back.
+BENCH_FAILING = {
+    "edge_reset_async": ({"sram_pin_edge"}, ["test=reset"]),
+}
+
 # Two builds at a time of three jobs each keep the test at six threads
 WORKERS = 2
 JOBS = 3
@@ -73,8 +81,10 @@ def test_every_check_has_a_case():
     source = "".join(path.read_text() for path in (ROOT / "tb" / "checkers").glob("*.sv"))
     named = set(re.findall(r'fail\("(\w+)"', source))
     checks |= set().union(*ALSO_FAILING.values())
+    checks |= set().union(*(fired for fired, _ in BENCH_FAILING.values()))
     assert named == checks, f"checks without a case: {sorted(named - checks)}, cases of no check: {sorted(checks - named)}"
-    assert sorted(path.name for path in CASES.iterdir() if path.is_dir()) == sorted(list(EXPECTED) + list(ALSO_FAILING))
+    assert sorted(path.name for path in CASES.iterdir() if path.is_dir()) == \
+        sorted(list(EXPECTED) + list(ALSO_FAILING) + list(BENCH_FAILING))
 
 
 def test_clean_design_passes(outcomes):
@@ -129,3 +139,26 @@ def test_bad_input_fails_with_the_bench(tmp_path, name):
     assert any(result.bench_failures for result in results), describe(results)
     assert any("read_phase_free" in line for result in results for line in result.errors), describe(results)
     assert set().union(*(result.checks for result in results)) == ALSO_FAILING[name], describe(results)
+
+
+@pytest.mark.parametrize("name", list(BENCH_FAILING))
+def test_bad_input_fails_its_check_and_runs(tmp_path, name):
+    checks, runs = BENCH_FAILING[name]
+    binary = checker_bench.build(tmp_path, [bad_input(name)], JOBS)
+    results = checker_bench.run_all(binary)
+    assert all(result.finished and not result.errors for result in results), describe(results)
+    assert [result.name for result in results if result.bench_failures] == runs, describe(results)
+    assert set().union(*(result.checks for result in results)) == checks, describe(results)
+
+
+# At bru_l4 the cases sit in the protocol run, and the check fires on the
+# second coefficient RAM, which lane 3's packet writes, as well
+def test_edge_reset_at_bru_l4(tmp_path):
+    design = "design_bru_l4.json"
+    binary = checker_bench.build(tmp_path, [bad_input("edge_reset_async")], JOBS, design)
+    results = checker_bench.run_all(binary, design)
+    assert all(result.finished and not result.errors for result in results), describe(results)
+    assert [result.name for result in results if result.bench_failures] == ["test=protocol"], describe(results)
+    assert set().union(*(result.checks for result in results)) == {"sram_pin_edge"}, describe(results)
+    lines = [line for result in results for line in result.lines if line.startswith("CHECK FAIL sram_pin_edge")]
+    assert any("g_macro[1].u_coef_ram" in line for line in lines), "\n".join(lines)

@@ -91,6 +91,19 @@ bind bru_sram_64x64 bru_sram_check u_sram_check (
   .capture_en_i (u_capture_gate.en_i)
 );
 
+// Pins of each coefficient RAM. test_mode_i comes from the top by an upward
+// name, because a test reset bypasses the synchronizer by design.
+bind bru_sram_64x64 bru_pin_check u_pin_check (
+  .clk_i       (clk_i),
+  .test_mode_i (`DUT.test_mode_i),
+  .enable_i    (u_macro.A_MEN),
+  .write_i     (u_macro.A_WEN),
+  .read_i      (u_macro.A_REN),
+  .address_i   (u_macro.A_ADDR),
+  .mask_i      (u_macro.A_BM),
+  .data_i      (u_macro.A_DIN)
+);
+
 // -----------------------------------------------------------------------------
 // Multipliers
 // -----------------------------------------------------------------------------
