@@ -91,3 +91,24 @@ def test_every_tap_read_back_at_four_lanes():
     assert len(count) == 112
     assert [address for address, reads in count.items() if reads < 2] == []
     assert min(taps_read(ROOT / "tests" / "cases" / "bru_l3", 3).values()) < 2
+
+
+def commands(folder, code):
+    """Arguments of the bench commands of one code, over every run of a folder."""
+    found = []
+    for name in RUNS:
+        for line in (folder / name / "stim.hex").read_text().splitlines():
+            if not line.startswith("//") and int(line[3:5], 16) == 0xFF and int(line[11:13], 16) == code:
+                found.append(int(line[5:11], 16))
+    return found
+
+
+# Every level checks four sweep starts at tready, each to take its slot in
+# the cycle after its acceptance, and places three resets between clock
+# edges: 0.8 ns after an edge twice, 300 ps before the next edge once
+@pytest.mark.parametrize("folder", ["", "bru_l3", "bru_l4"])
+def test_slot_starts_and_placed_resets(folder):
+    cases = ROOT / "tests" / "cases" / folder
+    assert commands(cases, 0x07) == [1, 1, 1, 1]
+    placed = sorted((argument >> 16, argument & 0xFFFF) for argument in commands(cases, 0x08))
+    assert placed == [(0, 800), (0, 800), (1, 0x10000 - 300)]
