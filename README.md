@@ -221,9 +221,9 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   stacks them too; the block specification now says so.
 - `bru_l3`: hold slack is +0.045 ns at the fast corner, on the coefficient
   RAM's data input, as for `bru`.
-- `bru_l3`: its bench's runs come within 1,000 cycles of the generator's
-  budget of 46,000 (statistics, coefficients, protocol), and its statistics
-  run has 24 short noise gates in its strong clutter sweep, not 40.
+- `bru_l3`: its statistics, reset and protocol runs are estimated at 45,897,
+  44,527 and 44,498 cycles against the generator's budget of 46,000. The
+  statistics run has 24 short noise gates in its strong clutter sweep, not 40.
 - `bru_l3`: the synthesized netlist of the current RTL, which `equiv`
   proves against the patched layout, has 45,812 cells in run 26 against
   45,773 in run 23, though the one RTL change since (L2) changes no function
