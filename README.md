@@ -221,9 +221,9 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   stacks them too; the block specification now says so.
 - `bru_l3`: hold slack is +0.045 ns at the fast corner, on the coefficient
   RAM's data input, as for `bru`.
-- `bru_l3`: its bench's runs come within 1,000 cycles of the generator's
-  budget of 46,000 (statistics, coefficients, protocol), and its statistics
-  run has 24 short noise gates in its strong clutter sweep, not 40.
+- `bru_l3`: its statistics, reset and protocol runs are estimated at 45,897,
+  44,527 and 44,498 cycles against the generator's budget of 46,000. The
+  statistics run has 24 short noise gates in its strong clutter sweep, not 40.
 - `bru_l3`: the synthesized netlist of the current RTL, which `equiv`
   proves against the patched layout, has 45,812 cells in run 26 against
   45,773 in run 23, though the one RTL change since (L2) changes no function
@@ -251,11 +251,11 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   forms (with pin swaps, which the resizer judged without their extracted
   parasitics) were run and discarded on route D
   (`runs/25_bru_l4_signoff.rst`).
-- `bru_l4`: the bench's `reset` run takes 46,079 cycles, about 3,900 under
-  the bench's limit of 50,000. The generator's estimate pads long sweeps that
-  no PRI waits for, which inflates `coefficients` and `protocol` at four
-  lanes. The `lost` run also carries the strong-clutter PRI and coefficient
-  accesses that moved from other runs.
+- `bru_l4`: the bench's `reset` and `protocol` runs take 46,079 and 45,536
+  cycles, about 3,900 and 4,500 under the bench's limit of 50,000, and
+  `protocol` is estimated at 45,799 of the generator's 46,000. The `lost` run
+  also carries the strong-clutter PRI and coefficient accesses that moved
+  from other runs.
 - `bru_l4`: the checker `delay_read_write` repeats the sequencer's own
   assertion, which stops a run first, so its test raises Verilator's error
   limit to see the checker fire.
