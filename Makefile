@@ -426,7 +426,7 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)
 POWER_OUT   := $(BUILD)/power
 POWER_RUNS  := $(addprefix $(POWER_OUT)/,workload.power short_only.power idle.power)
 
-.PHONY: final-checks check-ungated power check-power check-reset check-scan check-em check-clock check-gate
+.PHONY: final-checks check-ungated power check-power check-reset check-reset-paths check-scan check-em check-clock check-gate
 
 # The three levels side by side, each with its own log, at their pinned
 # thread counts of 4, 5 and 6 on the machine's 15 cores. The target fails if
@@ -456,7 +456,7 @@ level-signoff: $(NETLIST) $(LAYOUT)/$(LEVEL).gds $(LAYOUT)/layout.png $(LAYOUT)/
 	$(MAKE) --no-print-directory -k views-check final-checks || status=1; \
 	exit $$status
 
-final-checks: check-ungated check-power check-reset check-scan check-em check-clock check-gate
+final-checks: check-ungated check-power check-reset check-reset-paths check-scan check-em check-clock check-gate
 
 # The bench's coefficient-port runs on the final layout's netlist
 check-gate: $(LAYOUT)/$(LEVEL).odb
@@ -480,6 +480,20 @@ check-power: power
 
 check-reset:
 	$(RESET_XSIM)
+
+# Hold of the edge-asserted reset at the SRAM pins through the flip-flops'
+# clear arcs, on the final layout extracted at sign-off's RC corners, and
+# once with a floor of 5 ns, which must fail
+RESET_PATHS := $(BUILD)/reset_paths
+
+check-reset-paths: $(LAYOUT)/$(LEVEL).odb
+	mkdir -p $(RESET_PATHS)
+	PARASITICS_DB=$< PARASITICS_DIR=$(RESET_PATHS) $(OPENROAD) flow/corner_parasitics.tcl \
+	    > $(RESET_PATHS)/extract_log.txt 2>&1
+	RESET_DB=$< RESET_SPEF_DIR=$(RESET_PATHS) $(OPENROAD) scripts/reset_paths.tcl 2>&1 \
+	    | tee $(RESET_PATHS)/log.txt | grep '^reset_paths:'
+	RESET_DB=$< RESET_SPEF_DIR=$(RESET_PATHS) RESET_SLACK_FLOOR=5.0 \
+	    scripts/expect_failure.sh "below the floor" $(OPENROAD) scripts/reset_paths.tcl
 
 check-scan: $(LAYOUT)/$(LEVEL).odb
 	python3 scripts/scan_shift.py $< --chains $(LAYOUT)/scan_chains.txt --top $(LEVEL) --work $(BUILD)/checks/scan_shift

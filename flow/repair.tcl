@@ -7,9 +7,10 @@
 # fast libraries. Setup misses left there are repaired by resizing cells in
 # place, and a capture flip-flop still short after that gets a later clock
 # from one cell in front of its clock pin, where the paths it launches and
-# its hold leave room. Only resized and new cells move, and only the nets
-# that they or the moved clock pins touch are routed again. With nothing to
-# repair, the stage changes no cell and no wire.
+# its hold leave room. Hold still short at the fast corner is repaired by
+# slower buffers on its path. Only resized and new cells move, and only the
+# nets that they or the moved clock pins touch are routed again. With nothing
+# to repair, the stage changes no cell and no wire.
 
 source [file join [file dirname [info script]] load_tree.tcl]
 load_tree_stage $build_dir/final/$design.odb
@@ -169,6 +170,70 @@ foreach step $skew_plan {
     if {$driver eq ""} { error "repair: no cell drives the clock pin of [$inst getName]" }
     lappend skew_inserted $driver
 }
+
+# ------------------------------------------------------------------------------
+#  Hold at the fast corner
+# ------------------------------------------------------------------------------
+
+# A hold path still short of the target at the fast corner gets the last
+# buffer ahead of its endpoint swapped for the next slower one, a step a
+# round, while the setup slack through that buffer keeps the margin plus
+# the largest step. The nets stay as routed, so their extracted parasitics
+# still hold.
+set hold_target     0.03
+set hold_step_delay 0.30
+set hold_slower     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2
+                     sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set hold_resized {}
+
+for {set round 0} {$round < 4} {incr round} {
+    set hold_ends [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $hold_target]
+    # Path ends last only until the next timing query: read them first. Their
+    # pins run from the endpoint back to the clock source.
+    set hold_paths {}
+    foreach path_end $hold_ends {
+        set names {}
+        foreach pin [[$path_end path] pins] { lappend names [get_full_name $pin] }
+        lappend hold_paths [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}] $names]
+    }
+    set hold_plan {}
+    foreach hold_path $hold_paths {
+        lassign $hold_path end_name slack names
+        set found ""
+        foreach name $names {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} break
+            set master [get_property $cell ref_name]
+            if {![dict exists $hold_slower $master]} continue
+            set found [list $cell $master $pin]
+            break
+        }
+        if {$found eq ""} {
+            puts [format "repair: hold %s keeps %.3f ns, no buffer on its path" $end_name $slack]
+            continue
+        }
+        lassign $found cell master pin
+        set setup [pin_slack $pin slack_max]
+        if {$setup < ($repair_setup_margin + $hold_step_delay) * 1e-9} {
+            puts [format "repair: hold %s keeps %.3f ns; setup through %s is %.3f ns" \
+                $end_name $slack [get_full_name $cell] [expr {$setup * 1e9}]]
+            continue
+        }
+        dict set hold_plan [get_full_name $cell] [dict get $hold_slower $master]
+        puts [format "repair: hold %s at %.3f ns: %s %s -> %s" $end_name $slack \
+            [get_full_name $cell] $master [dict get $hold_slower $master]]
+    }
+    if {![dict size $hold_plan]} break
+    dict for {name master} $hold_plan {
+        replace_cell [get_cells $name] $master
+        lappend hold_resized $name
+    }
+}
+puts [format "repair: hold at the fast corner %.3f ns after %d buffer swaps" \
+    [expr {[sta::worst_slack_scene fast min] * 1e9}] [llength $hold_resized]]
 
 # ------------------------------------------------------------------------------
 #  Changed cells and nets
