@@ -80,6 +80,88 @@ foreach inst [$block getInsts] {
     dict set connections [$inst getName] [cell_connections $inst]
 }
 
+# ------------------------------------------------------------------------------
+#  Slew and capacitance
+# ------------------------------------------------------------------------------
+
+# A net over its slew or capacitance limit on the extracted layout gets its
+# driver one size larger, a step a round. A flip-flop keeps its size, so its
+# net gets the largest buffer at the driver, which takes every load. The
+# flip-flop's net keeps its extracted wire, so it still reads over the limit
+# and is passed over in later rounds.
+set electrical_buffer sg13g2_buf_8
+set electrical_inserted {}
+set electrical_buffered {}
+
+proc dont_use {name} {
+    global dont_use_cells
+    foreach pattern $dont_use_cells { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
+proc next_size {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { return "" }
+    set best ""
+    set best_size 0
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $cell]
+        if {![regexp {_([0-9]+)$} $name -> other] || "${family}_$other" ne $name} continue
+        if {$other > $size && ($best eq "" || $other < $best_size) && ![dont_use $name]} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set violations [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $violations \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] 1
+        }
+    }
+    if {![dict size $drivers]} break
+    foreach name [dict keys $drivers] {
+        if {[dict exists $electrical_buffered $name]} { dict unset drivers $name }
+    }
+    if {![dict size $drivers]} break
+    foreach driver_name [dict keys $drivers] {
+        set driver [get_pins $driver_name]
+        set cell   [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set larger [next_size $master]
+        if {$larger ne ""} {
+            replace_cell $cell $larger
+            puts "repair: electrical [get_full_name $cell] $master -> $larger"
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        set name electrical_[llength $electrical_inserted]
+        insert_buffer -buffer_cell $electrical_buffer -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        set new_driver ""
+        set load_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        foreach iterm [$load_net getITerms] {
+            if {[$iterm isOutputSignal]} { set new_driver [[$iterm getInst] getName] }
+        }
+        if {$new_driver eq ""} { error "repair: no cell drives the loads of $driver_name" }
+        lappend electrical_inserted $new_driver
+        dict set electrical_buffered $driver_name 1
+        puts "repair: electrical $driver_name ($master) gets $electrical_buffer $new_driver for [llength $loads] loads"
+    }
+}
+puts "repair: [llength $electrical_inserted] buffers for slew and capacitance"
+
+
 # Resizing only. Pin swaps and new buffers change nets whose extracted
 # parasitics the resizer then no longer has, and it judged them far too
 # well: on route D, four swaps on the lane sum were predicted to gain
@@ -249,7 +331,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     lassign [cell_connections $inst] new_master new_pins
     if {![dict exists $connections $name]} {
-        if {$name ni $skew_inserted} {
+        if {$name ni $skew_inserted && $name ni $electrical_inserted} {
             error "repair: $name is a new cell that this stage did not insert"
         }
         lappend changed $inst
@@ -269,8 +351,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[llength [$block getInsts]] != [dict size $connections] + [llength $skew_inserted]} {
-    error "repair: the cell count changed by more than the clock cells"
+if {[llength [$block getInsts]] != [dict size $connections] + [llength $skew_inserted] + [llength $electrical_inserted]} {
+    error "repair: the cell count changed by more than the clock and electrical buffers"
 }
 
 # ------------------------------------------------------------------------------

@@ -293,71 +293,52 @@ or `bru_l4`, which picks the design description (`design.json` or
 `design_LEVEL.json`), the sign-off configuration (`signoff/LEVEL.toml`), the
 flow settings (`flow/settings.tcl`, and `flow/LEVEL/settings.tcl` for a
 derivative), the build folder (`build/LEVEL/`) and the thread count, which is
-pinned at 8 for `bru` and 7 for `bru_l3` and `bru_l4` because the placer and
-router repeat exactly only at a fixed count. The tops of the derivatives are
-generated from `rtl/bru.sv` by `scripts/derive_top.py` into `rtl/derived/`.
+pinned at 4 for `bru`, 5 for `bru_l3` and 6 for `bru_l4` because the placer
+and router repeat exactly only at a fixed count. The three counts add up to
+the machine's 15 cores. The tops of the derivatives are generated from
+`rtl/bru.sv` by `scripts/derive_top.py` into `rtl/derived/`.
 
 `make signoff` builds the three levels side by side, each with its log in
 `build/signoff_LEVEL.log`, and fails if any fails. For each level
-(`make level-signoff LEVEL=...`) it builds the block to GDS and the hand-off
-views (LEF abstract with the L outline and antenna figures, Liberty at the
-slow and fast corners, scan-inserted netlist, SPEF, SDC by mode) under
-`build/LEVEL/`, runs the whole `signoff run signoff/LEVEL.toml`, reads each
-view back with the tool that consumes it (`make views-check`), and runs the
-project's own final checks (ungated flip-flops, power ratios, reset
-simulation, scan shift, electromigration, clock skew by corner,
-`make check-gate`). The thread counts stay pinned at 8, 7 and 7, which adds
-up to 22 threads on the machine's 15 cores: the released levels are rebuilt
-by their archived settings, whose counts must not change if their DEFs are
-to come out byte for byte.
-`bru_l4` is built by the full flow from the current RTL, through a timing
-ECO on the routed layout (`build/bru_l4/repair/`: the routed layout
-extracted at sign-off's RC corners, setup misses repaired by resizing in
-place and by one buffer at the clock pin of a capture flip-flop still short,
-only the changed cells' nets routed again) and its spare clusters
-(`build/bru_l4/spares/`), and its `make check-gate` runs the
-coefficient-port runs on the final netlist only. `make worst-paths
-LEVEL=bru_l4` extracts the final layout at sign-off's RC corners and reports
-the worst setup paths of lane 3's coefficient RAM and of the lane sum for
-the run records.
-The power reports of the full, short-only and idle loads are
-`build/bru/power/workload.power`, `short_only.power` and `idle.power`, and
-`make power` prints their totals by group. Each
-stage reruns only when the content of its inputs changed. The stages can also
-be run one by one: `make synth`, `outline`, `floorplan`, `place`, `cts`,
-`route`, `repair`, `spares` (the full flow of the current RTL, which the
-release of `bru` and `bru_l3` does not use), `released`, `patch`, `finish`, `views`. `make congestion` draws the global router's
-congestion map of the routed netlist for the run records, and `make
-pin-table` writes `doc/pin_table.rst` from the abstract.
+(`make level-signoff LEVEL=...`) it runs the full flow from the RTL to GDS,
+writes the hand-off views (LEF abstract with the L outline and antenna
+figures, Liberty at the slow and fast corners, scan-inserted netlist, SPEF,
+SDC by mode) under `build/LEVEL/`, runs the whole `signoff run
+signoff/LEVEL.toml`, reads each view back with the tool that consumes it
+(`make views-check`), and runs the project's own final checks (ungated
+flip-flops, power ratios, reset simulation, reset paths into the SRAMs, scan
+shift, electromigration, clock skew by corner, `make check-gate`).
 
-For `bru` and `bru_l3`, `make signoff` first builds the routed layouts of
-release 1.2 from the sources of its release commit 006cf75 (`make released`, under
-`build/base_1.2/`, with that commit's own Makefile). For `bru` that build
-makes the 1.0 base from commit 800f61b and its 1.1 ECO (`build/bru/eco/` of
-that tree), and for `bru_l3` the full flow and its spare clusters
-(`build/bru_l3/spares/`). Then `make patch` checks each released DEF against
-`eco/released.sha256`, joins the spare cells as `eco/LEVEL.tcl` lists
-(`flow/eco_connect.tcl`), routes the changed nets on Metal2 and Metal3 with
-every other wire held (`flow/eco_route.py`, with the neighbours that must
-move in `eco/LEVEL.release`), splices their wiring into the DEF
-(`scripts/eco_splice.py`), writes it into the released database
-(`flow/eco_wires.py`) and checks and times the result
-(`flow/eco_final.tcl`), all under `build/LEVEL/patch/`. The views, checks and
-sign-off read that database, and the final checks include `make check-gate`,
-which runs the coefficient-port bench runs on the patched layout's netlist
-(they must pass) and on the released layout's (they must fail). The stages
-of the current RTL (`make synth` to `route`, `spares`) still build the full
-flow, which the release does not use, and `make synth` gives the netlist that
-`equiv` compares.
+The flow's stages are `make synth`, `outline`, `floorplan`, `place`, `cts`,
+`route`, `repair`, `spares`, `finish` and `views`, and each reruns only when
+the content of its inputs changed. `repair` is a timing ECO on the routed
+layout (`build/LEVEL/repair/`): the layout is extracted at sign-off's RC
+corners, setup misses are repaired by resizing in place and by one buffer
+at the clock pin of a capture flip-flop still short, hold misses at the fast
+corner by slower buffers on their paths, and only the changed cells' nets
+are routed again. `spares` places the spare clusters by the lattice rule of
+the block specification and routes their ties, and its database is the one
+that the views, checks and sign-off read. `make check-gate` runs the bench's
+coefficient-port runs on the final netlist, and `make check-reset-paths`
+times the edge-asserted reset into every SRAM pin through the flip-flops'
+clear arcs on the extracted final layout.
 
-On a fresh clone (run 26) `make signoff` took 6 h 9 min with the three
-levels side by side, the rebuild of the released layouts included; `bru`
-and `bru_l3` ended after 3 h 22 min and 4 h 6 min, and `bru_l4` set the
-time. Their `--release` runs took 19 to 26 minutes each, beside the make.
+`make worst-paths` extracts the final layout at sign-off's RC corners and
+reports the worst setup paths of named groups (at `bru_l4`, lane 3's
+coefficient RAM and the lane sum) for the run records. The power reports of
+the full, short-only and idle loads are `build/LEVEL/power/workload.power`,
+`short_only.power` and `idle.power`, and `make power` prints their totals by
+group. `make congestion` draws the global router's congestion map for the
+run records, and `make pin-table` writes the pin table from the abstract.
 
-To rebuild release 1.0 itself, run `make signoff` and then `signoff run
-signoff/bru.toml --release` on a fresh clone of commit 800f61b. At 8 threads
-these take about 53 and 17 minutes.
+The scripts of the earlier ECOs are kept in the tree, outside the build and
+CI: the functional ECO of release 1.1 (`flow/eco.tcl`,
+`scripts/eco_patch.py`), the metal-only patch of release 1.3 (`eco/`,
+`flow/eco_connect.tcl`, `flow/eco_route.py`, `flow/eco_wires.py`,
+`flow/eco_final.tcl`, `scripts/eco_splice.py`) and their unit tests
+(`tests/test_eco_patch.py`, `tests/test_eco_splice.py`). They run with the
+Makefile of commit c8f7658, where `make signoff` rebuilds release 1.4 with
+them.
 
 ## Contents
 
