@@ -6,7 +6,104 @@
 Plateau-BRU Release Notes
 ===========================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 mends two faults of the RTL at every level and tightens two
+budgets of the chip interface. ``bru``, ``bru_l3`` and ``bru_l4`` are laid
+out again by the full flow from the mended RTL, with the timing ECO on the
+routed layout and the spare clusters, and each was signed off by run 27
+(``runs/27_release_1_5.rst``). The layouts of releases 1.3 and 1.4 are no
+longer used, and the scripts of their ECOs stay in the repository, where
+they run at commit c8f7658.
+
+1.1 Changes for software
+------------------------
+
+* A sweep start is decided in the cycle in which it reaches the input
+  register, also after a sweep that reached its expected count without
+  ``tlast`` and when it cuts a long sweep that no PRI waits for. Such a start
+  now takes its slot in the next cycle while the slot counter is stopped and
+  at the next phase 0 while it runs (interface specification, section 3.3).
+  In release 1.4 it took its slot a cycle late, and a frame of 28 cycles late
+  while the counter ran. The dropped sweep that a start cuts keeps its
+  refusal window of 64 cycles and still ends no PRI.
+* A reset asserted during a coefficient write or a long sweep keeps every
+  tap already written (interface specification, sections 8 and 9). In
+  release 1.4 the coefficient RAM's enable, address, write enable and mask
+  moved with the asynchronous assertion of ``rst_ni``, between clock edges,
+  so such a reset could corrupt a tap of either bank.
+* The registers behind ``s_axis_tready_o`` and ``m_axis_tvalid_o`` still
+  clear as ``rst_ni`` falls. Every other register now clears at the first
+  rising edge of ``clk_i`` after it, so ``rst_ni`` must be held low for at
+  least one clock period with the clock running, and on the return from test
+  mode at least one rising edge must come with ``rst_ni`` low after
+  ``test_mode_i`` falls (interface specification, sections 9 and 10.4).
+* The documents now state the padding slot of a dropped beat, the exact
+  input end of a PRI, when ``NOISE_S`` and ``NOISE_L`` change, the output
+  FIFO's drop rule, LEN_ERR on a sweep without ``tlast``, the ``range_mode``
+  that the window rule follows, when ``s_axis_tready_o`` rises after reset
+  and when a bin is read. The block behaved so in release 1.4 as well.
+
+No port, register or packet changed.
+
+1.2 Changes for the chip
+------------------------
+
+* ``m_axis_tready_i`` comes from the detector across the die, so its input
+  delay is now 0 to 3.6 ns in ``func`` and ``shift``, as the output
+  stream's, in place of 2.9 ns. The pin is not registered at the port. The
+  SDC views and Liberty models carry the new budget (interface
+  specification, section 10.3).
+* The clock-skew budgets are the derived 0.37, 0.23 and 0.16 ns at the slow,
+  typical and fast corners, in place of 0.40, 0.25 and 0.17 ns (block
+  specification, section 10).
+* Each level has a new layout inside the same outline. The reset
+  synchronizer gains one flip-flop, so each level has one more flip-flop on
+  its scan chains. Pins, straps, clock insertion, scan chains and IR drop
+  are given in the interface specification, sections 10 to 12, for run 27.
+
+The views of each level are those of section 2.1 and section 7, built under
+``build/LEVEL/`` by ``make views``, with the GDS and the scan chain order in
+``build/LEVEL/spares/``. The pin tables are written from the abstracts by
+``make pin-table``.
+
+1.3 Results
+-----------
+
+The figures of run 27 against the specification's targets are given in the
+README for each level. In ``func`` mode setup slack is +0.254 ns at ``bru``
+(from ``m_axis_tready_i``), +0.283 ns at ``bru_l3`` and +0.053 ns at
+``bru_l4`` (in the solver), and hold slack +0.015 ns, +0.041 ns and
++0.015 ns at the fast corner. Clock skew meets the budgets of 0.37, 0.23 and
+0.16 ns at every level and corner (``bru``: 0.304, 0.184 and 0.112 ns;
+``bru_l3``: 0.327, 0.204 and 0.143 ns; ``bru_l4``: 0.330, 0.212 and 0.136 ns). Idle power is
+12.1%, 9.4% and 8.4% of full load, short-only power 19.6%, 14.2% and
+11.9%, and every level passes DRC and LVS with the SRAMs as black boxes
+and the sign-off's ``--release`` run.
+
+1.4 Known limitations
+---------------------
+
+The limitations of earlier releases that concern the function, the bench
+and the views (sections 4.3 and 9) still hold, and those of their layouts do
+not. In addition, the limitations below apply.
+
+* Hold slack at the fast corner is +0.015 ns at ``bru`` and ``bru_l4``, on
+  SRAM data inputs that a flip-flop drives with no buffer between (the short
+  RAM's ``A_DIN[31]`` at ``bru``) or through the ``sg13g2_buf_8`` that the
+  timing ECO put after a flip-flop for slew (the statistics RAM's
+  ``A_DIN[31]`` and ``[32]`` at ``bru_l4``).
+* Setup slack at ``bru_l4`` is +0.053 ns, in the solver's term register.
+* The registers behind the edge-asserted reset clear one rising edge after
+  ``rst_ni`` falls, so the clock must run while it is low, and the
+  flip-flop that asserts it can go metastable at that edge.
+* ``m_axis_tready_i`` is not registered at the port, and at ``bru`` its path
+  to ``m_axis_tdata_o`` is the block's worst setup path.
+* No clean clone ran ``make signoff`` of this release end to end, and metal
+  density was not checked.
+
+2. Release 1.4
 ==============
 
 Release 1.4 adds the derivative ``bru_l4``, the block at ``LANES`` = 4 with a
@@ -17,7 +114,7 @@ checkout builds and signs off all three levels, and the patched DEFs of
 ``bru`` and ``bru_l3`` come out byte for byte as in release 1.3 (run 26,
 ``runs/26_release_1_4.rst``).
 
-1.1 Contents of ``bru_l4``
+2.1 Contents of ``bru_l4``
 --------------------------
 
 ``bru_l4`` has the ports, clock, modes, port budgets, reset and test
@@ -53,10 +150,10 @@ Scan chain order           ``spares/scan_chains.txt``                 Test patte
 =========================  =========================================  ==========================================
 
 Each Liberty model is written in a session of its own corner. The views of
-``bru`` and ``bru_l3`` are those of section 6 and section 3.1, built again
+``bru`` and ``bru_l3`` are those of section 7 and section 4.1, built again
 from their patched layouts by the same make.
 
-1.2 Changes for software
+2.2 Changes for software
 ------------------------
 
 At ``bru`` and ``bru_l3`` nothing changed. At ``bru_l4`` the long sweep
@@ -65,7 +162,7 @@ lane field, every lane field of a coefficient address names a lane, taps 28
 to 31 of a lane field have no coefficient, and a read of lane 3 returns the
 second RAM's bits [19:0] (interface specification, sections 3.2 and 5.1).
 
-1.3 Results
+2.3 Results
 -----------
 
 The figures of run 26 against the specification's targets are given in the
@@ -79,10 +176,10 @@ power is 8.3% and short-only power 11.9% of full load, the static IR drop
 byte, and passed the sign-off, the ``--release`` runs and the final checks
 again in run 26.
 
-1.4 Known limitations of ``bru_l4``
+2.4 Known limitations of ``bru_l4``
 -----------------------------------
 
-The limitations of ``bru`` in section 8 and of ``bru_l3`` in section 3.3
+The limitations of ``bru`` in section 9 and of ``bru_l3`` in section 4.3
 hold for ``bru_l4`` as well, with a hold slack of +0.050 ns at the fast
 corner. In addition, the limitations below apply.
 
@@ -103,7 +200,7 @@ corner. In addition, the limitations below apply.
   archived settings, and one clean ``make signoff`` of the three levels
   took 6 h 9 min (run 26).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 fixes two faults of the parser's coefficient port at both levels
@@ -114,7 +211,7 @@ levels were built from a clean checkout by one ``make signoff`` in run 23,
 which passed the sign-off and the ``--release`` runs at both levels
 (``runs/23_release_clean.rst``).
 
-2.1 Changes for software
+3.1 Changes for software
 ------------------------
 
 * A coefficient read whose fetch falls in the cycle that accepts the first
@@ -133,7 +230,7 @@ which passed the sign-off and the ``--release`` runs at both levels
 
 No port, register, packet or port timing rule changed.
 
-2.2 Changes for the chip
+3.2 Changes for the chip
 ------------------------
 
 The patch uses five spare cells of cluster 13 at each level, two gates for
@@ -151,7 +248,7 @@ tools that consume it (``make views-check``). The Liberty models,
 netlist, SPEF and SDC were not compared with the released ones value by
 value. The GDS of each level is now ``build/LEVEL/patch/LEVEL.gds``.
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of run 23 against the specification's targets are given in the
@@ -162,16 +259,16 @@ corner and the worst hold slack +0.259 ns at the fast corner. The sign-off's
 ``frozen`` check kept ports, pins, pin order, outline, placement, base layers
 and the layers from Via4 up at both levels.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-The limitations of sections 3.3 and 8 hold, except that the statistics run
+The limitations of sections 4.3 and 9 hold, except that the statistics run
 of ``bru_l3`` covers the smoothed PRI on the widened window again. In
 addition, Metal4 and Via3 change at both levels, the patch's Metal2 and
 Metal3 routes near the spare cluster moved 23 neighbour nets at ``bru`` and
 34 at ``bru_l3``, and the new flip-flop is not scanned.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 adds the derivative ``bru_l3``, the block at ``LANES`` = 3 with
@@ -180,7 +277,7 @@ block beside ``bru``. ``bru`` stays as released in 1.1. One ``make signoff``
 builds both levels, and the routed DEF of ``bru`` is the one of release 1.1
 byte for byte (run 19, ``runs/19_release_1_2.rst``).
 
-3.1 Contents of ``bru_l3``
+4.1 Contents of ``bru_l3``
 --------------------------
 
 ``bru_l3`` has the ports, clock, modes, port budgets, memories, registers
@@ -190,12 +287,12 @@ reach lane 2. Its outline is 1,882.5 by 1,255 um with a notch of 753 by
 564.75 um, and its pins, straps, clock insertion, scan chains and IR drop are
 given in the interface specification, section 11. Its layout was built by
 the full flow from the RTL and holds 31 clusters of spare cells (block
-specification, section 16). Its views are those of section 6, built under
+specification, section 16). Its views are those of section 7, built under
 ``build/bru_l3/`` with the name ``bru_l3``, and its GDS is
 ``build/bru_l3/spares/bru_l3.gds``. The pin table is
 ``doc/pin_table_bru_l3.rst``.
 
-3.2 Results of ``bru_l3``
+4.2 Results of ``bru_l3``
 -------------------------
 
 The figures of run 19 against the specification's targets are given in the
@@ -204,10 +301,10 @@ clock skew is 0.355 ns at the slow corner against a budget of 0.40 ns, idle
 power is 9.3% and short-only power 14.2% of full load, and the block passes
 DRC and LVS with the SRAMs as black boxes.
 
-3.3 Known limitations of ``bru_l3``
+4.3 Known limitations of ``bru_l3``
 -----------------------------------
 
-The limitations of ``bru`` in section 8 hold for ``bru_l3`` as well, with a
+The limitations of ``bru`` in section 9 hold for ``bru_l3`` as well, with a
 hold slack of +0.045 ns at the fast corner on the same coefficient RAM input.
 In addition, the limitations below apply.
 
@@ -218,7 +315,7 @@ In addition, the limitations below apply.
   window, which the run of ``bru`` covers (block specification, section 15).
 * Its spare cells were never used in a metal-only change.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is the block ``bru`` of release 1.0 with one functional change:
@@ -231,10 +328,10 @@ routed. Release 1.1 was built and signed off by run 15
 (``runs/13_eco.rst``), one ``make signoff`` on a fresh clone of commit
 05382eb followed by ``signoff run signoff/bru.toml --release``.
 
-5. Changes for the chip
+6. Changes for the chip
 =======================
 
-5.1 Function
+6.1 Function
 ------------
 
 A status word that finds the output FIFO full is lost, as in release 1.0,
@@ -243,7 +340,7 @@ A detector can therefore tell a lost status word from an abandoned PRI, which
 both leave a gap in the sequence field. Bits [23:19] stay reserved and read
 as 0. No port, register, packet or timing rule of the interface changed.
 
-5.2 Layout
+6.2 Layout
 ----------
 
 The patch adds one register (``u_out/status_lost``) and five gates, and
@@ -253,7 +350,7 @@ the PRI clock gate's tree and is on scan chain 2, ahead of
 holds 27 clusters of spare cells, 432 gates and flip-flops with their tie
 cells, for later metal-only fixes (block specification, section 14).
 
-5.3 Views
+6.3 Views
 ---------
 
 The table below lists each hand-off view and whether it changed from release
@@ -275,7 +372,7 @@ SDC, func and shift        yes       Same budgets. The reference register at the
                                      arrival is another flip-flop
 =========================  ========  ==============================================================
 
-6. Contents
+7. Contents
 ===========
 
 The release consists of the sources in the repository and the views that
@@ -301,7 +398,7 @@ The documents that go with the views are the block specification
 integration notes in section 10 (``doc/interface.rst``), the pin table
 (``doc/pin_table.rst``) and the design review (``doc/design_review.rst``).
 
-7. Results
+8. Results
 ==========
 
 The figures of run 15 against the specification's targets are given in the
@@ -313,7 +410,7 @@ kept the ports, pins, pin order, outline, placement and clock tree of the 1.0
 layout, apart from the new register, the one removed gate and the spare
 cells.
 
-8. Known limitations
+9. Known limitations
 ====================
 
 The limitations of release 1.1 are listed below.
@@ -336,7 +433,7 @@ The limitations of release 1.1 are listed below.
   not analyzed. The full list is in the interface specification, section
   10.11.
 
-9. Release 1.0
+10. Release 1.0
 ==============
 
 Release 1.0 was built and signed off by run 10 (``runs/10_release.rst``) on

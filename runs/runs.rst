@@ -21,7 +21,8 @@ router's check of the patched layout. Run 24 builds the four-lane
 derivative ``bru_l4`` by the full flow, its routes A and C through trial
 sign-off runs, whose slack columns are the sign-off's, and run 25 takes
 route D through a timing ECO on the routed layout to the sign-off. Run 26
-builds all three levels from one clean ``make signoff``. A record of each run stands beside this table. The mutant study
+builds all three levels from one clean ``make signoff``, and run 27 lays
+every level out again by the full flow from the mended RTL of release 1.5. A record of each run stands beside this table. The mutant study
 (``07_mutants.rst``), the study of lost status words (``12_status_lost.rst``)
 and the benches of ``bru_l3`` (``16_bru_l3_bench.rst``) and of the
 coefficient-port faults (``20_coef_port_bench.rst``) ran no flow and have no
@@ -81,4 +82,13 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
                                 release
 26   ``26_release_1_4.rst``     bru_l4, sign-off,  +0.033  0       +0.050  0         0     980,380
                                 release
+27   ``27_release_1_5.rst``     bru, full flow,    +0.254  0       +0.015  0         0     701,518
+                                timing ECO,
+                                sign-off, release
+27   ``27_release_1_5.rst``     bru_l3, full       +0.283  0       +0.041  0         0     835,751
+                                flow, timing ECO,
+                                sign-off, release
+27   ``27_release_1_5.rst``     bru_l4, full       +0.053  0       +0.015  0         0     976,510
+                                flow, timing ECO,
+                                sign-off, release
 ===  =========================  =================  ======  ======  ======  ========  ====  =======

@@ -15,175 +15,154 @@ a receiver that needs the longer pulse, and the derivative `bru_l4` has four
 lanes (112 taps, a 22.4 us long pulse) and a fifth SRAM on an outline of
 2,034 x 1,356 um.
 
-![Routed layout of release 1.3 of bru, drawn by run 22; runs 23 and 26 wrote the same DEF](runs/22_bru_layout.png)
+![Routed layout of bru, drawn by run 27](runs/27_bru_layout.png)
 
-![Routed layout of release 1.3 of bru_l3, drawn by run 22; runs 23 and 26 wrote the same DEF](runs/22_bru_l3_layout.png)
+![Routed layout of bru_l3, drawn by run 27](runs/27_bru_l3_layout.png)
 
-![Routed layout of bru_l4, drawn by run 25; run 26 wrote the same DEF](runs/25_bru_l4_layout.png)
+![Routed layout of bru_l4, drawn by run 27](runs/27_bru_l4_layout.png)
 
-This is release 1.4. It adds `bru_l4`, built by the full flow from the RTL
-of release 1.3 with a timing ECO on the routed layout and spare clusters,
-and keeps `bru` and `bru_l3` as released in 1.3: their layouts come out byte
-for byte. Release 1.3 fixed two faults of the parser's coefficient port
-(design review, F1 and F2) at both earlier levels by a metal-only change
-that uses spare cells of the released layouts: `bru` of release 1.1, which
-added the `STATUS_LOST` flag to release 1.0 as a functional ECO, and
-`bru_l3` of release 1.2, the block at `LANES` = 3 built by the full flow.
-Every cell and base layer stays as released there. Contents, changes for
-software and for the chip, the views of each level and known limitations
-are listed in `doc/release_notes.rst`, the bench cases of the patch in
-`runs/20_coef_port_bench.rst`, the patch in `runs/21_metal_patch.rst` and
-the layout of `bru_l4` in `runs/25_bru_l4_signoff.rst`.
+This is release 1.5. It mends two faults of the RTL at every level: a sweep
+start after a sweep that ended at its count without `tlast`, or one that cut
+a dropped long sweep, took its slot a cycle or a frame late, and a reset
+asserted between clock edges moved the coefficient RAM's pins inside the
+macro's setup and hold window. It budgets `m_axis_tready_i` at 3.6 ns, as
+the detector across the die needs, and holds the clock skew to the derived
+budgets of 0.37, 0.23 and 0.16 ns. All three levels are laid out again by
+the full flow from the mended RTL, with a timing ECO on the routed layout
+and spare clusters. The layouts of releases 1.3 and 1.4 (metal-only patches
+on `bru` and `bru_l3`, and `bru_l4`'s first layout) are no longer used.
+Contents, changes for software and for the chip, the views of each level
+and known limitations are listed in `doc/release_notes.rst`, and the run in
+`runs/27_release_1_5.rst`.
 
 ## Targets and results
 
-All three levels were built and signed off by run 26
-(`runs/26_release_1_4.rst`). A fresh clone of commit ff3f432, with an empty
-build folder and HOME and the locked limits beside it, ran one
-`make signoff` (exit status 0, 6 h 9 min, 22,132 s), the three levels side by side at 8,
-7 and 7 threads. It built the release 1.2 layouts of `bru` and `bru_l3`
-from commit 006cf75 (and the 1.0 base of `bru` from 800f61b), each DEF byte
-for byte as released, patched them, built `bru_l4` by the full flow from the
-RTL, and ran the sign-off, the views read back and the final checks of each
-level. The patched DEFs of `bru` and `bru_l3` equal those of release 1.3
-(runs 22 and 23) byte for byte, and the DEF of `bru_l4` equals run 25's.
-Then `signoff run signoff/NAME.toml --release` ran for each level. Later
-commits change documents and report scripts only. Power ratios rest on the
-SRAMs' typical-only view, so they are estimates.
+All three levels were laid out by the full flow from the RTL of commit
+6108e53 and signed off by run 27 (`runs/27_release_1_5.rst`), each with
+`make level-signoff` in one working tree at 4, 5 and 6 threads, the timing
+ECO and spare stages of commit 9e0e78b. Each level's sign-off ran with
+`--record`, which wrote its row of `runs/signoff.csv`, and then
+`signoff run signoff/LEVEL.toml --release` ran on the same build. Power
+ratios rest on the SRAMs' typical-only view, so they are estimates.
 
-### bru (release 1.3 layout, unchanged in 1.4; run 26, commit ff3f432)
+### bru (run 27)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per sample | 28 | 28 | bench `test=workload` |
 | Cycles per merged bin | 28 | 28 | bench `test=workload` |
 | Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
-| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.349 ns | `signoff` slack |
-| Hold slack, worst corner | >= 0 | +0.031 ns (fast) | `signoff` slack |
-| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.248 / 0.165 / 0.110 ns | `make check-clock` |
+| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.254 ns (from `m_axis_tready_i`) | `signoff` slack |
+| Hold slack, worst corner | >= 0 | +0.015 ns (fast) | `signoff` slack |
+| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.304 / 0.184 / 0.112 ns | `make check-clock` |
 | Die area (bounding box of the L) | 2,092,142 um^2 | 2,092,142 um^2 | `signoff` goals |
 | DRC / LVS | clean | clean | `signoff` drc, lvs |
-| Idle power / full load (cells) | 15% | 12.2% | `scripts/power_ratio.py` |
-| Short-only power / full load (cells) | 40% | 19.8% | `scripts/power_ratio.py` |
-| Release 1.1 layout kept (ports, pins, pin order, outline, placement, base layers, Via4 and up) | all | kept; 0 cells added, removed, resized or moved, 39 nets rerouted | `signoff` frozen |
-| Coefficient-port runs on the patched / released netlist | pass / fail | pass / fail | `make check-gate` |
+| Idle power / full load (cells) | 15% | 12.1% | `scripts/power_ratio.py` |
+| Short-only power / full load (cells) | 40% | 19.6% | `scripts/power_ratio.py` |
+| Static IR drop | 3% | 0.072% | `signoff` ir |
+| Reset paths into the SRAMs, hold slow / fast | >= 0 | +2.465 / +0.799 ns | `make check-reset-paths` |
+| Coefficient-port runs on the final netlist | pass | pass | `make check-gate` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
+| Scan chains | 8 | 8, 5,025 flip-flops | `scripts/scan_shift.py` |
 
-### bru_l3 (release 1.3 layout, unchanged in 1.4; run 26, commit ff3f432)
+### bru_l3 (run 27)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per sample | 28 | 28 | bench `test=workload` |
 | Cycles per merged bin | 28 | 28 | bench `test=workload` |
 | Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
-| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.390 ns | `signoff` slack |
-| Hold slack, worst corner | >= 0 | +0.045 ns (fast) | `signoff` slack |
-| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.355 / 0.213 / 0.137 ns | `make check-clock LEVEL=bru_l3` |
+| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.283 ns | `signoff` slack |
+| Hold slack, worst corner | >= 0 | +0.041 ns (fast) | `signoff` slack |
+| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.327 / 0.204 / 0.143 ns | `make check-clock LEVEL=bru_l3` |
 | Die area (bounding box of the L) | 2,362,538 um^2 | 2,362,538 um^2 | `signoff` goals |
 | DRC / LVS | clean | clean | `signoff` drc, lvs |
-| Idle power / full load (cells) | 15% | 9.3% | `scripts/power_ratio.py` |
+| Idle power / full load (cells) | 15% | 9.4% | `scripts/power_ratio.py` |
 | Short-only power / full load (cells) | 40% | 14.2% | `scripts/power_ratio.py` |
-| Release 1.2 layout kept (ports, pins, pin order, outline, placement, base layers, Via4 and up) | all | kept; 0 cells added, removed, resized or moved, 46 nets rerouted | `signoff` frozen |
-| Coefficient-port runs on the patched / released netlist | pass / fail | pass / fail | `make check-gate LEVEL=bru_l3` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
+| Static IR drop | 3% | 0.066% | `signoff` ir |
+| Reset paths into the SRAMs, hold slow / fast | >= 0 | +2.396 / +0.779 ns | `make check-reset-paths LEVEL=bru_l3` |
+| Coefficient-port runs on the final netlist | pass | pass | `make check-gate LEVEL=bru_l3` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff` mutants |
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
-| Scan chains | 8 | 8, of 759 or 760 | `scripts/scan_shift.py` |
+| Scan chains | 8 | 8, 6,077 flip-flops | `scripts/scan_shift.py` |
 
-### bru_l4 (release 1.4; run 26, commit ff3f432)
-
-`bru_l4` is built by the full flow (run 24, `runs/24_bru_l4_trial.rst`),
-a timing ECO on the routed layout (`make repair`: four address buffers of
-lane 3's RAM and one gate resized, one `sg13g2_buf_2` at the clock pins of
-four lane-sum capture flip-flops) and its spare clusters (`make spares`),
-first signed off in a working tree by run 25
-(`runs/25_bru_l4_signoff.rst`), whose `--record` run wrote its row of
-`runs/signoff.csv`. Run 26 rebuilt the same DEF from the clean clone, and
-its sign-off ended `SIGNOFF PASS bru_l4: 30 passed` (frozen, rebuilt,
-levels and faults not applicable), the record among the passed.
+### bru_l4 (run 27)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per sample | 28 | 28 | bench `test=workload` |
 | Cycles per merged bin | 28 | 28 | bench `test=workload` |
 | Calibration latency | 320 cycles | 132 cycles | bench, worst over all runs |
-| Synthesized cells | 69,200 | 52,540 | `signoff` size |
-| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.033 ns (lane sum) | `signoff` slack |
-| Hold slack, worst corner | >= 0 | +0.050 ns | `signoff` slack |
-| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.368 / 0.234 / 0.164 ns | `make check-clock LEVEL=bru_l4` |
+| Synthesized cells | 69,200 | 52,243 | `signoff` size |
+| Setup slack, func, slow corner with 5% OCV | >= 0 | +0.053 ns (solver) | `signoff` slack |
+| Hold slack, worst corner | >= 0 | +0.015 ns (fast) | `signoff` slack |
+| Clock skew, slow / typical / fast | 0.37 / 0.23 / 0.16 ns | 0.330 / 0.212 / 0.136 ns | `make check-clock LEVEL=bru_l4` |
 | Die area (bounding box of the L) | 2,758,104 um^2 | 2,758,104 um^2 | `signoff` goals |
-| DRC / LVS | clean | clean / clean (density not checked) | `signoff` drc, lvs |
-| Idle power / full load (cells) | 15% | 8.3% | `scripts/power_ratio.py` |
+| DRC / LVS | clean | clean | `signoff` drc, lvs |
+| Idle power / full load (cells) | 15% | 8.4% | `scripts/power_ratio.py` |
 | Short-only power / full load (cells) | 40% | 11.9% | `scripts/power_ratio.py` |
-| Static IR drop, VDD / VSS | 3% | 0.94 / 0.91 mV (0.08%) | `signoff` ir |
+| Static IR drop | 3% | 0.077% | `signoff` ir |
+| Reset paths into the SRAMs, hold slow / fast | >= 0 | +1.639 / +0.590 ns | `make check-reset-paths LEVEL=bru_l4` |
 | Coefficient-port runs on the final netlist | pass | pass | `make check-gate LEVEL=bru_l4` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff` mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff` mutants |
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
-| Scan chains | 8 | 8, of 893 or 894 | `scripts/scan_shift.py` |
+| Scan chains | 8 | 8, 7,146 flip-flops | `scripts/scan_shift.py` |
 
-Then `signoff run signoff/bru_l4.toml -j 7 --release` on the same
-build ended `SIGNOFF PASS bru_l4: 30 passed` in 1,559 s; its DRC ran without
-the kit's extra rules (a release of over 10,000 cells), which the plain run
-ran and passed.
+The `--release` runs ended `SIGNOFF PASS` with 30 passed at each level
+(frozen, rebuilt, levels and faults not applicable), the record compared
+with the rows of the plain runs.
 
-Run 24's routes A and C, which failed the sign-off on lane 3's RAM address
-(-0.051 and -0.052 ns at maximum RC), are recorded in
-`runs/24_bru_l4_trial.rst`.
-
-The die-area goal of `bru_l3` is the outline frozen from its first synthesis
-(`runs/17_bru_l3_sizing.rst`), 2,362,538 um^2, and stands in its locked
-limits, `signoff/bru_l3.limits.toml`. Figures not listed (shift-mode slack,
-IR drop, electromigration, cell counts) are in the run records.
-
-That `make signoff` ended with `SIGNOFF PASS bru: 31 passed`,
-`SIGNOFF PASS bru_l3: 31 passed` (rebuilt, levels and faults not
-applicable) and `SIGNOFF PASS bru_l4: 30 passed`, the lock check among the
-passed, and `frozen` judged at `bru` and `bru_l3` on the base layers and on
-Via4 and up. Every view of each level was read back, and the
-ungated-flip-flop, power-ratio, reset, scan-shift, electromigration,
-clock-skew and `check-gate` checks passed at each level. The three
-`--release` runs ended `SIGNOFF PASS`, their DRC without the kit's extra
-rules (the sign-off leaves them out of a release of over 10,000 cells; the
-plain runs ran and passed them). No run checked metal density.
+`m_axis_tready_i` is timed at 3.6 ns in both modes and is not registered
+at the port. Its worst setup path has +0.254 ns at `bru` (to
+`m_axis_tdata_o`, the worst path of the level), +0.394 ns at `bru_l3` and
++0.396 ns at `bru_l4`. The die-area goals are the outlines frozen from each
+level's first synthesis. Figures not listed (shift-mode slack, cell counts,
+electromigration, the timing ECO's changes) are in the run record. No run
+checked metal density.
 
 ## Open items and known weaknesses
 
 Nothing stands in `signoff/pending`. These are open or weak, as run or read:
 
-- The metal-only patch of release 1.3 changes the masks of Metal1 to Metal4
-  and Via1 to Via3, not only Metal2 and Metal3. Via3 and Metal4 lose a few
-  shapes of the spare tie nets and, at `bru`, of one neighbour
-  (`u_out/_0627_`), which were routed again below Metal4
-  (`runs/21_metal_patch.rst`). The router could not reach the spare pins of
-  cluster 13 without moving neighbours, so 23 held nets at `bru` and 34 at
-  `bru_l3` were routed again on Metal2 and Metal3, clock nets of `u_out`
-  among them at `bru`.
-- The patch's flip-flop (`read_bank`) is on no scan chain, so its stuck-at
-  faults are not tested by scan.
-- The nets of the patch were found by random simulation of the released
-  netlist. The sign-off's `equiv` and `rtl` proofs stand for the result.
+- No clean clone ran `make signoff` of this release end to end. Each level
+  was built stage by stage in one working tree, and its timing ECO and spare
+  stages ran a second time after the ECO stage gained its slew, capacitance
+  and hold repairs (`runs/27_release_1_5.rst`, section 1). The sign-off
+  judged the DEFs whose hashes the run record lists.
+- Hold slack is +0.015 ns at `bru`'s fast corner, on the short RAM's
+  `A_DIN[31]`, which the short compressor's flip-flop drives with no buffer
+  between, so the timing ECO has nothing to slow down. The flow keeps a hold
+  margin of 0.10 ns on its own estimate, and extraction took most of it.
+- The edge-asserted reset reaches its registers one rising edge after
+  `rst_ni` falls, so a reset shorter than a clock period, or one asserted
+  with the clock stopped, is not seen by them until the clock runs. The
+  flip-flop that asserts it samples the synchronizer's output, which falls
+  asynchronously, so it can go metastable at that one edge. Only the
+  registers behind `s_axis_tready_o` and `m_axis_tvalid_o` clear at once.
+- `make check-reset-paths` times the reset's clear arcs into the SRAM pins
+  for hold only. Their setup is not needed, because the same edge closes
+  every SRAM enable through a path that sign-off times, and the macros'
+  Liberty checks the other pins only while enabled.
+- The pin checker of `tb/checkers` leaves test mode out: a test reset
+  bypasses the synchronizer and is applied with the clock stopped
+  (interface specification, section 10.4).
+- The long-sweep reset case corrupts no tap in simulation on the RTL of
+  release 1.4, so only the pin checker catches that RTL there; the two
+  coefficient-write resets also fail the read-back through the ports.
 - The window edges other than F1 (the hold's end, a dropped long sweep, a
   write beside the long beat, a read a few cycles ahead of the long beat)
   were probed with the model's guards relaxed and are not bench cases,
   because the model's guard rejects them (`runs/20_coef_port_bench.rst`).
-- The bench holds the F1 and F2 cases inside the `coefficients` and
-  `boundary` runs, since the sign-off's design check allows at most 12
-  runs. At `bru` a new mutant of the default draw survives
-  (`rule_ov_start[3]` stuck at 1 in `rule_ov_start >= 32`), which no test can
-  catch, unless the sign-off proves it equivalent: run 26's plain run and
-  run 23's `--release` run did and counted 27 of 30, run 23's plain run did
-  not and counted 26, exactly the bar.
-- No scan test patterns exist, as before.
-
-- Mutants: the default draw leaves 3 of 30 and 2 of 20 survivors that change
-  no output in any run (the short compressor started in long slots, the
-  short RAM's clock pin inverted, the statistics RAM's capture enable
-  inverted, the padding state in the long compressor's run enable, and
-  `in_noise` without reset). The checker bench (`make checkers`) catches
-  all five, but the sign-off cannot run it, so its figures stay as they are.
-  The margin is one mutant over the 26 of 30 needed, and seed 4 gives
-  exactly 26. Nine survivors of seeds 2 to 4 pass both benches
-  (`runs/07_mutants.rst`).
+- No scan test patterns exist, and the spare flip-flops are on no scan
+  chain.
+- Mutants: the default draw leaves survivors that change no output in any
+  run (among them the short compressor started in long slots, the short
+  RAM's clock pin inverted, the statistics RAM's capture enable inverted,
+  the padding state in the long compressor's run enable, and `in_noise`
+  without reset). The checker bench (`make checkers`) catches these five,
+  but the sign-off cannot run it, so its figures stay as they are. At `bru`
+  the margin is one mutant over the 26 of 30 needed (`runs/07_mutants.rst`).
 - The checker bench runs on the RTL in Verilator only, with every register
   starting at 0.
 - A status word is still lost when a detector stall lasts longer than a
@@ -191,66 +170,27 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   count losses, and the lost word's dropped count and flags are gone. The
   `lost` bench run covers only stalls that begin with the port idle and end
   between PRIs (`runs/12_status_lost.rst`).
-- The 1.0 base was compared with run 10 by its sign-off figures (equal to
-  the last digit), not by its DEF, which was not kept. Runs 13 to 15 rebuilt
-  the same base DEF.
-- The ECO's detailed route rerouted 1,492 nets, the patch's and their
-  neighbours'. One of them is the output of `u_regs/take_ok_o`, and the
-  worst setup path lost 0.036 ns to it (+0.382 to +0.347 ns).
-- The abstract equals release 1.0's but for the Metal2 antenna area of
-  `clk_i`, whose root net the router touched.
-- The spare flip-flops are on no scan chain. `scripts/eco_patch.py` finds
-  changed functions by random simulation; the sign-off's `equiv` and `rtl`
-  proofs are what stand for the result.
-- Hold slack is +0.031 ns at the fast corner, on the coefficient RAM's data
-  input, whose hold time is 0.34 ns there. The flow keeps a hold margin of
-  0.10 ns on its own estimate.
-- The worst setup paths end at clock gate enables, whose clock pins sit on
-  the root tree about 0.8 ns ahead of the flip-flops.
+- The worst setup paths of `bru` start at `m_axis_tready_i`, which is not
+  registered at the port, and end at `m_axis_tdata_o` and the output stage's
+  clock gates, whose clock pins sit on the root tree ahead of the
+  flip-flops.
 - Power ratios and macro power rest on the SRAMs' typical-only view, so they
   are estimates.
 - Static IR drop feeds each rail over the whole length of its TopMetal1
   straps; the chip's drop through its TopMetal2 grid adds to it.
 - What was not checked for chip integration is listed in the interface
   specification, section 10.11.
-- `bru_l3`: the three lanes are stacked in the left arm, not side by side
+- The lanes of every level are stacked in the left arm, not side by side
   under their coefficient fields as the floorplan planned. The placer's
   regions fail on the L-shaped core (GPL-0307), and lanes seeded in columns
   moved again in the timing-driven placement (`runs/17_bru_l3_sizing.rst`).
-  The spec of `bru` said side by side as well, and its released layout
-  stacks them too; the block specification now says so.
-- `bru_l3`: hold slack is +0.045 ns at the fast corner, on the coefficient
-  RAM's data input, as for `bru`.
+- The spare clusters are placed after routing with every routed cell
+  locked, and none was ever used in a metal-only change.
+- The flow's stages time at nominal RC, and only the timing ECO after
+  detailed routing reads the sign-off's RC corners.
 - `bru_l3`: its statistics, reset and protocol runs are estimated at 45,897,
   44,527 and 44,498 cycles against the generator's budget of 46,000. The
   statistics run has 24 short noise gates in its strong clutter sweep, not 40.
-- `bru_l3`: the synthesized netlist of the current RTL, which `equiv`
-  proves against the patched layout, has 45,812 cells in run 26 against
-  45,773 in run 23, though the one RTL change since (L2) changes no function
-  at three lanes; the cause was not looked into.
-- `bru_l3`: its spare clusters were placed after routing with every routed
-  cell locked.
-- The pinned thread counts of `make signoff` add up to 22 threads on the 15
-  cores (8 for `bru`, 7 for `bru_l3` and `bru_l4`), not to 15: the released
-  levels are rebuilt by the sources of commit 006cf75, whose settings pin
-  OpenROAD at 8 and 7 threads, and `bru_l4` was signed off at 7. Run 26's
-  make took 6 h 9 min with the three levels side by side, which does not
-  fit an eight-hour session with time to land within six.
-- CI takes about 73 minutes, against the 20 aimed at, with the three levels
-  one after the other. A form of `make ci` that ran the unit tests and the
-  levels side by side was tried at the lowest priority beside run 26; its
-  unit tests failed there on a 900 s limit of one Verilator build, so it was
-  not kept, and it was never timed on an idle machine.
-- `bru_l4`: setup keeps +0.033 ns at the lane sum, whose ripple adder has no
-  larger gates in the kit and whose capture registers are clocked 0.36 ns
-  before the sequencer's `long_shift` register; the timing ECO delays four
-  of their clocks. The tree's typical and fast skews (0.234 and 0.164 ns)
-  exceed their budgets of 0.23 and 0.16 ns.
-- `bru_l4`: the flow's stages time at nominal RC, and only the timing ECO
-  after detailed routing reads the sign-off's RC corners. Its first two
-  forms (with pin swaps, which the resizer judged without their extracted
-  parasitics) were run and discarded on route D
-  (`runs/25_bru_l4_signoff.rst`).
 - `bru_l4`: the bench's `reset` and `protocol` runs take 46,079 and 45,536
   cycles, about 3,900 and 4,500 under the bench's limit of 50,000, and
   `protocol` is estimated at 45,799 of the generator's 46,000. The `lost` run
@@ -259,9 +199,12 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
 - `bru_l4`: the checker `delay_read_write` repeats the sequencer's own
   assertion, which stops a run first, so its test raises Verilator's error
   limit to see the checker fire.
-- `bru_l4`: the lanes are stacked in the left arm, as at three lanes, and
-  the 48 unloaded flip-flops that the floorplan stage sweeps include the
-  second coefficient RAM's capture flip-flops for bits [63:20].
+- `bru_l4`: the 48 unloaded flip-flops that the floorplan stage sweeps
+  include the second coefficient RAM's capture flip-flops for bits [63:20].
+- CI takes longer than the 20 minutes aimed at, with the three levels one
+  after the other: `.ci/run` passed in 2,113 s (35 minutes) on a clone of
+  commit 9e0e78b, at the lowest priority beside the sign-off runs, and was
+  not timed on an idle machine.
 
 ## Tools
 
@@ -284,9 +227,9 @@ the white-box checkers of `tb/checkers` (`make checkers`), runs the flow from
 synthesis to detailed placement with its floorplan and constraint checks,
 `signoff run --early` on the placed database, the ungated flip-flop count and
 the four-state reset simulation. `.ci/run` installs what is missing and calls
-it. On a fresh clone of commit 6f61d6e with an empty HOME, `.ci/run` passed
-in 4,369 s (73 minutes), well over the 20 minutes aimed at; the three
-levels run one after the other.
+it. The three levels run one after the other. On a clone of commit 9e0e78b
+with an empty HOME, `.ci/run` passed in 2,113 s (35 minutes), beside the
+sign-off runs of run 27, against the 20 minutes aimed at.
 
 Every target below takes the level from `LEVEL`, `bru` by default, `bru_l3`
 or `bru_l4`, which picks the design description (`design.json` or
@@ -352,5 +295,6 @@ them.
 | `flow/` | Synthesis settings and the Tcl stages of the flow, with the settings of the derivatives in `flow/bru_l3/` and `flow/bru_l4/` |
 | `scripts/` | Own checks, probes and flow scripts |
 | `signoff/` | Sign-off configuration of each level and the locked limits |
+| `eco/` | Spare-cell joins and released-DEF sums of the release 1.3 metal-only patch, kept with its scripts (run at commit c8f7658) |
 | `doc/` | Specification, interface specification with its pin table, design review, release notes |
 | `runs/` | Runs table, run records, layout pictures and `signoff.csv` |
