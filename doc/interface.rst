@@ -521,20 +521,20 @@ drivers apply. The ``shift`` mode is given by the netlist, its SPEF and
 
 Every flip-flop but the spare ones is a scan flip-flop on one of eight
 chains, stitched by location after placement. Chain n runs from ``scan_in_i[n]`` to
-``scan_out_o[n]``, and the lengths are listed below.
+``scan_out_o[n]``, and the lengths in the layout of run 27 are listed below.
 
 =====  ==========  =====  ==========
 Chain  Flip-flops  Chain  Flip-flops
 =====  ==========  =====  ==========
-0      627         4      627
+0      628         4      628
 1      628         5      628
-2      629         6      628
-3      628         7      628
+2      628         6      628
+3      628         7      629
 =====  ==========  =====  ==========
 
-The chains hold 5,023 flip-flops in all. The hand-off netlist contains them as
+The chains hold 5,025 flip-flops in all. The hand-off netlist contains them as
 stitched, and the flow lists the order of each chain in
-``build/bru/eco/scan_chains.txt``. The test pins are set in each
+``build/bru/spares/scan_chains.txt``. The test pins are set in each
 phase as listed below.
 
 =====================  ===============  =============  ==============  ================================
@@ -837,8 +837,8 @@ apply unchanged.
 11.5 Scan chains
 ----------------
 
-The eight chains hold 6,075 flip-flops, 759 each on chains 0, 1, 3, 4 and 6
-and 760 on chains 2, 5 and 7, so a load takes 760 shift cycles. The order
+The eight chains hold 6,077 flip-flops, 759 each on chains 0, 2 and 5 and
+760 on chains 1, 3, 4, 6 and 7, so a load takes 760 shift cycles. The order
 of each chain is listed in ``build/bru_l3/spares/scan_chains.txt``.
 
 11.6 Static IR drop and supply current
@@ -939,8 +939,8 @@ their clock pins from the timing ECO of the block specification, section
 12.5 Scan chains
 ----------------
 
-The eight chains hold 7,145 flip-flops, 893 each on chains 0 to 6 and 894 on
-chain 7, so a load takes 894 shift cycles. The order of each chain is listed
+The eight chains hold 7,146 flip-flops, 894 each on chains 3 and 7 and 893
+on the others, so a load takes 894 shift cycles. The order of each chain is listed
 in ``build/bru_l4/spares/scan_chains.txt``.
 
 12.6 Static IR drop and supply current

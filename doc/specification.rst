@@ -30,20 +30,20 @@ Ports, stream rules, registers, packets and the status word are given in the
 Plateau-BRU Interface Specification.
 
 The block consists of the six units below. Cell counts are those of the
-synthesized netlist at ``LANES`` = 2, without synthesis buffers, before scan,
-clock tree and repair.
+synthesized netlist of run 27 at ``LANES`` = 2, without synthesis buffers,
+before scan, clock tree and repair.
 
 =================================  ====================================  ======  ==================================================
 Unit                               Modules                               Cells   Function
 =================================  ====================================  ======  ==================================================
-Packet parser and sweep sequencer  ``bru_parser``, ``bru_sequencer``,    2,694   Input register, beat decode, slot counter, PRI
+Packet parser and sweep sequencer  ``bru_parser``, ``bru_sequencer``,    2,691   Input register, beat decode, slot counter, PRI
                                    ``bru_regs``                                  state, shadow registers, clock enables
 Short-pulse compressor             ``bru_short_comp``                    1,335   Complex boxcar of 1 to 4 samples
-Long-pulse compressor              ``bru_long_comp``, ``bru_fir_lane``   13,502  ``LANES`` FIR lanes of 28 taps, lane sum
-Overlap statistics                 ``bru_stats``                         6,794   Cross-product and short power per gate, smoothing,
+Long-pulse compressor              ``bru_long_comp``, ``bru_fir_lane``   13,488  ``LANES`` FIR lanes of 28 taps, lane sum
+Overlap statistics                 ``bru_stats``                         6,610   Cross-product and short power per gate, smoothing,
                                                                                  sums, noise power
-Gain solver                        ``bru_solver``                        5,072   Complex gain and blend weight
-Blend and output                   ``bru_blend``, ``bru_out``            7,757   Gain correction, weighted mix, output FIFO
+Gain solver                        ``bru_solver``                        4,886   Complex gain and blend weight
+Blend and output                   ``bru_blend``, ``bru_out``            7,614   Gain correction, weighted mix, output FIFO
 =================================  ====================================  ======  ==================================================
 
 SRAMs, clock gates and the reset synchronizer are instantiated through
@@ -579,8 +579,8 @@ Mode       Frequency   Period     ``scan_en_i``    ``test_mode_i``
 =========  ==========  =========  ===============  =================
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) on one of eight
-chains of 627 to 629, stitched by location after placement, except the spare
-flip-flops of section 14. Clock gates take ``scan_en_i``
+chains of 628 or 629 (run 27), stitched by location after placement, except
+the spare flip-flops of section 14. Clock gates take ``scan_en_i``
 on their test enable. The scan ports exist in the RTL with ``scan_out_o`` tied
 low.
 
@@ -950,7 +950,9 @@ macros serve unchanged. A long sweep carries ``n_bins`` + 83 samples (339 at
 256 bins), and the calibration latency of section 8 holds, because the lanes
 work in parallel. The identification register reads 3 in its lane field.
 
-The items that differ from ``bru`` are listed below.
+The items that differ from ``bru`` are listed below. The cell counts are
+those of the synthesized netlists of run 27, without synthesis buffers, and
+the chains and clusters those of its layouts.
 
 =======================  ===========================  ===========================
 Item                     ``bru``                      ``bru_l3``
@@ -958,12 +960,11 @@ Item                     ``bru``                      ``bru_l3``
 Taps, long pulse         56, 11.2 us                  84, 16.8 us
 Die bounding box         1,771.5 x 1,181 um           1,882.5 x 1,255 um
 Notch                    708.6 x 531.45 um            753 x 564.75 um
-Synthesized cells        37,109                       43,207
-Flip-flops               5,023                        6,075
+Synthesized cells        36,793                       43,156
+Flip-flops               5,025                        6,077
 Clock gates              160                          191
-Scan chains              627 to 629                   759 to 760
+Scan chains              628 to 629                   759 to 760
 Spare clusters           27                           31
-Flow                     ECO on the 1.0 layout        Full flow from the RTL
 =======================  ===========================  ===========================
 
 16.2 Sizing and outline
@@ -1018,8 +1019,8 @@ to the delay RAM and the statistics unit, as in ``bru``.
 16.4 Scan and spare cells
 -------------------------
 
-The 6,075 flip-flops are on eight chains of 759 or 760 (chains 2, 5 and 7
-hold 760), stitched by location after placement.
+The 6,077 flip-flops of run 27 are on eight chains of 759 or 760 (chains 0,
+2 and 5 hold 759), stitched by location after placement.
 
 The spare clusters follow the lattice rule of section 14.1 on the larger
 core, 231.5 um by 204.1 um apart, and 31 of the 48 points get a cluster. They
@@ -1079,7 +1080,9 @@ write onto the output stage's first read phase. The full-precision sum of 112
 products needs 31 bits, within the 32-bit lane sum, and ``long_shift`` reaches
 16 bits of shift. The identification register reads 4 in its lane field.
 
-The items that differ from ``bru`` and ``bru_l3`` are listed below.
+The items that differ from ``bru`` and ``bru_l3`` are listed below, with the
+synthesized netlists of run 27 (cells without synthesis buffers). Every
+level is built by the full flow from its RTL.
 
 =======================  ======================  ======================  ======================
 Item                     ``bru``                 ``bru_l3``              ``bru_l4``
@@ -1088,10 +1091,9 @@ Taps, long pulse         56, 11.2 us             84, 16.8 us             112, 22
 Macros                   4                       4                       5
 Die bounding box         1,771.5 x 1,181 um      1,882.5 x 1,255 um      2,034 x 1,356 um
 Notch                    708.6 x 531.45 um       753 x 564.75 um         813.6 x 610.2 um
-Synthesized cells        37,109                  43,207                  49,685
-Flip-flops               5,023                   6,075                   7,193
+Synthesized cells        36,793                  43,156                  49,353
+Flip-flops               5,025                   6,077                   7,194
 Clock gates              160                     191                     223
-Flow                     ECO on the 1.0 layout   Full flow from the RTL  Full flow from the RTL
 =======================  ======================  ======================  ======================
 
 17.2 Sizing and outline
@@ -1210,11 +1212,11 @@ the slow corner on the scaled extraction.
 17.5 Scan and spare cells
 -------------------------
 
-The synthesized netlist holds 7,193 flip-flops. The floorplan stage removes
-48 flip-flops without loads, the second coefficient RAM's capture
-flip-flops for bits [63:20] and four others, so 7,145 flip-flops lie on the
-eight chains, 893 each on chains 0 to 6 and 894 on chain 7, stitched by
-location after placement.
+The synthesized netlist of run 27 holds 7,194 flip-flops. The floorplan
+stage removes 48 flip-flops without loads, the second coefficient RAM's
+capture flip-flops for bits [63:20] and bits [63:60] of the first, so 7,146
+flip-flops lie on the eight chains, 894 each on chains 3 and 7 and 893 on
+the others, stitched by location after placement.
 
 The spare clusters follow the lattice rule of section 14.1 on the larger
 core, 250.4 um by 220.5 um apart, and 31 of the 48 points get a cluster. They
