@@ -607,10 +607,8 @@ shape that is not a supply pin.
 10.6 Pin positions
 ------------------
 
-The signal pins of the abstract of run 10 are listed below in their order
-along each edge. The abstract of release 1.1 (run 14) has the same pins,
-straps and obstructions, and differs only in the partial Metal2 antenna area
-of ``clk_i`` (7.704 um^2 against 7.608 um^2). A position is the center of the pin shape in um from the
+The signal pins of the abstract of run 27 are listed below in their order
+along each edge. A position is the center of the pin shape in um from the
 lower left corner of the block. Left pins are 1 um long in x and bottom pins
 1 um long in y, and both are 0.2 um wide. A bus on one fixed pitch takes one
 row, in which n is the bit. The bottom pins are spread evenly between the two
@@ -624,7 +622,7 @@ from the abstract by ``make pin-table`` (``scripts/pin_table.py``).
 ------------------------------------
 
 The supply pins are the TopMetal1 straps, which run vertically over the height
-of each arm. Their geometry in the abstract of run 10 is listed below, with x
+of each arm. Their geometry in the abstract of run 27 is listed below, with x
 the center line of a strap in um from the left edge of the block.
 
 =================  ====================================  ====================================
@@ -669,26 +667,26 @@ TopVia1 are obstructed, TopMetal1 carries only the supply straps, and TopVia2
 and TopMetal2 are free.
 
 The closest approach of the block's own shapes to each edge of the L, read
-from the routed database of run 06, is listed below in um. Wires are measured
-at their center lines. Runs 08 to 10 kept the rows, pins and grid of run 06
-but rebuilt the clock tree and the routing, and their wires were not measured
-again.
+from the routed database of run 27, is listed below in um. Wires are measured
+at their center lines, and a shape counts for an edge only where it lies
+opposite that edge. On the left and bottom edges the nearest wires are those
+of the port nets, which run along the edge between the pins and the core.
 
 =================================  ================  ============  ==============
 Edge                               Cells and macros  Signal wires  Supply shapes
 =================================  ================  ============  ==============
-Left, x = 0                        15.36             at the pins   15.36
-Bottom, y = 0                      15.12             at the pins   14.49
+Left, x = 0                        15.36             0.48 (ports)  15.36
+Bottom, y = 0                      15.12             0.42 (ports)  14.49
 Right, x = 1,771.5                 15.18             18.06         15.18
 Top, y = 1,181                     16.76             83.96         16.13
-Notch, lower edge, y = 649.55      18.29             2.75          1.64
-Notch, left edge, x = 1,062.9      15.06             4.50          12.24
+Notch, lower edge, y = 649.55      18.29             1.91          1.64
+Notch, left edge, x = 1,062.9      15.06             0.66          12.24
 =================================  ================  ============  ==============
 
 The block's cells stand at least 15 um inside every edge, so the chip needs no
 placement halo for them and may place its cells against the L, in the notch as
 well. The block's straps come within 1.64 um of the notch edges and its wires
-within 3 um, so every chip shape on Metal1 to TopMetal1 must keep the layer's
+within 0.66 um, so every chip shape on Metal1 to TopMetal1 must keep the layer's
 minimum spacing from the L, as from any obstruction. In front of the pins
 (left edge, y = 498 to 919 um, and bottom edge, x = 830 to 1,310 um) the chip
 must leave room to route to 51 pins on Metal3 and 45 pins on Metal2.
