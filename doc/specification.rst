@@ -738,33 +738,37 @@ four-lane derivative ``bru_l4`` in section 17.2.
 14.1 Spare cells
 ----------------
 
-Release 1.1 adds 27 clusters of spare cells to the layout, so that a later
-fix can be made in the metal layers alone. The clusters lie on a lattice of
+The layout holds 27 clusters of spare cells, so that a later fix can be made
+in the metal layers alone. The last stage of the flow (``flow/spares.tcl``)
+places them on the repaired routed layout with every other cell locked and
+routes their tie nets. The clusters lie on a lattice of
 8 columns by 6 rows over the core, 217.7 um by 191.8 um apart, with the first
 point half a pitch in from the core's lower left corner. A lattice point in
 the notch, off the rows or within 30 um of a macro (its 20 um halo and 10 um
 more) gets no cluster. Legalization places each cell on the nearest free
-sites, so a cluster spreads over about 35 by 35 um around its point, and
-over 74 by 53 um at most. The clusters are numbered from the bottom row up
-and from left to right within a row, and their flip-flops are placed as
-listed below (ECO database of run 14).
+sites, so the cells of a cluster, tie cells included, span about 37 by 38 um
+around its point in run 27, and at most 67.2 um in x and 71.8 um in y. The
+clusters are numbered from the bottom row up and from left to right within a
+row, and their flip-flops are placed as listed below
+(``build/bru/spares/spares.txt`` of run 27).
 
 =======  ===================  =======  ===================  =======  ===================
 Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
 =======  ===================  =======  ===================  =======  ===================
-00       994.6, 132.3         09       1,690.6, 317.5       18       587.5, 703.1
-01       1,212.5, 109.6       10       124.3, 491.4         19       798.7, 680.4
-02       124.3, 321.3         11       301.0, 514.1         20       1,027.7, 699.3
-03       324.5, 321.3         12       549.6, 502.7         21       150.7, 892.1
-04       559.2, 272.2         13       796.3, 495.2         22       341.8, 858.1
-05       777.1, 340.2         14       1,042.6, 495.2       23       534.2, 873.2
-06       994.6, 306.2         15       1,203.8, 480.1       24       777.1, 888.3
-07       1,214.4, 294.8       16       124.3, 718.2         25       1,002.7, 888.3
-08       1,395.4, 298.6       17       349.4, 695.5         26       994.6, 1,069.7
+00       939.8, 113.4         09       1,649.8, 275.9       18       530.4, 631.3
+01       1,212.5, 109.6       10       124.3, 491.4         19       777.1, 684.2
+02       140.6, 302.4         11       343.7, 521.6         20       994.6, 695.5
+03       341.8, 279.7         12       559.2, 483.8         21       124.3, 861.8
+04       564.5, 298.6         13       736.3, 483.8         22       352.8, 877.0
+05       775.7, 298.6         14       995.5, 514.1         23       541.9, 865.6
+06       994.6, 313.7         15       1,221.6, 483.8       24       800.6, 884.5
+07       1,209.1, 310.0       16       125.8, 684.2         25       1,012.8, 861.8
+08       1,427.5, 260.8       17       346.6, 699.3         26       994.6, 1,069.7
 =======  ===================  =======  ===================  =======  ===================
 
 Each cluster holds the cells below, 432 gates and flip-flops in all, about
-1% of the 43,900 cells of the release 1.0 layout without fill. Every cell is named
+1% of the 44,552 standard cells that the layout of run 27 holds without
+fill. Every cell is named
 ``spare_NN_KIND``, where NN is the cluster number and KIND is given in the
 table.
 
@@ -809,12 +813,9 @@ a leaf of the block's reset net. It is left off the scan chains unless the
 fix puts it on one, and the scan shift check must then be run with the new
 chain.
 
-Release 1.3 used five cells of cluster 13 at each level (``inv_a``,
-``nor2_a``, ``mux2_a``, ``mux2_b`` and ``flop``) for the coefficient-port
-fixes F1 and F2 (``runs/21_metal_patch.rst``). The new flip-flop is on no
-scan chain. Every other spare cell, 427 at ``bru`` and 491 at ``bru_l3``, is
-still free, cluster 13 keeping its three ``nand2``, two ``inv``, two
-``nor2``, ``a21oi``, ``o21ai`` and two ``buf_4``.
+The layouts of run 27 are built from RTL that already holds the
+coefficient-port fixes F1 and F2, so every spare cell is free at every
+level, with no pin on a net other than its own tie net.
 
 14.3 Functional changes in the base layers
 ------------------------------------------
