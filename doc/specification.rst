@@ -1026,29 +1026,30 @@ The 6,077 flip-flops of run 27 are on eight chains of 759 or 760 (chains 0,
 The spare clusters follow the lattice rule of section 14.1 on the larger
 core, 231.5 um by 204.1 um apart, and 31 of the 48 points get a cluster. They
 are placed and their tie nets routed by the last stage of the flow
-(``flow/spares.tcl``), on the routed layout and before fill, with every other
-cell locked. A cluster spreads over about 35 by 35 um around its point, and
-over 70 by 95 um at most. The flip-flops are placed as listed below.
+(``flow/spares.tcl``), on the repaired routed layout and before fill, with
+every other cell locked. The cells of a cluster, tie cells included, span
+about 42 by 38 um around its point in run 27, and at most 68.2 um in x and
+90.7 um in y. The flip-flops are placed as listed below
+(``build/bru_l3/spares/spares.txt`` of run 27).
 
 =======  ===================  =======  ===================  =======  ===================
 Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
 =======  ===================  =======  ===================  =======  ===================
-00       1,030.6, 79.4        11       370.6, 480.1         22       380.2, 922.3
-01       1,288.3, 94.5        12       594.2, 514.1         23       602.9, 892.1
-02       132.5, 291.1         13       811.7, 491.4         24       817.4, 941.2
-03       387.8, 328.9         14       1,071.8, 517.9       25       1,064.6, 952.6
-04       626.9, 317.5         15       1,235.0, 548.1       26       131.0, 1,137.8
-05       815.0, 332.6         16       104.2, 729.5         27       362.4, 1,137.8
-06       1,072.8, 366.7       17       357.1, 714.4         28       594.2, 1,134.0
-07       1,279.7, 328.9       18       626.9, 740.9         29       825.6, 1,137.8
-08       1,494.7, 317.5       19       831.4, 737.1         30       1,057.0, 1,137.8
-09       1,777.4, 317.5       20       1,063.7, 733.3
-10       138.7, 525.4         21       133.4, 941.2
+00       1,075.7, 128.5       11       365.8, 574.6         22       368.2, 933.7
+01       1,291.2, 113.4       12       606.2, 506.5         23       608.6, 929.9
+02       150.7, 325.1         13       833.8, 476.3         24       855.8, 926.1
+03       349.9, 298.6         14       1,056.0, 582.1       25       1,057.0, 971.5
+04       589.4, 347.8         15       1,292.2, 483.8       26       131.0, 1,137.8
+05       833.8, 321.3         16       155.0, 737.1         27       365.3, 1,134.0
+06       1,052.2, 294.8       17       349.0, 733.3         28       594.2, 1,134.0
+07       1,282.6, 332.6       18       607.2, 706.9         29       825.6, 1,137.8
+08       1,542.7, 332.6       19       825.6, 710.6         30       1,057.0, 1,137.8
+09       1,751.5, 325.1       20       1,054.1, 710.6
+10       102.2, 525.4         21       158.9, 945.0
 =======  ===================  =======  ===================  =======  ===================
 
 Each cluster holds the cells of section 14.1, so the layout holds 496 spare
-gates and flip-flops with their 496 tie cells. Release 1.3 used five cells of
-cluster 13 for its metal-only fixes (section 14.2), and 491 remain.
+gates and flip-flops with their 496 tie cells, none of them used.
 
 17. Derivative ``bru_l4``
 =========================
