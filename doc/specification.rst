@@ -832,6 +832,67 @@ cell locked, and only the nets whose pins changed are routed again. The
 ``equiv`` check of the sign-off then proves the patched layout against the
 new netlist, and ``rtl`` against the RTL.
 
+14.4 Timing ECO
+---------------
+
+Every level is closed by a timing ECO on its routed database (``make
+repair``, ``flow/repair.tcl``) before its spare cells are placed. The flow's
+stages time on the kit's nominal extraction, and the sign-off times the slow
+corner at maximum RC and the fast corner at minimum RC (capacitance times
+1.12 and 0.88). The ECO extracts the routed layout at those RC corners and
+repairs what is left in four steps, listed below. Every other cell stays
+locked, and only the nets that the changed cells touch are routed again.
+
+=====================  ==================================================================
+Step                   Repair
+=====================  ==================================================================
+Slew and capacitance   The driver of a net over its limit is made one size larger, a step
+                       a round. A flip-flop keeps its size, and its net gets one
+                       ``sg13g2_buf_8`` at its output, which takes every load.
+Setup, slow corner     Cells are resized in place to a margin of 0.10 ns.
+Clock pin              A capture flip-flop still under the margin gets the smallest cell
+                       in front of its clock pin that covers the shortfall, where the
+                       paths it launches and its hold leave room.
+Hold, fast corner      The last buffer ahead of an endpoint under 0.03 ns is swapped for
+                       the next slower one, a step a round, while setup through it keeps
+                       the margin.
+=====================  ==================================================================
+
+What the ECO did in run 27 is listed below, from ``build/LEVEL/repair/resized.txt``
+and the ``repair:`` lines of ``build/LEVEL/repair/log.txt``. The slacks are
+the worst at the RC corners before the ECO and on the repaired layout
+(``build/LEVEL/repair/after_log.txt``).
+
+======================  =======================  =======================  =======================
+Item                    ``bru``                  ``bru_l3``               ``bru_l4``
+======================  =======================  =======================  =======================
+Setup at slow, before   -0.030 ns                +0.280 ns                -0.118 ns
+Setup at slow, after    +0.238 ns                +0.282 ns                +0.063 ns
+Hold at fast, before    -0.010 ns                +0.030 ns                +0.054 ns
+Hold at fast, after     +0.010 ns                +0.030 ns                +0.010 ns
+Slew and capacitance    none                     ``sg13g2_buf_1`` to      ``sg13g2_buf_8`` after
+                                                 ``buf_2`` at the delay   three flip-flops
+                                                 RAM's ``A_DIN[21]``      (``u_stats/new_xq[9]``,
+                                                                          ``new_xq[10]``,
+                                                                          ``u_parser/beat_data[16]``)
+Setup resizing          ``sg13g2_nor2_1`` to     none                     ``sg13g2_buf_2`` to
+                        ``nor2_2`` in the                                 ``buf_8`` on lane 3's
+                        solver                                            RAM inputs
+Clock pin               none                     none                     none
+Hold swaps              four buffers on the      none                     none
+                        coefficient RAM's
+                        ``A_DIN[2]``, ``[5]``,
+                        ``[6]`` and ``[11]``
+Cells changed           5                        1                        4
+Nets routed again       11                       2                        8
+======================  =======================  =======================  =======================
+
+At ``bru`` the short sweep RAM's ``A_DIN[31]`` and ``A_DIN[27]`` kept 0.009
+and 0.012 ns of hold at the fast corner, under the target, because no buffer
+lies on their paths. At ``bru_l4`` three solver flip-flops (``term[25]`` to
+``term[27]``) kept +0.074 to +0.096 ns of setup, under the margin, and got no
+clock cell.
+
 15. Verification
 ================
 
@@ -1182,11 +1243,11 @@ it, each set in ``flow/bru_l4/settings.tcl``:
   that no leaf buffer drives strobes at both ends of the die
   (``clock_leaf_span``).
 * The subtrees are balanced on a global route of the placed tree, not on
-  the placement estimate, which put the routed arrivals up to 0.2 ns off on
-  this die (``clock_balance_estimate``).
+  the placement estimate, which misjudges the routed arrivals on a die this
+  wide (``clock_balance_estimate``).
 * After the global-route stage's first route, legalization and the hold
   buffers, the subtrees are balanced once more on that route to the latest
-  of them (``clock_trim``, 312 cells in run 25).
+  of them (``clock_trim``, 308 cells in run 27).
 
 The routed tree of run 25 has a skew over all flip-flops of 0.362, 0.232 and
 0.164 ns at the slow, typical and fast corners (``make check-clock
@@ -1194,22 +1255,15 @@ LEVEL=bru_l4``). It is within the slow budget of section 10 and exceeds the
 typical and fast budgets.
 
 The flow times its stages on the kit's nominal extraction, and the
-sign-off times the slow corner at maximum RC (capacitance times 1.12). On
-the long wires of this die that difference reaches 0.35 ns, on lane 3's RAM
-address, whose wire runs from the lane access logic to the top of the left
+sign-off times the slow corner at maximum RC (capacitance times 1.12). The
+difference is largest on the long wires of this die, such as lane 3's RAM
+inputs, whose wires run from the lane access logic to the top of the left
 arm. The repairs after the tree and after global routing keep a setup
-margin of 0.15 ns, and after detailed routing a timing ECO (``make repair``,
-``flow/repair.tcl``) extracts the routed layout at the sign-off's RC corners
-and repairs the remaining setup misses to a margin of 0.10 ns: first by
-resizing cells in place, then by one ``sg13g2_buf_2`` in front of the clock
-pin of a capture flip-flop that is still short, where the paths it launches
-and its hold leave room. Every other cell stays locked, and only the nets
-that the changed cells touch are routed again. In run 25 it resized four
-address buffers of lane 3's RAM and one gate, and delayed the clock of four
-capture flip-flops of the lane sum, whose ripple adder has no larger gate
-sizes in the kit and whose capture registers are clocked 0.36 ns before the
-sequencer's register that launches it. The lane sum then kept +0.044 ns at
-the slow corner on the scaled extraction.
+margin of 0.15 ns, and the timing ECO of section 14.4 repairs what is left
+after detailed routing. In run 27 the worst setup before the ECO was
+-0.118 ns, at lane 3's RAM enable (``A_MEN``). The ECO resized one buffer on
+lane 3's RAM inputs (``sg13g2_buf_2`` to ``sg13g2_buf_8``), and the repaired
+layout reads +0.063 ns at the slow corner on the scaled extraction.
 
 17.5 Scan and spare cells
 -------------------------
