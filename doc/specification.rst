@@ -631,7 +631,8 @@ removes them and buffers again.
 
 The floorplan follows the data flow from the input on the left edge to the
 output on the bottom edge. The places of the macros and units are listed
-below. In orientation R0 a macro's pins face down, and in MX they face up.
+below, the lanes as the placer stacks them in run 27. In orientation R0 a
+macro's pins face down, and in MX they face up.
 
 ================================  ==================================================================
 Place                             Contents
@@ -1070,8 +1071,8 @@ spread between the statistics RAM and the short sweep RAM on the bottom edge.
 The TopMetal1 straps keep their pitch of 75.6 um and their offset, so the
 wider die holds more of them.
 
-The placer stacks the three lanes in the left arm, lane 2 under the
-coefficient RAM and lane 0 lowest, and puts the lane sum at their right,
+In run 27 the placer stacks the three lanes in the left arm, lane 2 under
+the coefficient RAM and lane 0 lowest, and puts the lane sum at their right,
 next to the notch's inner corner. The plan's columns, each lane under its
 20-bit coefficient field, could not be held: the placer's regions fail on
 the L-shaped core, and lanes placed in columns moved again in the
@@ -1200,7 +1201,7 @@ core is 1,190.4 um wide, nor in the right arm, whose core is about 799 um wide
 against 804.5 um for the macro and one halo. Turning it would break the
 Metal5 straps that cross its Metal4 supply pins. The two coefficient RAMs are
 therefore stacked at the top of the left arm, against its left core edge, as
-listed below (placement grid positions of the lower left corner).
+listed below (placement grid positions of the lower left corner in run 27).
 
 ======================  =========================  ======  ================
 RAM                     Instance                   Orient  Place (um)
@@ -1223,9 +1224,10 @@ lanes. The other macros, the pins and the power grid follow section 11, with
 Metal5 straps over all five RAMs, and the wider die holds more TopMetal1
 straps at the same pitch.
 
-The placer stacks the four lanes in the left arm, lane 3 under the
-coefficient RAMs and lane 0 lowest, and puts the four-input lane sum at their
-lower right, next to the notch's inner corner at (1,220.4, 745.8) um. The
+In run 27 the placer stacks lanes 3 and 2 in the left arm, lane 3 under the
+coefficient RAMs, and puts lanes 1 and 0 below them side by side, lane 0 to
+the right and partly under the notch. The four-input lane sum lies at their
+right, next to the notch's inner corner at (1,220.4, 745.8) um. The
 lane sum is registered at both ends of its wire, as at two and three lanes.
 There is no fallback floorplan inside the outline, so placement and routing
 problems are fixed within this arrangement.
