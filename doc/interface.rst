@@ -695,8 +695,7 @@ must leave room to route to 51 pins on Metal3 and 45 pins on Metal2.
 --------------------------------------
 
 The static IR drop and the supply current of each rail, from the sign-off run
-on the routed database of run 10, are listed below. Run 14 (release 1.1) gave
-the same figures. The analysis holds every
+on the final database of run 27, are listed below. The analysis holds every
 TopMetal1 strap at the supply over its whole length, with the power of each
 cell and macro from the workload testbench run at the typical corner (1.20 V,
 25 C).
@@ -704,11 +703,11 @@ cell and macro from the workload testbench run at the typical corner (1.20 V,
 ======  ================  ============  =================  ========
 Rail    Worst drop        Average drop  Worst point (um)   Current
 ======  ================  ============  =================  ========
-VDD     0.81 mV (0.067%)  0.092 mV      105.08, 1,070.19   13.4 mA
-VSS     0.64 mV (0.053%)  0.090 mV      359.00, 1,065.66   13.4 mA
+VDD     0.87 mV (0.072%)  0.094 mV      1,037.33, 835.87   13.6 mA
+VSS     0.65 mV (0.054%)  0.091 mV      163.16, 1,065.66   13.6 mA
 ======  ================  ============  =================  ========
 
-The current is the block's total power of 16.11 mW at 1.20 V, of which the
+The current is the block's total power of 16.27 mW at 1.20 V, of which the
 SRAMs take 3.61 mW. The limit of 3% (36 mV) applies to the drop at the cells,
 and the chip's drop at the straps adds to the block's. With the block at
 0.07%, the chip's grid may take up to 2.93% at the straps if the sum is held
