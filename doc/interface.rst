@@ -442,21 +442,21 @@ The clock tree is described in the block specification, section 10. Its
 insertion delay from ``clk_i``, the spread of the flip-flops and the advance
 of the SRAM clock pins are listed below for each corner, in ``func`` mode
 with propagated clocks, the OCV derates of the constraints and extracted
-parasitics at nominal RC. They were read on the routed database of run 14
-(release 1.1) by ``make check-clock``. The 27 spare flip-flops have their
-clock pins held at tie cells and are not counted. A port register is one on a timed path from or to a
+parasitics at nominal RC. They were read on the final database of run 27 by
+``make check-clock``. The 27 spare flip-flops have their clock pins held at
+tie cells and are not counted. A port register is one on a timed path from or to a
 stream port.
 
 =============================================  ===============  ===============  ===============
 Figure                                         Slow             Typical          Fast
                                                1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
 =============================================  ===============  ===============  ===============
-Mean insertion delay to the flip-flops         2.001 ns         1.283 ns         0.871 ns
-Earliest and latest flip-flop                  1.894, 2.142 ns  1.205, 1.370 ns  0.821, 0.931 ns
-Skew over all flip-flops                       0.248 ns         0.165 ns         0.110 ns
+Mean insertion delay to the flip-flops         2.031 ns         1.301 ns         0.885 ns
+Earliest and latest flip-flop                  1.901, 2.205 ns  1.224, 1.407 ns  0.841, 0.953 ns
+Skew over all flip-flops                       0.304 ns         0.184 ns         0.112 ns
 Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
-Port registers, offset from the mean           -0.041, +0.027   -0.030, +0.017   -0.021, +0.016
-Advance of the SRAM clock pins on the mean     0.422 to 0.534   0.264 to 0.332   0.180 to 0.221
+Port registers, offset from the mean           -0.037, +0.048   -0.028, +0.024   -0.020, +0.014
+Advance of the SRAM clock pins on the mean     0.489 to 0.611   0.301 to 0.386   0.197 to 0.262
 =============================================  ===============  ===============  ===============
 
 The SRAM clock pins are tapped ahead of the flip-flops on purpose, for the
@@ -552,12 +552,10 @@ With ``test_mode_i`` at 1 both outputs of the reset synchronizer are
 asserted and released with the clock stopped, and it stays high while the
 chains shift. Every clock gate is open while ``scan_en_i`` is high, so every
 flip-flop shifts on each rising edge. A load of 629 cycles fills every chain.
-Chain 2 holds 629 flip-flops, since
-release 1.1 adds the ``STATUS_LOST`` register to it, and the others take one
-leading pad bit, or two for chains 0 and 4. The shift was simulated through
-every chain on the netlist of the routed database of run 14
-(``scripts/scan_shift.py``, 1,290 cycles, inputs changed at the falling
-edge).
+Chain 7 holds 629 flip-flops, and the others take one leading pad bit. The
+shift was simulated through every chain on the netlist of the final
+database of run 27 (``scripts/scan_shift.py``, 1,290 cycles, inputs changed
+at the falling edge).
 
 The SRAMs are disabled while ``scan_en_i`` is high and while the block is in
 reset, so neither a shift nor a test reset reads or writes them. In a capture
