@@ -1280,24 +1280,25 @@ The spare clusters follow the lattice rule of section 14.1 on the larger
 core, 250.4 um by 220.5 um apart, and 31 of the 48 points get a cluster. They
 are placed and their tie nets routed by the last stage of the flow
 (``flow/spares.tcl``), on the repaired routed layout and before fill, with
-every other cell locked. A cluster spreads over at most 55.7 by 49.1 um. The
-flip-flops are placed as listed below (``build/bru_l4/spares/spares.txt`` of
-run 25).
+every other cell locked. The cells of a cluster, tie cells included, span
+about 37 by 38 um around its point in run 27, and at most 79.2 um in x and
+75.6 um in y. The flip-flops are placed as listed below
+(``build/bru_l4/spares/spares.txt`` of run 27).
 
 =======  ===================  =======  ===================  =======  ===================
 Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
 =======  ===================  =======  ===================  =======  ===================
-00       891.8, 109.6         11       140.6, 533.0         22       883.7, 805.1
-01       1,134.2, 139.9       12       426.7, 582.1         23       1,136.2, 774.9
-02       1,424.2, 124.7       13       641.8, 551.9         24       140.6, 997.9
-03       136.8, 370.4         14       903.4, 570.8         25       391.2, 1,001.7
-04       389.8, 313.7         15       1,142.4, 589.7       26       639.8, 1,005.5
-05       647.0, 347.8         16       1,380.5, 585.9       27       892.3, 986.6
-06       878.4, 381.8         17       1,680.0, 555.7       28       1,169.3, 1,005.5
-07       1,114.1, 325.1       18       1,893.6, 567.0       29       891.8, 1,228.5
-08       1,393.0, 325.1       19       140.6, 816.5         30       1,142.4, 1,228.5
-09       1,640.6, 362.9       20       379.2, 752.2
-10       1,893.6, 347.8       21       639.8, 774.9
+00       898.1, 136.1         11       174.7, 567.0         22       882.2, 774.9
+01       1,119.8, 105.8       12       385.0, 567.0         23       1,150.1, 767.3
+02       1,388.2, 113.4       13       630.2, 597.2         24       145.4, 990.4
+03       140.6, 347.8         14       914.9, 567.0         25       408.5, 1,024.4
+04       394.6, 347.8         15       1,129.9, 616.1       26       651.8, 1,013.0
+05       644.6, 359.1         16       1,420.8, 578.3       27       878.9, 1,001.7
+06       859.2, 370.4         17       1,687.7, 570.8       28       1,157.3, 1,031.9
+07       1,145.8, 351.5       18       1,893.6, 567.0       29       891.8, 1,228.5
+08       1,395.8, 385.6       19       125.8, 786.2         30       1,142.4, 1,228.5
+09       1,642.1, 294.8       20       385.4, 816.5
+10       1,901.8, 347.8       21       632.2, 797.6
 =======  ===================  =======  ===================  =======  ===================
 
 Each cluster holds the cells of section 14.1, so the layout holds 496 spare
