@@ -769,8 +769,8 @@ for it except for the figures of this section. Its long sweep is
 reads 3 in the lane field. Its views are built under ``build/bru_l3/`` with
 the name ``bru_l3`` in place of ``bru`` (``bru_l3.lef``, ``bru_l3_slow.lib``
 and so on), and the GDS is ``build/bru_l3/spares/bru_l3.gds``. The figures
-below were read on the routed database with spare cells of run 18
-(``runs/18_bru_l3_layout.rst``).
+below were read on the final database of run 27, routed and repaired and
+with its spare cells.
 
 11.2 Outline and pins
 ---------------------
@@ -817,12 +817,12 @@ held at tie cells and are not counted.
 Figure                                         Slow             Typical          Fast
                                                1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
 =============================================  ===============  ===============  ===============
-Mean insertion delay to the flip-flops         2.144 ns         1.375 ns         0.937 ns
-Earliest and latest flip-flop                  2.008, 2.363 ns  1.293, 1.506 ns  0.882, 1.019 ns
-Skew over all flip-flops                       0.355 ns         0.213 ns         0.137 ns
+Mean insertion delay to the flip-flops         2.155 ns         1.380 ns         0.938 ns
+Earliest and latest flip-flop                  2.034, 2.361 ns  1.304, 1.508 ns  0.882, 1.025 ns
+Skew over all flip-flops                       0.327 ns         0.204 ns         0.143 ns
 Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
-Port registers, offset from the mean           -0.055, +0.033   -0.036, +0.024   -0.027, +0.014
-Advance of the SRAM clock pins on the mean     0.450 to 0.601   0.283 to 0.374   0.193 to 0.246
+Port registers, offset from the mean           -0.086, +0.077   -0.059, +0.048   -0.045, +0.028
+Advance of the SRAM clock pins on the mean     0.446 to 0.562   0.266 to 0.346   0.166 to 0.237
 =============================================  ===============  ===============  ===============
 
 The insertion delay at the typical and fast corners is 0.64 and 0.44 of the
@@ -845,13 +845,13 @@ conditions as section 10.9, is listed below.
 ======  ================  =================  ========
 Rail    Worst drop        Worst point (um)   Current
 ======  ================  =================  ========
-VDD     0.68 mV (0.057%)  237.57, 1,145.17   19.2 mA
-VSS     0.67 mV (0.056%)  773.72, 642.90     19.2 mA
+VDD     0.79 mV (0.066%)  403.66, 1,144.85   19.3 mA
+VSS     0.71 mV (0.059%)  666.68, 1,058.10   19.3 mA
 ======  ================  =================  ========
 
-The current is the block's total power of 23.0 mW at 1.20 V. With the block
-at 0.06%, the chip's grid may take up to 2.94% at the straps if the sum is
-held to 3%.
+The current is the block's total power of 23.12 mW at 1.20 V. With the
+block at 0.07%, the chip's grid may take up to 2.93% at the straps if the sum
+is held to 3%.
 
 12. Integration of ``bru_l4``
 =============================
