@@ -480,9 +480,9 @@ ns after the mean needs a path of at least s ns.
 The ports are timed in both modes against the environment listed below, at
 the slow, typical and fast corners with 5% OCV on cells and nets. Every delay
 counts from the mean clock arrival at the block's registers. The budgets are
-derived in the block specification, section 12. The released layouts meet
-them with ``m_axis_tready_i`` timed at 2.9 ns, and whether a layout meets its
-budget of 3.6 ns is not yet known.
+derived in the block specification, section 12. The layouts of run 27 meet
+them at every level, ``m_axis_tready_i`` with its budget of 3.6 ns included
+(block specification, section 12).
 
 =============================================  ========================  ========================
 Item                                           ``func``                  ``shift``

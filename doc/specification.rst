@@ -705,7 +705,10 @@ Divider                   One quotient bit a cycle                          Seri
 drives ``port_free``, and through it the FIFO pop, the enables of the port and
 valid clock gates and ``reply_take_o`` into the parser's reply FIFO, so its
 3.3 ns must cover that logic and the setup of those registers and clock gates.
-Whether a layout meets this budget is not yet known.
+In run 27 its worst path at the slow corner with maximum RC keeps +0.254 ns
+at ``bru`` (to ``m_axis_tdata_o``), +0.394 ns at ``bru_l3`` (to the port
+clock gate's enable) and +0.396 ns at ``bru_l4`` (to the parser's
+``fifo_count``).
 
 The SRAM models at the fast corner are characterized at -55 C, and they are
 used with the standard cells at -40 C. Placed timing at the slow corner, with
