@@ -867,9 +867,8 @@ in the lane field, and every lane field of a coefficient address names a
 lane (section 5.1). Its views are built under ``build/bru_l4/`` with the name
 ``bru_l4`` in place of ``bru`` (``bru_l4.lef``, ``bru_l4_slow.lib`` and so
 on), and the GDS is ``build/bru_l4/spares/bru_l4.gds``. The figures below
-were read on the routed database with spare cells of run 25
-(``runs/25_bru_l4_signoff.rst``), whose DEF the clean build of release 1.4
-(run 26) rebuilt byte for byte.
+were read on the final database of run 27, routed and repaired and with its
+spare cells.
 
 12.2 Outline and pins
 ---------------------
@@ -916,20 +915,18 @@ held at tie cells and are not counted.
 Figure                                         Slow             Typical          Fast
                                                1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
 =============================================  ===============  ===============  ===============
-Mean insertion delay to the flip-flops         2.544 ns         1.625 ns         1.103 ns
-Earliest and latest flip-flop                  2.321, 2.689 ns  1.472, 1.705 ns  0.992, 1.156 ns
-Skew over all flip-flops                       0.368 ns         0.234 ns         0.164 ns
+Mean insertion delay to the flip-flops         2.508 ns         1.603 ns         1.089 ns
+Earliest and latest flip-flop                  2.332, 2.662 ns  1.486, 1.699 ns  1.015, 1.151 ns
+Skew over all flip-flops                       0.330 ns         0.212 ns         0.136 ns
 Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
-Port registers, offset from the mean           -0.082, +0.068   -0.055, +0.045   -0.038, +0.031
-Advance of the SRAM clock pins on the mean     0.557 to 0.770   0.345 to 0.479   0.230 to 0.326
+Port registers, offset from the mean           -0.082, +0.095   -0.047, +0.059   -0.034, +0.039
+Advance of the SRAM clock pins on the mean     0.562 to 0.803   0.348 to 0.504   0.232 to 0.339
 =============================================  ===============  ===============  ===============
 
 The insertion delay at the typical and fast corners is 0.64 and 0.43 of the
-slow figure, so the skew budgets of the block specification apply. The skews
-above are within the slow budget and exceed the typical and fast ones. Four
-capture flip-flops of the lane sum have one ``sg13g2_buf_2`` in front of
-their clock pins from the timing ECO of the block specification, section
-17.4; they lie inside the range above.
+slow figure, so the skew budgets of the block specification apply, and the
+skews above are within them at every corner. The SRAM clock pins include
+both coefficient RAMs, five in all.
 
 12.5 Scan chains
 ----------------
@@ -947,10 +944,10 @@ conditions as section 10.9, is listed below.
 ======  ================  =================  ========
 Rail    Worst drop        Worst point (um)   Current
 ======  ================  =================  ========
-VDD     0.94 mV (0.078%)  846.20, 722.43     28.8 mA
-VSS     0.91 mV (0.075%)  691.16, 960.42     28.8 mA
+VDD     0.92 mV (0.077%)  811.16, 699.75     28.7 mA
+VSS     0.77 mV (0.065%)  157.20, 1,118.88   28.7 mA
 ======  ================  =================  ========
 
-The current is the block's total power of 34.6 mW at 1.20 V. With the block
+The current is the block's total power of 34.49 mW at 1.20 V. With the block
 at 0.08%, the chip's grid may take up to 2.92% at the straps if the sum is
 held to 3%.

@@ -1254,10 +1254,9 @@ it, each set in ``flow/bru_l4/settings.tcl``:
   buffers, the subtrees are balanced once more on that route to the latest
   of them (``clock_trim``, 308 cells in run 27).
 
-The routed tree of run 25 has a skew over all flip-flops of 0.362, 0.232 and
-0.164 ns at the slow, typical and fast corners (``make check-clock
-LEVEL=bru_l4``). It is within the slow budget of section 10 and exceeds the
-typical and fast budgets.
+The routed tree of run 27 has a skew over all flip-flops of 0.330, 0.212 and
+0.136 ns at the slow, typical and fast corners (``make check-clock
+LEVEL=bru_l4``), within the budgets of section 10 at every corner.
 
 The flow times its stages on the kit's nominal extraction, and the
 sign-off times the slow corner at maximum RC (capacitance times 1.12). The
