@@ -745,16 +745,16 @@ four-lane derivative ``bru_l4`` in section 17.2.
 The layout holds 27 clusters of spare cells, so that a later fix can be made
 in the metal layers alone. The last stage of the flow (``flow/spares.tcl``)
 places them on the repaired routed layout with every other cell locked and
-routes their tie nets. The clusters lie on a lattice of
-8 columns by 6 rows over the core, 217.7 um by 191.8 um apart, with the first
-point half a pitch in from the core's lower left corner. A lattice point in
-the notch, off the rows or within 30 um of a macro (its 20 um halo and 10 um
-more) gets no cluster. Legalization places each cell on the nearest free
-sites, so the cells of a cluster, tie cells included, span about 37 by 38 um
-around its point in run 27, and at most 67.2 um in x and 71.8 um in y. The
-clusters are numbered from the bottom row up and from left to right within a
-row, and their flip-flops are placed as listed below
-(``build/bru/spares/spares.txt`` of run 27).
+routes their tie nets. The clusters lie on a lattice of 8 columns by 6 rows
+over the core, 217.6 um by 191.5 um apart in run 27 (its core is 1,740.96 by
+1,149.12 um on the placement grid), with the first point half a pitch in from
+the core's lower left corner. A lattice point in the notch, off the rows or
+within 30 um of a macro (its 20 um halo and 10 um more) gets no cluster.
+Legalization places each cell on the nearest free sites, so the cells of a
+cluster, tie cells included, span about 37 by 38 um around its point in run
+27, and at most 67.2 um in x and 71.8 um in y. The clusters are numbered from
+the bottom row up and from left to right within a row, and their flip-flops
+are placed as listed below (``build/bru/spares/spares.txt`` of run 27).
 
 =======  ===================  =======  ===================  =======  ===================
 Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
