@@ -442,21 +442,21 @@ The clock tree is described in the block specification, section 10. Its
 insertion delay from ``clk_i``, the spread of the flip-flops and the advance
 of the SRAM clock pins are listed below for each corner, in ``func`` mode
 with propagated clocks, the OCV derates of the constraints and extracted
-parasitics at nominal RC. They were read on the routed database of run 14
-(release 1.1) by ``make check-clock``. The 27 spare flip-flops have their
-clock pins held at tie cells and are not counted. A port register is one on a timed path from or to a
+parasitics at nominal RC. They were read on the final database of run 27 by
+``make check-clock``. The 27 spare flip-flops have their clock pins held at
+tie cells and are not counted. A port register is one on a timed path from or to a
 stream port.
 
 =============================================  ===============  ===============  ===============
 Figure                                         Slow             Typical          Fast
                                                1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
 =============================================  ===============  ===============  ===============
-Mean insertion delay to the flip-flops         2.001 ns         1.283 ns         0.871 ns
-Earliest and latest flip-flop                  1.894, 2.142 ns  1.205, 1.370 ns  0.821, 0.931 ns
-Skew over all flip-flops                       0.248 ns         0.165 ns         0.110 ns
+Mean insertion delay to the flip-flops         2.031 ns         1.301 ns         0.885 ns
+Earliest and latest flip-flop                  1.901, 2.205 ns  1.224, 1.407 ns  0.841, 0.953 ns
+Skew over all flip-flops                       0.304 ns         0.184 ns         0.112 ns
 Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
-Port registers, offset from the mean           -0.041, +0.027   -0.030, +0.017   -0.021, +0.016
-Advance of the SRAM clock pins on the mean     0.422 to 0.534   0.264 to 0.332   0.180 to 0.221
+Port registers, offset from the mean           -0.037, +0.048   -0.028, +0.024   -0.020, +0.014
+Advance of the SRAM clock pins on the mean     0.489 to 0.611   0.301 to 0.386   0.197 to 0.262
 =============================================  ===============  ===============  ===============
 
 The SRAM clock pins are tapped ahead of the flip-flops on purpose, for the
@@ -480,9 +480,9 @@ ns after the mean needs a path of at least s ns.
 The ports are timed in both modes against the environment listed below, at
 the slow, typical and fast corners with 5% OCV on cells and nets. Every delay
 counts from the mean clock arrival at the block's registers. The budgets are
-derived in the block specification, section 12. The released layouts meet
-them with ``m_axis_tready_i`` timed at 2.9 ns, and whether a layout meets its
-budget of 3.6 ns is not yet known.
+derived in the block specification, section 12. The layouts of run 27 meet
+them at every level, ``m_axis_tready_i`` with its budget of 3.6 ns included
+(block specification, section 12).
 
 =============================================  ========================  ========================
 Item                                           ``func``                  ``shift``
@@ -521,20 +521,20 @@ drivers apply. The ``shift`` mode is given by the netlist, its SPEF and
 
 Every flip-flop but the spare ones is a scan flip-flop on one of eight
 chains, stitched by location after placement. Chain n runs from ``scan_in_i[n]`` to
-``scan_out_o[n]``, and the lengths are listed below.
+``scan_out_o[n]``, and the lengths in the layout of run 27 are listed below.
 
 =====  ==========  =====  ==========
 Chain  Flip-flops  Chain  Flip-flops
 =====  ==========  =====  ==========
-0      627         4      627
+0      628         4      628
 1      628         5      628
-2      629         6      628
-3      628         7      628
+2      628         6      628
+3      628         7      629
 =====  ==========  =====  ==========
 
-The chains hold 5,023 flip-flops in all. The hand-off netlist contains them as
+The chains hold 5,025 flip-flops in all. The hand-off netlist contains them as
 stitched, and the flow lists the order of each chain in
-``build/bru/eco/scan_chains.txt``. The test pins are set in each
+``build/bru/spares/scan_chains.txt``. The test pins are set in each
 phase as listed below.
 
 =====================  ===============  =============  ==============  ================================
@@ -552,12 +552,10 @@ With ``test_mode_i`` at 1 both outputs of the reset synchronizer are
 asserted and released with the clock stopped, and it stays high while the
 chains shift. Every clock gate is open while ``scan_en_i`` is high, so every
 flip-flop shifts on each rising edge. A load of 629 cycles fills every chain.
-Chain 2 holds 629 flip-flops, since
-release 1.1 adds the ``STATUS_LOST`` register to it, and the others take one
-leading pad bit, or two for chains 0 and 4. The shift was simulated through
-every chain on the netlist of the routed database of run 14
-(``scripts/scan_shift.py``, 1,290 cycles, inputs changed at the falling
-edge).
+Chain 7 holds 629 flip-flops, and the others take one leading pad bit. The
+shift was simulated through every chain on the netlist of the final
+database of run 27 (``scripts/scan_shift.py``, 1,290 cycles, inputs changed
+at the falling edge).
 
 The SRAMs are disabled while ``scan_en_i`` is high and while the block is in
 reset, so neither a shift nor a test reset reads or writes them. In a capture
@@ -607,10 +605,8 @@ shape that is not a supply pin.
 10.6 Pin positions
 ------------------
 
-The signal pins of the abstract of run 10 are listed below in their order
-along each edge. The abstract of release 1.1 (run 14) has the same pins,
-straps and obstructions, and differs only in the partial Metal2 antenna area
-of ``clk_i`` (7.704 um^2 against 7.608 um^2). A position is the center of the pin shape in um from the
+The signal pins of the abstract of run 27 are listed below in their order
+along each edge. A position is the center of the pin shape in um from the
 lower left corner of the block. Left pins are 1 um long in x and bottom pins
 1 um long in y, and both are 0.2 um wide. A bus on one fixed pitch takes one
 row, in which n is the bit. The bottom pins are spread evenly between the two
@@ -624,7 +620,7 @@ from the abstract by ``make pin-table`` (``scripts/pin_table.py``).
 ------------------------------------
 
 The supply pins are the TopMetal1 straps, which run vertically over the height
-of each arm. Their geometry in the abstract of run 10 is listed below, with x
+of each arm. Their geometry in the abstract of run 27 is listed below, with x
 the center line of a strap in um from the left edge of the block.
 
 =================  ====================================  ====================================
@@ -669,26 +665,26 @@ TopVia1 are obstructed, TopMetal1 carries only the supply straps, and TopVia2
 and TopMetal2 are free.
 
 The closest approach of the block's own shapes to each edge of the L, read
-from the routed database of run 06, is listed below in um. Wires are measured
-at their center lines. Runs 08 to 10 kept the rows, pins and grid of run 06
-but rebuilt the clock tree and the routing, and their wires were not measured
-again.
+from the routed database of run 27, is listed below in um. Wires are measured
+at their center lines, and a shape counts for an edge only where it lies
+opposite that edge. On the left and bottom edges the nearest wires are those
+of the port nets, which run along the edge between the pins and the core.
 
 =================================  ================  ============  ==============
 Edge                               Cells and macros  Signal wires  Supply shapes
 =================================  ================  ============  ==============
-Left, x = 0                        15.36             at the pins   15.36
-Bottom, y = 0                      15.12             at the pins   14.49
+Left, x = 0                        15.36             0.48 (ports)  15.36
+Bottom, y = 0                      15.12             0.42 (ports)  14.49
 Right, x = 1,771.5                 15.18             18.06         15.18
 Top, y = 1,181                     16.76             83.96         16.13
-Notch, lower edge, y = 649.55      18.29             2.75          1.64
-Notch, left edge, x = 1,062.9      15.06             4.50          12.24
+Notch, lower edge, y = 649.55      18.29             1.91          1.64
+Notch, left edge, x = 1,062.9      15.06             0.66          12.24
 =================================  ================  ============  ==============
 
 The block's cells stand at least 15 um inside every edge, so the chip needs no
 placement halo for them and may place its cells against the L, in the notch as
 well. The block's straps come within 1.64 um of the notch edges and its wires
-within 3 um, so every chip shape on Metal1 to TopMetal1 must keep the layer's
+within 0.66 um, so every chip shape on Metal1 to TopMetal1 must keep the layer's
 minimum spacing from the L, as from any obstruction. In front of the pins
 (left edge, y = 498 to 919 um, and bottom edge, x = 830 to 1,310 um) the chip
 must leave room to route to 51 pins on Metal3 and 45 pins on Metal2.
@@ -697,8 +693,7 @@ must leave room to route to 51 pins on Metal3 and 45 pins on Metal2.
 --------------------------------------
 
 The static IR drop and the supply current of each rail, from the sign-off run
-on the routed database of run 10, are listed below. Run 14 (release 1.1) gave
-the same figures. The analysis holds every
+on the final database of run 27, are listed below. The analysis holds every
 TopMetal1 strap at the supply over its whole length, with the power of each
 cell and macro from the workload testbench run at the typical corner (1.20 V,
 25 C).
@@ -706,11 +701,11 @@ cell and macro from the workload testbench run at the typical corner (1.20 V,
 ======  ================  ============  =================  ========
 Rail    Worst drop        Average drop  Worst point (um)   Current
 ======  ================  ============  =================  ========
-VDD     0.81 mV (0.067%)  0.092 mV      105.08, 1,070.19   13.4 mA
-VSS     0.64 mV (0.053%)  0.090 mV      359.00, 1,065.66   13.4 mA
+VDD     0.87 mV (0.072%)  0.094 mV      1,037.33, 835.87   13.6 mA
+VSS     0.65 mV (0.054%)  0.091 mV      163.16, 1,065.66   13.6 mA
 ======  ================  ============  =================  ========
 
-The current is the block's total power of 16.11 mW at 1.20 V, of which the
+The current is the block's total power of 16.27 mW at 1.20 V, of which the
 SRAMs take 3.61 mW. The limit of 3% (36 mV) applies to the drop at the cells,
 and the chip's drop at the straps adds to the block's. With the block at
 0.07%, the chip's grid may take up to 2.93% at the straps if the sum is held
@@ -774,8 +769,8 @@ for it except for the figures of this section. Its long sweep is
 reads 3 in the lane field. Its views are built under ``build/bru_l3/`` with
 the name ``bru_l3`` in place of ``bru`` (``bru_l3.lef``, ``bru_l3_slow.lib``
 and so on), and the GDS is ``build/bru_l3/spares/bru_l3.gds``. The figures
-below were read on the routed database with spare cells of run 18
-(``runs/18_bru_l3_layout.rst``).
+below were read on the final database of run 27, routed and repaired and
+with its spare cells.
 
 11.2 Outline and pins
 ---------------------
@@ -822,12 +817,12 @@ held at tie cells and are not counted.
 Figure                                         Slow             Typical          Fast
                                                1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
 =============================================  ===============  ===============  ===============
-Mean insertion delay to the flip-flops         2.144 ns         1.375 ns         0.937 ns
-Earliest and latest flip-flop                  2.008, 2.363 ns  1.293, 1.506 ns  0.882, 1.019 ns
-Skew over all flip-flops                       0.355 ns         0.213 ns         0.137 ns
+Mean insertion delay to the flip-flops         2.155 ns         1.380 ns         0.938 ns
+Earliest and latest flip-flop                  2.034, 2.361 ns  1.304, 1.508 ns  0.882, 1.025 ns
+Skew over all flip-flops                       0.327 ns         0.204 ns         0.143 ns
 Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
-Port registers, offset from the mean           -0.055, +0.033   -0.036, +0.024   -0.027, +0.014
-Advance of the SRAM clock pins on the mean     0.450 to 0.601   0.283 to 0.374   0.193 to 0.246
+Port registers, offset from the mean           -0.086, +0.077   -0.059, +0.048   -0.045, +0.028
+Advance of the SRAM clock pins on the mean     0.446 to 0.562   0.266 to 0.346   0.166 to 0.237
 =============================================  ===============  ===============  ===============
 
 The insertion delay at the typical and fast corners is 0.64 and 0.44 of the
@@ -837,8 +832,8 @@ apply unchanged.
 11.5 Scan chains
 ----------------
 
-The eight chains hold 6,075 flip-flops, 759 each on chains 0, 1, 3, 4 and 6
-and 760 on chains 2, 5 and 7, so a load takes 760 shift cycles. The order
+The eight chains hold 6,077 flip-flops, 759 each on chains 0, 2 and 5 and
+760 on chains 1, 3, 4, 6 and 7, so a load takes 760 shift cycles. The order
 of each chain is listed in ``build/bru_l3/spares/scan_chains.txt``.
 
 11.6 Static IR drop and supply current
@@ -850,13 +845,13 @@ conditions as section 10.9, is listed below.
 ======  ================  =================  ========
 Rail    Worst drop        Worst point (um)   Current
 ======  ================  =================  ========
-VDD     0.68 mV (0.057%)  237.57, 1,145.17   19.2 mA
-VSS     0.67 mV (0.056%)  773.72, 642.90     19.2 mA
+VDD     0.79 mV (0.066%)  403.66, 1,144.85   19.3 mA
+VSS     0.71 mV (0.059%)  666.68, 1,058.10   19.3 mA
 ======  ================  =================  ========
 
-The current is the block's total power of 23.0 mW at 1.20 V. With the block
-at 0.06%, the chip's grid may take up to 2.94% at the straps if the sum is
-held to 3%.
+The current is the block's total power of 23.12 mW at 1.20 V. With the
+block at 0.07%, the chip's grid may take up to 2.93% at the straps if the sum
+is held to 3%.
 
 12. Integration of ``bru_l4``
 =============================
@@ -872,9 +867,8 @@ in the lane field, and every lane field of a coefficient address names a
 lane (section 5.1). Its views are built under ``build/bru_l4/`` with the name
 ``bru_l4`` in place of ``bru`` (``bru_l4.lef``, ``bru_l4_slow.lib`` and so
 on), and the GDS is ``build/bru_l4/spares/bru_l4.gds``. The figures below
-were read on the routed database with spare cells of run 25
-(``runs/25_bru_l4_signoff.rst``), whose DEF the clean build of release 1.4
-(run 26) rebuilt byte for byte.
+were read on the final database of run 27, routed and repaired and with its
+spare cells.
 
 12.2 Outline and pins
 ---------------------
@@ -921,26 +915,24 @@ held at tie cells and are not counted.
 Figure                                         Slow             Typical          Fast
                                                1.08 V, 125 C    1.20 V, 25 C     1.32 V, -40 C
 =============================================  ===============  ===============  ===============
-Mean insertion delay to the flip-flops         2.544 ns         1.625 ns         1.103 ns
-Earliest and latest flip-flop                  2.321, 2.689 ns  1.472, 1.705 ns  0.992, 1.156 ns
-Skew over all flip-flops                       0.368 ns         0.234 ns         0.164 ns
+Mean insertion delay to the flip-flops         2.508 ns         1.603 ns         1.089 ns
+Earliest and latest flip-flop                  2.332, 2.662 ns  1.486, 1.699 ns  1.015, 1.151 ns
+Skew over all flip-flops                       0.330 ns         0.212 ns         0.136 ns
 Skew budget (block specification, section 10)  0.37 ns          0.23 ns          0.16 ns
-Port registers, offset from the mean           -0.082, +0.068   -0.055, +0.045   -0.038, +0.031
-Advance of the SRAM clock pins on the mean     0.557 to 0.770   0.345 to 0.479   0.230 to 0.326
+Port registers, offset from the mean           -0.082, +0.095   -0.047, +0.059   -0.034, +0.039
+Advance of the SRAM clock pins on the mean     0.562 to 0.803   0.348 to 0.504   0.232 to 0.339
 =============================================  ===============  ===============  ===============
 
 The insertion delay at the typical and fast corners is 0.64 and 0.43 of the
-slow figure, so the skew budgets of the block specification apply. The skews
-above are within the slow budget and exceed the typical and fast ones. Four
-capture flip-flops of the lane sum have one ``sg13g2_buf_2`` in front of
-their clock pins from the timing ECO of the block specification, section
-17.4; they lie inside the range above.
+slow figure, so the skew budgets of the block specification apply, and the
+skews above are within them at every corner. The SRAM clock pins include
+both coefficient RAMs, five in all.
 
 12.5 Scan chains
 ----------------
 
-The eight chains hold 7,145 flip-flops, 893 each on chains 0 to 6 and 894 on
-chain 7, so a load takes 894 shift cycles. The order of each chain is listed
+The eight chains hold 7,146 flip-flops, 894 each on chains 3 and 7 and 893
+on the others, so a load takes 894 shift cycles. The order of each chain is listed
 in ``build/bru_l4/spares/scan_chains.txt``.
 
 12.6 Static IR drop and supply current
@@ -952,10 +944,10 @@ conditions as section 10.9, is listed below.
 ======  ================  =================  ========
 Rail    Worst drop        Worst point (um)   Current
 ======  ================  =================  ========
-VDD     0.94 mV (0.078%)  846.20, 722.43     28.8 mA
-VSS     0.91 mV (0.075%)  691.16, 960.42     28.8 mA
+VDD     0.92 mV (0.077%)  811.16, 699.75     28.7 mA
+VSS     0.77 mV (0.065%)  157.20, 1,118.88   28.7 mA
 ======  ================  =================  ========
 
-The current is the block's total power of 34.6 mW at 1.20 V. With the block
+The current is the block's total power of 34.49 mW at 1.20 V. With the block
 at 0.08%, the chip's grid may take up to 2.92% at the straps if the sum is
 held to 3%.

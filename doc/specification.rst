@@ -30,20 +30,20 @@ Ports, stream rules, registers, packets and the status word are given in the
 Plateau-BRU Interface Specification.
 
 The block consists of the six units below. Cell counts are those of the
-synthesized netlist at ``LANES`` = 2, without synthesis buffers, before scan,
-clock tree and repair.
+synthesized netlist of run 27 at ``LANES`` = 2, without synthesis buffers,
+before scan, clock tree and repair.
 
 =================================  ====================================  ======  ==================================================
 Unit                               Modules                               Cells   Function
 =================================  ====================================  ======  ==================================================
-Packet parser and sweep sequencer  ``bru_parser``, ``bru_sequencer``,    2,694   Input register, beat decode, slot counter, PRI
+Packet parser and sweep sequencer  ``bru_parser``, ``bru_sequencer``,    2,691   Input register, beat decode, slot counter, PRI
                                    ``bru_regs``                                  state, shadow registers, clock enables
 Short-pulse compressor             ``bru_short_comp``                    1,335   Complex boxcar of 1 to 4 samples
-Long-pulse compressor              ``bru_long_comp``, ``bru_fir_lane``   13,502  ``LANES`` FIR lanes of 28 taps, lane sum
-Overlap statistics                 ``bru_stats``                         6,794   Cross-product and short power per gate, smoothing,
+Long-pulse compressor              ``bru_long_comp``, ``bru_fir_lane``   13,488  ``LANES`` FIR lanes of 28 taps, lane sum
+Overlap statistics                 ``bru_stats``                         6,610   Cross-product and short power per gate, smoothing,
                                                                                  sums, noise power
-Gain solver                        ``bru_solver``                        5,072   Complex gain and blend weight
-Blend and output                   ``bru_blend``, ``bru_out``            7,757   Gain correction, weighted mix, output FIFO
+Gain solver                        ``bru_solver``                        4,886   Complex gain and blend weight
+Blend and output                   ``bru_blend``, ``bru_out``            7,614   Gain correction, weighted mix, output FIFO
 =================================  ====================================  ======  ==================================================
 
 SRAMs, clock gates and the reset synchronizer are instantiated through
@@ -579,8 +579,8 @@ Mode       Frequency   Period     ``scan_en_i``    ``test_mode_i``
 =========  ==========  =========  ===============  =================
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) on one of eight
-chains of 627 to 629, stitched by location after placement, except the spare
-flip-flops of section 14. Clock gates take ``scan_en_i``
+chains of 628 or 629 (run 27), stitched by location after placement, except
+the spare flip-flops of section 14. Clock gates take ``scan_en_i``
 on their test enable. The scan ports exist in the RTL with ``scan_out_o`` tied
 low.
 
@@ -631,7 +631,8 @@ removes them and buffers again.
 
 The floorplan follows the data flow from the input on the left edge to the
 output on the bottom edge. The places of the macros and units are listed
-below. In orientation R0 a macro's pins face down, and in MX they face up.
+below, the lanes as the placer stacks them in run 27. In orientation R0 a
+macro's pins face down, and in MX they face up.
 
 ================================  ==================================================================
 Place                             Contents
@@ -704,7 +705,10 @@ Divider                   One quotient bit a cycle                          Seri
 drives ``port_free``, and through it the FIFO pop, the enables of the port and
 valid clock gates and ``reply_take_o`` into the parser's reply FIFO, so its
 3.3 ns must cover that logic and the setup of those registers and clock gates.
-Whether a layout meets this budget is not yet known.
+In run 27 its worst path at the slow corner with maximum RC keeps +0.254 ns
+at ``bru`` (to ``m_axis_tdata_o``), +0.394 ns at ``bru_l3`` (to the port
+clock gate's enable) and +0.396 ns at ``bru_l4`` (to the parser's
+``fifo_count``).
 
 The SRAM models at the fast corner are characterized at -55 C, and they are
 used with the standard cells at -40 C. Placed timing at the slow corner, with
@@ -738,33 +742,37 @@ four-lane derivative ``bru_l4`` in section 17.2.
 14.1 Spare cells
 ----------------
 
-Release 1.1 adds 27 clusters of spare cells to the layout, so that a later
-fix can be made in the metal layers alone. The clusters lie on a lattice of
-8 columns by 6 rows over the core, 217.7 um by 191.8 um apart, with the first
-point half a pitch in from the core's lower left corner. A lattice point in
-the notch, off the rows or within 30 um of a macro (its 20 um halo and 10 um
-more) gets no cluster. Legalization places each cell on the nearest free
-sites, so a cluster spreads over about 35 by 35 um around its point, and
-over 74 by 53 um at most. The clusters are numbered from the bottom row up
-and from left to right within a row, and their flip-flops are placed as
-listed below (ECO database of run 14).
+The layout holds 27 clusters of spare cells, so that a later fix can be made
+in the metal layers alone. The last stage of the flow (``flow/spares.tcl``)
+places them on the repaired routed layout with every other cell locked and
+routes their tie nets. The clusters lie on a lattice of 8 columns by 6 rows
+over the core, 217.6 um by 191.5 um apart in run 27 (its core is 1,740.96 by
+1,149.12 um on the placement grid), with the first point half a pitch in from
+the core's lower left corner. A lattice point in the notch, off the rows or
+within 30 um of a macro (its 20 um halo and 10 um more) gets no cluster.
+Legalization places each cell on the nearest free sites, so the cells of a
+cluster, tie cells included, span about 37 by 38 um around its point in run
+27, and at most 67.2 um in x and 71.8 um in y. The clusters are numbered from
+the bottom row up and from left to right within a row, and their flip-flops
+are placed as listed below (``build/bru/spares/spares.txt`` of run 27).
 
 =======  ===================  =======  ===================  =======  ===================
 Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
 =======  ===================  =======  ===================  =======  ===================
-00       994.6, 132.3         09       1,690.6, 317.5       18       587.5, 703.1
-01       1,212.5, 109.6       10       124.3, 491.4         19       798.7, 680.4
-02       124.3, 321.3         11       301.0, 514.1         20       1,027.7, 699.3
-03       324.5, 321.3         12       549.6, 502.7         21       150.7, 892.1
-04       559.2, 272.2         13       796.3, 495.2         22       341.8, 858.1
-05       777.1, 340.2         14       1,042.6, 495.2       23       534.2, 873.2
-06       994.6, 306.2         15       1,203.8, 480.1       24       777.1, 888.3
-07       1,214.4, 294.8       16       124.3, 718.2         25       1,002.7, 888.3
-08       1,395.4, 298.6       17       349.4, 695.5         26       994.6, 1,069.7
+00       939.8, 113.4         09       1,649.8, 275.9       18       530.4, 631.3
+01       1,212.5, 109.6       10       124.3, 491.4         19       777.1, 684.2
+02       140.6, 302.4         11       343.7, 521.6         20       994.6, 695.5
+03       341.8, 279.7         12       559.2, 483.8         21       124.3, 861.8
+04       564.5, 298.6         13       736.3, 483.8         22       352.8, 877.0
+05       775.7, 298.6         14       995.5, 514.1         23       541.9, 865.6
+06       994.6, 313.7         15       1,221.6, 483.8       24       800.6, 884.5
+07       1,209.1, 310.0       16       125.8, 684.2         25       1,012.8, 861.8
+08       1,427.5, 260.8       17       346.6, 699.3         26       994.6, 1,069.7
 =======  ===================  =======  ===================  =======  ===================
 
 Each cluster holds the cells below, 432 gates and flip-flops in all, about
-1% of the 43,900 cells of the release 1.0 layout without fill. Every cell is named
+1% of the 44,552 standard cells that the layout of run 27 holds without
+fill. Every cell is named
 ``spare_NN_KIND``, where NN is the cluster number and KIND is given in the
 table.
 
@@ -809,12 +817,9 @@ a leaf of the block's reset net. It is left off the scan chains unless the
 fix puts it on one, and the scan shift check must then be run with the new
 chain.
 
-Release 1.3 used five cells of cluster 13 at each level (``inv_a``,
-``nor2_a``, ``mux2_a``, ``mux2_b`` and ``flop``) for the coefficient-port
-fixes F1 and F2 (``runs/21_metal_patch.rst``). The new flip-flop is on no
-scan chain. Every other spare cell, 427 at ``bru`` and 491 at ``bru_l3``, is
-still free, cluster 13 keeping its three ``nand2``, two ``inv``, two
-``nor2``, ``a21oi``, ``o21ai`` and two ``buf_4``.
+The layouts of run 27 are built from RTL that already holds the
+coefficient-port fixes F1 and F2, so every spare cell is free at every
+level, with no pin on a net other than its own tie net.
 
 14.3 Functional changes in the base layers
 ------------------------------------------
@@ -830,6 +835,67 @@ without a load are removed. Only the new cells are placed, with every other
 cell locked, and only the nets whose pins changed are routed again. The
 ``equiv`` check of the sign-off then proves the patched layout against the
 new netlist, and ``rtl`` against the RTL.
+
+14.4 Timing ECO
+---------------
+
+Every level is closed by a timing ECO on its routed database (``make
+repair``, ``flow/repair.tcl``) before its spare cells are placed. The flow's
+stages time on the kit's nominal extraction, and the sign-off times the slow
+corner at maximum RC and the fast corner at minimum RC (capacitance times
+1.12 and 0.88). The ECO extracts the routed layout at those RC corners and
+repairs what is left in four steps, listed below. Every other cell stays
+locked, and only the nets that the changed cells touch are routed again.
+
+=====================  ==================================================================
+Step                   Repair
+=====================  ==================================================================
+Slew and capacitance   The driver of a net over its limit is made one size larger, a step
+                       a round. A flip-flop keeps its size, and its net gets one
+                       ``sg13g2_buf_8`` at its output, which takes every load.
+Setup, slow corner     Cells are resized in place to a margin of 0.10 ns.
+Clock pin              A capture flip-flop still under the margin gets the smallest cell
+                       in front of its clock pin that covers the shortfall, where the
+                       paths it launches and its hold leave room.
+Hold, fast corner      The last buffer ahead of an endpoint under 0.03 ns is swapped for
+                       the next slower one, a step a round, while setup through it keeps
+                       the margin.
+=====================  ==================================================================
+
+What the ECO did in run 27 is listed below, from ``build/LEVEL/repair/resized.txt``
+and the ``repair:`` lines of ``build/LEVEL/repair/log.txt``. The slacks are
+the worst at the RC corners before the ECO and on the repaired layout
+(``build/LEVEL/repair/after_log.txt``).
+
+======================  =======================  =======================  =======================
+Item                    ``bru``                  ``bru_l3``               ``bru_l4``
+======================  =======================  =======================  =======================
+Setup at slow, before   -0.030 ns                +0.280 ns                -0.118 ns
+Setup at slow, after    +0.238 ns                +0.282 ns                +0.063 ns
+Hold at fast, before    -0.010 ns                +0.030 ns                +0.054 ns
+Hold at fast, after     +0.010 ns                +0.030 ns                +0.010 ns
+Slew and capacitance    none                     ``sg13g2_buf_1`` to      ``sg13g2_buf_8`` after
+                                                 ``buf_2`` at the delay   three flip-flops
+                                                 RAM's ``A_DIN[21]``      (``u_stats/new_xq[9]``,
+                                                                          ``new_xq[10]``,
+                                                                          ``u_parser/beat_data[16]``)
+Setup resizing          ``sg13g2_nor2_1`` to     none                     ``sg13g2_buf_2`` to
+                        ``nor2_2`` in the                                 ``buf_8`` on lane 3's
+                        solver                                            RAM inputs
+Clock pin               none                     none                     none
+Hold swaps              four buffers on the      none                     none
+                        coefficient RAM's
+                        ``A_DIN[2]``, ``[5]``,
+                        ``[6]`` and ``[11]``
+Cells changed           5                        1                        4
+Nets routed again       11                       2                        8
+======================  =======================  =======================  =======================
+
+At ``bru`` the short sweep RAM's ``A_DIN[31]`` and ``A_DIN[27]`` kept 0.009
+and 0.012 ns of hold at the fast corner, under the target, because no buffer
+lies on their paths. At ``bru_l4`` three solver flip-flops (``term[25]`` to
+``term[27]``) kept +0.074 to +0.096 ns of setup, under the margin, and got no
+clock cell.
 
 15. Verification
 ================
@@ -950,7 +1016,9 @@ macros serve unchanged. A long sweep carries ``n_bins`` + 83 samples (339 at
 256 bins), and the calibration latency of section 8 holds, because the lanes
 work in parallel. The identification register reads 3 in its lane field.
 
-The items that differ from ``bru`` are listed below.
+The items that differ from ``bru`` are listed below. The cell counts are
+those of the synthesized netlists of run 27, without synthesis buffers, and
+the chains and clusters those of its layouts.
 
 =======================  ===========================  ===========================
 Item                     ``bru``                      ``bru_l3``
@@ -958,12 +1026,11 @@ Item                     ``bru``                      ``bru_l3``
 Taps, long pulse         56, 11.2 us                  84, 16.8 us
 Die bounding box         1,771.5 x 1,181 um           1,882.5 x 1,255 um
 Notch                    708.6 x 531.45 um            753 x 564.75 um
-Synthesized cells        37,109                       43,207
-Flip-flops               5,023                        6,075
+Synthesized cells        36,793                       43,156
+Flip-flops               5,025                        6,077
 Clock gates              160                          191
-Scan chains              627 to 629                   759 to 760
+Scan chains              628 to 629                   759 to 760
 Spare clusters           27                           31
-Flow                     ECO on the 1.0 layout        Full flow from the RTL
 =======================  ===========================  ===========================
 
 16.2 Sizing and outline
@@ -1007,8 +1074,8 @@ spread between the statistics RAM and the short sweep RAM on the bottom edge.
 The TopMetal1 straps keep their pitch of 75.6 um and their offset, so the
 wider die holds more of them.
 
-The placer stacks the three lanes in the left arm, lane 2 under the
-coefficient RAM and lane 0 lowest, and puts the lane sum at their right,
+In run 27 the placer stacks the three lanes in the left arm, lane 2 under
+the coefficient RAM and lane 0 lowest, and puts the lane sum at their right,
 next to the notch's inner corner. The plan's columns, each lane under its
 20-bit coefficient field, could not be held: the placer's regions fail on
 the L-shaped core, and lanes placed in columns moved again in the
@@ -1018,35 +1085,36 @@ to the delay RAM and the statistics unit, as in ``bru``.
 16.4 Scan and spare cells
 -------------------------
 
-The 6,075 flip-flops are on eight chains of 759 or 760 (chains 2, 5 and 7
-hold 760), stitched by location after placement.
+The 6,077 flip-flops of run 27 are on eight chains of 759 or 760 (chains 0,
+2 and 5 hold 759), stitched by location after placement.
 
 The spare clusters follow the lattice rule of section 14.1 on the larger
 core, 231.5 um by 204.1 um apart, and 31 of the 48 points get a cluster. They
 are placed and their tie nets routed by the last stage of the flow
-(``flow/spares.tcl``), on the routed layout and before fill, with every other
-cell locked. A cluster spreads over about 35 by 35 um around its point, and
-over 70 by 95 um at most. The flip-flops are placed as listed below.
+(``flow/spares.tcl``), on the repaired routed layout and before fill, with
+every other cell locked. The cells of a cluster, tie cells included, span
+about 42 by 38 um around its point in run 27, and at most 68.2 um in x and
+90.7 um in y. The flip-flops are placed as listed below
+(``build/bru_l3/spares/spares.txt`` of run 27).
 
 =======  ===================  =======  ===================  =======  ===================
 Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
 =======  ===================  =======  ===================  =======  ===================
-00       1,030.6, 79.4        11       370.6, 480.1         22       380.2, 922.3
-01       1,288.3, 94.5        12       594.2, 514.1         23       602.9, 892.1
-02       132.5, 291.1         13       811.7, 491.4         24       817.4, 941.2
-03       387.8, 328.9         14       1,071.8, 517.9       25       1,064.6, 952.6
-04       626.9, 317.5         15       1,235.0, 548.1       26       131.0, 1,137.8
-05       815.0, 332.6         16       104.2, 729.5         27       362.4, 1,137.8
-06       1,072.8, 366.7       17       357.1, 714.4         28       594.2, 1,134.0
-07       1,279.7, 328.9       18       626.9, 740.9         29       825.6, 1,137.8
-08       1,494.7, 317.5       19       831.4, 737.1         30       1,057.0, 1,137.8
-09       1,777.4, 317.5       20       1,063.7, 733.3
-10       138.7, 525.4         21       133.4, 941.2
+00       1,075.7, 128.5       11       365.8, 574.6         22       368.2, 933.7
+01       1,291.2, 113.4       12       606.2, 506.5         23       608.6, 929.9
+02       150.7, 325.1         13       833.8, 476.3         24       855.8, 926.1
+03       349.9, 298.6         14       1,056.0, 582.1       25       1,057.0, 971.5
+04       589.4, 347.8         15       1,292.2, 483.8       26       131.0, 1,137.8
+05       833.8, 321.3         16       155.0, 737.1         27       365.3, 1,134.0
+06       1,052.2, 294.8       17       349.0, 733.3         28       594.2, 1,134.0
+07       1,282.6, 332.6       18       607.2, 706.9         29       825.6, 1,137.8
+08       1,542.7, 332.6       19       825.6, 710.6         30       1,057.0, 1,137.8
+09       1,751.5, 325.1       20       1,054.1, 710.6
+10       102.2, 525.4         21       158.9, 945.0
 =======  ===================  =======  ===================  =======  ===================
 
 Each cluster holds the cells of section 14.1, so the layout holds 496 spare
-gates and flip-flops with their 496 tie cells. Release 1.3 used five cells of
-cluster 13 for its metal-only fixes (section 14.2), and 491 remain.
+gates and flip-flops with their 496 tie cells, none of them used.
 
 17. Derivative ``bru_l4``
 =========================
@@ -1079,7 +1147,9 @@ write onto the output stage's first read phase. The full-precision sum of 112
 products needs 31 bits, within the 32-bit lane sum, and ``long_shift`` reaches
 16 bits of shift. The identification register reads 4 in its lane field.
 
-The items that differ from ``bru`` and ``bru_l3`` are listed below.
+The items that differ from ``bru`` and ``bru_l3`` are listed below, with the
+synthesized netlists of run 27 (cells without synthesis buffers). Every
+level is built by the full flow from its RTL.
 
 =======================  ======================  ======================  ======================
 Item                     ``bru``                 ``bru_l3``              ``bru_l4``
@@ -1088,10 +1158,9 @@ Taps, long pulse         56, 11.2 us             84, 16.8 us             112, 22
 Macros                   4                       4                       5
 Die bounding box         1,771.5 x 1,181 um      1,882.5 x 1,255 um      2,034 x 1,356 um
 Notch                    708.6 x 531.45 um       753 x 564.75 um         813.6 x 610.2 um
-Synthesized cells        37,109                  43,207                  49,685
-Flip-flops               5,023                   6,075                   7,193
+Synthesized cells        36,793                  43,156                  49,353
+Flip-flops               5,025                   6,077                   7,194
 Clock gates              160                     191                     223
-Flow                     ECO on the 1.0 layout   Full flow from the RTL  Full flow from the RTL
 =======================  ======================  ======================  ======================
 
 17.2 Sizing and outline
@@ -1135,7 +1204,7 @@ core is 1,190.4 um wide, nor in the right arm, whose core is about 799 um wide
 against 804.5 um for the macro and one halo. Turning it would break the
 Metal5 straps that cross its Metal4 supply pins. The two coefficient RAMs are
 therefore stacked at the top of the left arm, against its left core edge, as
-listed below (placement grid positions of the lower left corner).
+listed below (placement grid positions of the lower left corner in run 27).
 
 ======================  =========================  ======  ================
 RAM                     Instance                   Orient  Place (um)
@@ -1158,9 +1227,10 @@ lanes. The other macros, the pins and the power grid follow section 11, with
 Metal5 straps over all five RAMs, and the wider die holds more TopMetal1
 straps at the same pitch.
 
-The placer stacks the four lanes in the left arm, lane 3 under the
-coefficient RAMs and lane 0 lowest, and puts the four-input lane sum at their
-lower right, next to the notch's inner corner at (1,220.4, 745.8) um. The
+In run 27 the placer stacks lanes 3 and 2 in the left arm, lane 3 under the
+coefficient RAMs, and puts lanes 1 and 0 below them side by side, lane 0 to
+the right and partly under the notch. The four-input lane sum lies at their
+right, next to the notch's inner corner at (1,220.4, 745.8) um. The
 lane sum is registered at both ends of its wire, as at two and three lanes.
 There is no fallback floorplan inside the outline, so placement and routing
 problems are fixed within this arrangement.
@@ -1178,66 +1248,59 @@ it, each set in ``flow/bru_l4/settings.tcl``:
   that no leaf buffer drives strobes at both ends of the die
   (``clock_leaf_span``).
 * The subtrees are balanced on a global route of the placed tree, not on
-  the placement estimate, which put the routed arrivals up to 0.2 ns off on
-  this die (``clock_balance_estimate``).
+  the placement estimate, which misjudges the routed arrivals on a die this
+  wide (``clock_balance_estimate``).
 * After the global-route stage's first route, legalization and the hold
   buffers, the subtrees are balanced once more on that route to the latest
-  of them (``clock_trim``, 312 cells in run 25).
+  of them (``clock_trim``, 308 cells in run 27).
 
-The routed tree of run 25 has a skew over all flip-flops of 0.362, 0.232 and
-0.164 ns at the slow, typical and fast corners (``make check-clock
-LEVEL=bru_l4``). It is within the slow budget of section 10 and exceeds the
-typical and fast budgets.
+The routed tree of run 27 has a skew over all flip-flops of 0.330, 0.212 and
+0.136 ns at the slow, typical and fast corners (``make check-clock
+LEVEL=bru_l4``), within the budgets of section 10 at every corner.
 
 The flow times its stages on the kit's nominal extraction, and the
-sign-off times the slow corner at maximum RC (capacitance times 1.12). On
-the long wires of this die that difference reaches 0.35 ns, on lane 3's RAM
-address, whose wire runs from the lane access logic to the top of the left
+sign-off times the slow corner at maximum RC (capacitance times 1.12). The
+difference is largest on the long wires of this die, such as lane 3's RAM
+inputs, whose wires run from the lane access logic to the top of the left
 arm. The repairs after the tree and after global routing keep a setup
-margin of 0.15 ns, and after detailed routing a timing ECO (``make repair``,
-``flow/repair.tcl``) extracts the routed layout at the sign-off's RC corners
-and repairs the remaining setup misses to a margin of 0.10 ns: first by
-resizing cells in place, then by one ``sg13g2_buf_2`` in front of the clock
-pin of a capture flip-flop that is still short, where the paths it launches
-and its hold leave room. Every other cell stays locked, and only the nets
-that the changed cells touch are routed again. In run 25 it resized four
-address buffers of lane 3's RAM and one gate, and delayed the clock of four
-capture flip-flops of the lane sum, whose ripple adder has no larger gate
-sizes in the kit and whose capture registers are clocked 0.36 ns before the
-sequencer's register that launches it. The lane sum then kept +0.044 ns at
-the slow corner on the scaled extraction.
+margin of 0.15 ns, and the timing ECO of section 14.4 repairs what is left
+after detailed routing. In run 27 the worst setup before the ECO was
+-0.118 ns, at lane 3's RAM enable (``A_MEN``). The ECO resized one buffer on
+lane 3's RAM inputs (``sg13g2_buf_2`` to ``sg13g2_buf_8``), and the repaired
+layout reads +0.063 ns at the slow corner on the scaled extraction.
 
 17.5 Scan and spare cells
 -------------------------
 
-The synthesized netlist holds 7,193 flip-flops. The floorplan stage removes
-48 flip-flops without loads, the second coefficient RAM's capture
-flip-flops for bits [63:20] and four others, so 7,145 flip-flops lie on the
-eight chains, 893 each on chains 0 to 6 and 894 on chain 7, stitched by
-location after placement.
+The synthesized netlist of run 27 holds 7,194 flip-flops. The floorplan
+stage removes 48 flip-flops without loads, the second coefficient RAM's
+capture flip-flops for bits [63:20] and bits [63:60] of the first, so 7,146
+flip-flops lie on the eight chains, 894 each on chains 3 and 7 and 893 on
+the others, stitched by location after placement.
 
 The spare clusters follow the lattice rule of section 14.1 on the larger
 core, 250.4 um by 220.5 um apart, and 31 of the 48 points get a cluster. They
 are placed and their tie nets routed by the last stage of the flow
 (``flow/spares.tcl``), on the repaired routed layout and before fill, with
-every other cell locked. A cluster spreads over at most 55.7 by 49.1 um. The
-flip-flops are placed as listed below (``build/bru_l4/spares/spares.txt`` of
-run 25).
+every other cell locked. The cells of a cluster, tie cells included, span
+about 37 by 38 um around its point in run 27, and at most 79.2 um in x and
+75.6 um in y. The flip-flops are placed as listed below
+(``build/bru_l4/spares/spares.txt`` of run 27).
 
 =======  ===================  =======  ===================  =======  ===================
 Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um  Cluster  Flip-flop (x, y) um
 =======  ===================  =======  ===================  =======  ===================
-00       891.8, 109.6         11       140.6, 533.0         22       883.7, 805.1
-01       1,134.2, 139.9       12       426.7, 582.1         23       1,136.2, 774.9
-02       1,424.2, 124.7       13       641.8, 551.9         24       140.6, 997.9
-03       136.8, 370.4         14       903.4, 570.8         25       391.2, 1,001.7
-04       389.8, 313.7         15       1,142.4, 589.7       26       639.8, 1,005.5
-05       647.0, 347.8         16       1,380.5, 585.9       27       892.3, 986.6
-06       878.4, 381.8         17       1,680.0, 555.7       28       1,169.3, 1,005.5
-07       1,114.1, 325.1       18       1,893.6, 567.0       29       891.8, 1,228.5
-08       1,393.0, 325.1       19       140.6, 816.5         30       1,142.4, 1,228.5
-09       1,640.6, 362.9       20       379.2, 752.2
-10       1,893.6, 347.8       21       639.8, 774.9
+00       898.1, 136.1         11       174.7, 567.0         22       882.2, 774.9
+01       1,119.8, 105.8       12       385.0, 567.0         23       1,150.1, 767.3
+02       1,388.2, 113.4       13       630.2, 597.2         24       145.4, 990.4
+03       140.6, 347.8         14       914.9, 567.0         25       408.5, 1,024.4
+04       394.6, 347.8         15       1,129.9, 616.1       26       651.8, 1,013.0
+05       644.6, 359.1         16       1,420.8, 578.3       27       878.9, 1,001.7
+06       859.2, 370.4         17       1,687.7, 570.8       28       1,157.3, 1,031.9
+07       1,145.8, 351.5       18       1,893.6, 567.0       29       891.8, 1,228.5
+08       1,395.8, 385.6       19       125.8, 786.2         30       1,142.4, 1,228.5
+09       1,642.1, 294.8       20       385.4, 816.5
+10       1,901.8, 347.8       21       632.2, 797.6
 =======  ===================  =======  ===================  =======  ===================
 
 Each cluster holds the cells of section 14.1, so the layout holds 496 spare
