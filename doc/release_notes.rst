@@ -434,7 +434,7 @@ The limitations of release 1.1 are listed below.
   10.11.
 
 10. Release 1.0
-==============
+===============
 
 Release 1.0 was built and signed off by run 10 (``runs/10_release.rst``) on
 commit fe3b946, and run 11 repeated it on commit 800f61b. To rebuild it, run

@@ -803,7 +803,9 @@ them. A spare flip-flop is held in reset and is on no scan chain.
 A metal-only fix connects spare cells to the logic in the metal and via
 layers, with every cell of the base layers left where it is. It is written
 by hand in ``eco/LEVEL.tcl`` as a list of pins and the nets they join, and
-``make patch`` applies it to the released routed database. For each spare
+the patch stage of the Makefile of commit c8f7658 (``make patch``) applies
+it to a released routed database. That stage is not part of the current
+build. For each spare
 cell used, its inputs are taken off its tie net and joined to the logic's
 nets, and its output is joined to the loads that it must drive, each load
 naming the net it leaves. A net that loses a pin, and every new net, is
@@ -825,7 +827,8 @@ level, with no pin on a net other than its own tie net.
 ------------------------------------------
 
 A change that needs new cells, like the ``STATUS_LOST`` flag of release 1.1,
-is made on the routed database of the release before it by ``make eco``. The
+is made on the routed database of the release before it, as the ECO stage
+of the Makefile of commit c8f7658 (``make eco``) did for release 1.1. The
 new RTL is synthesized with the same settings, and the register, clock gate,
 macro and port inputs whose function differs from the old netlist are found
 by random simulation, with the registers, clock gates, macros and ports as
@@ -1125,7 +1128,7 @@ gates and flip-flops with their 496 tie cells, none of them used.
 ``bru_l4`` is the block at ``LANES`` = 4, a 112-tap long-pulse compressor for
 a 22.4 us long pulse, the longest that the block accepts. Its function, ports,
 clock, modes, port budgets and targets are those of ``bru``. Its RTL is the
-RTL of release 1.3 under the top module ``bru_l4``, which
+RTL of ``bru`` under the top module ``bru_l4``, which
 ``scripts/derive_top.py`` writes to ``rtl/derived/bru_l4.sv``.
 
 The fourth lane reads a second ``RM_IHPSG13_1P_64x64_c2_bm_bist``. Both

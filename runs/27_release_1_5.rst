@@ -90,8 +90,8 @@ layout extracted at the sign-off's RC corners.
 Level       Changes                                                     After the stage (slow / fast)
 ==========  ==========================================================  ===============================
 ``bru``     ``u_solver/_6318_`` to ``nor2_2`` for setup; four buffers   setup +0.238 ns, hold +0.010 ns
-            before the coefficient RAM's ``A_DIN[2]``, ``[5]``, ``[6]``
-            and ``[11]`` one step slower for hold
+            before the coefficient RAM's ``A_DIN[2]``, ``[5]``,
+            ``[6]`` and ``[11]`` one step slower for hold
 ``bru_l3``  ``u_delay_ram/place14087`` to ``buf_2`` for slew            setup +0.282 ns, hold +0.030 ns
 ``bru_l4``  One ``buf_8`` after each of ``u_stats/new_xq[9]``,          setup +0.063 ns, hold +0.010 ns
             ``new_xq[10]`` and ``u_parser/beat_data[16]``, and lane
