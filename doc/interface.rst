@@ -516,6 +516,12 @@ is not signed off. The Liberty models are written in ``func`` mode with
 drivers apply. The ``shift`` mode is given by the netlist, its SPEF and
 ``bru_shift.sdc``.
 
+The Liberty models give the setup that each input needs at its pin, measured
+from ``clk_i``, and the chip checks its own arrival against it. For
+``m_axis_tready_i`` the slow models of run 27 ask for at most 0.909 ns at
+``bru``, 0.756 ns at ``bru_l3`` and 0.265 ns at ``bru_l4``, all of which an
+arrival 3.6 ns after the mean clock arrival at the registers meets.
+
 10.4 Reset and test
 -------------------
 
