@@ -199,8 +199,9 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
 - `bru_l4`: the checker `delay_read_write` repeats the sequencer's own
   assertion, which stops a run first, so its test raises Verilator's error
   limit to see the checker fire.
-- `bru_l4`: the 48 unloaded flip-flops that the floorplan stage sweeps
-  include the second coefficient RAM's capture flip-flops for bits [63:20].
+- `bru_l4`: the 48 unloaded flip-flops that the floorplan stage sweeps are
+  the capture flip-flops of the second coefficient RAM's bits [63:20] and of
+  the first one's bits [63:60].
 - CI takes longer than the 20 minutes aimed at, with the three levels one
   after the other: `.ci/run` passed in 2,113 s (35 minutes) on a clone of
   commit 9e0e78b, at the lowest priority beside the sign-off runs, and was
