@@ -206,6 +206,5 @@ no clock cell.
   changes of section 1, and the DEFs above are those that the sign-off
   judged.
 * Metal density was not checked.
-* ``.ci/run`` passed on a clone of commit 9e0e78b with an empty HOME in
-  2,113 s, at the lowest priority beside the sign-off runs, and was not
-  timed on an idle machine.
+* ``.ci/run`` passed on a fresh clone of commit e989173 with an empty HOME
+  in 1,939 s on an otherwise idle machine, against the 20 minutes aimed at.

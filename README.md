@@ -203,9 +203,8 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
   the capture flip-flops of the second coefficient RAM's bits [63:20] and of
   the first one's bits [63:60].
 - CI takes longer than the 20 minutes aimed at, with the three levels one
-  after the other: `.ci/run` passed in 2,113 s (35 minutes) on a clone of
-  commit 9e0e78b, at the lowest priority beside the sign-off runs, and was
-  not timed on an idle machine.
+  after the other: `.ci/run` passed in 1,939 s (32 minutes) on a fresh clone
+  of commit e989173 on an otherwise idle machine.
 
 ## Tools
 
@@ -228,9 +227,9 @@ the white-box checkers of `tb/checkers` (`make checkers`), runs the flow from
 synthesis to detailed placement with its floorplan and constraint checks,
 `signoff run --early` on the placed database, the ungated flip-flop count and
 the four-state reset simulation. `.ci/run` installs what is missing and calls
-it. The three levels run one after the other. On a clone of commit 9e0e78b
-with an empty HOME, `.ci/run` passed in 2,113 s (35 minutes), beside the
-sign-off runs of run 27, against the 20 minutes aimed at.
+it. The three levels run one after the other. On a fresh clone of commit
+e989173 with an empty HOME, on an otherwise idle machine, `.ci/run` passed
+in 1,939 s (32 minutes), against the 20 minutes aimed at.
 
 Every target below takes the level from `LEVEL`, `bru` by default, `bru_l3`
 or `bru_l4`, which picks the design description (`design.json` or
