@@ -198,8 +198,8 @@ On the release 1.4 layout ``bru_l4`` read 0.368, 0.234 and 0.164 ns, over
 the derived typical and fast budgets. On the new layout the timing ECO added
 no clock cell.
 
-5. Not done
-===========
+5. Not done, and CI
+===================
 
 * No clean clone ran ``make signoff`` end to end. Each level's stages ran
   from one working tree, the ECO and spare stages a second time after the
