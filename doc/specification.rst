@@ -422,48 +422,33 @@ Long sweep with no PRI waiting       Whole sweep dropped, and never padded      
 ========
 
 ``rst_ni`` is asserted asynchronously and released through a two-stage
-synchronizer (``bru_reset_sync``) with two outputs. The first, ``rst_no``, is
-asserted with ``rst_ni`` and released at the second rising edge of ``clk_i``
-after ``rst_ni`` rises. It resets only the registers behind
-``s_axis_tready_o`` and ``m_axis_tvalid_o``, so both are low from the fall of
-``rst_ni`` until the release and no port accepts or offers a transfer in
-reset.
-
-The second, ``rst_edge_no``, follows ``rst_no`` one rising edge later, so it
-is asserted and released only at a rising edge of ``clk_i``. It resets every
-other register, opens every clock gate and disables every SRAM. The internal
-state is therefore cleared at the first rising edge after ``rst_ni`` falls,
-not at once, and every SRAM pin changes only at a rising edge of ``clk_i``, so
-that a coefficient write or a long sweep's read is never cut inside a macro's
-setup or hold window. In test mode (``test_mode_i`` = 1) both outputs are
-``rst_ni`` itself.
-
-The synchronizer has two outputs, listed below. In test mode both follow
-``rst_ni`` directly.
+synchronizer (``bru_reset_sync``), whose two outputs are listed below.
 
 =================  ========================================  ==============================================
 Output             Asserted and released                     Resets
 =================  ========================================  ==============================================
-``rst_no``         Asserted with ``rst_ni``, released two    ``s_axis_tready_o`` and ``m_axis_tvalid_o``
-                   rising edges after it
+``rst_no``         Asserted with ``rst_ni``, released at     The registers behind ``s_axis_tready_o`` and
+                   the second rising edge of ``clk_i``       ``m_axis_tvalid_o``, so no port accepts or
+                   after ``rst_ni`` rises                    offers a transfer in reset
 ``rst_edge_no``    At the rising edge after ``rst_no``, in   Every other register. It also opens the clock
                    both directions                           gates and holds the SRAM enables low
 =================  ========================================  ==============================================
 
-A reset asserted between clock edges therefore changes no SRAM pin before the
-next rising edge. A coefficient write or a long sweep's read in progress ends
-at that edge as it would without the reset, and every input pin of an SRAM
-changes only at a rising edge of ``clk_i``. The testbench places resets 300 ps
-before and 0.8 ns after a rising edge, in coefficient writes and in a long
-sweep (section 15).
+The internal state is therefore cleared at the first rising edge after
+``rst_ni`` falls, so every SRAM pin changes only at a rising edge of
+``clk_i`` and a coefficient write or a long sweep's read in progress ends at
+that edge as it would without the reset. In test mode (``test_mode_i`` = 1)
+both outputs are ``rst_ni``. The testbench places resets 300 ps before and
+0.8 ns after a rising edge, in coefficient writes and in a long sweep
+(section 15).
 
 A reset returns every control and configuration register, shadow and working,
 to its reset value, sets the active coefficient bank to 0, sets G, w and the
 noise powers to their reset values, restarts the PRI sequence number at 0,
 clears STATUS_LOST and sets ``fresh``. PRIs in progress and words not yet sent
-are lost, including an open packet and a pending reply. SRAM contents are not
-changed. The coefficient RAM keeps its taps, and the statistics RAM is treated
-as unwritten. The block has one clock domain, so a reset always covers the whole
+are lost, including an open packet and a pending reply. SRAM contents, the
+coefficient taps among them, are not changed, and the statistics RAM is
+treated as unwritten. The block has one clock domain, so a reset always covers the whole
 block.
 
 8. Throughput and latency
