@@ -411,10 +411,24 @@ own-checks: $(NETLIST)
 
 # The test command of the project: what every landing must pass, at each level
 .PHONY: level-ci
+# The three levels side by side, each with its own log, printed when all
+# have ended. The target fails if any level failed.
+CI_LEVELS := bru bru_l3 bru_l4
+
 ci: unit-tests
-	$(MAKE) --no-print-directory LEVEL=bru level-ci
-	$(MAKE) --no-print-directory LEVEL=bru_l3 level-ci
-	$(MAKE) --no-print-directory LEVEL=bru_l4 level-ci
+	mkdir -p build
+	status=0; \
+	for level in $(CI_LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level level-ci > build/ci_$$level.log 2>&1 & \
+	    jobs="$$jobs $$level:$$!"; \
+	done; \
+	for job in $$jobs; do \
+	    level=$${job%%:*}; \
+	    if wait $${job#*:}; then result=passed; else result=FAILED; status=1; fi; \
+	    echo "== $$level: $$result (build/ci_$$level.log)"; \
+	    cat build/ci_$$level.log; \
+	done; \
+	exit $$status
 
 level-ci: bench checkers ci-flow early own-checks
 
