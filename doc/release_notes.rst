@@ -13,7 +13,9 @@ Release 1.5 mends two faults of the RTL at every level and tightens two
 budgets of the chip interface. ``bru``, ``bru_l3`` and ``bru_l4`` are laid
 out again by the full flow from the mended RTL, with the timing ECO on the
 routed layout and the spare clusters, and each was signed off by run 27
-(``runs/27_release_1_5.rst``). The layouts of releases 1.3 and 1.4 are no
+(``runs/27_release_1_5.rst``). Run 28 (``runs/28_clean_signoff.rst``)
+rebuilt the three levels from a clean clone by one ``make signoff``, with
+the same DEFs and every level at SIGNOFF PASS. The layouts of releases 1.3 and 1.4 are no
 longer used, and the scripts of their ECOs stay in the repository, where
 they run at commit c8f7658.
 
@@ -100,8 +102,7 @@ not. In addition, the limitations below apply.
   flip-flop that asserts it can go metastable at that edge.
 * ``m_axis_tready_i`` is not registered at the port, and at ``bru`` its path
   to ``m_axis_tdata_o`` is the block's worst setup path.
-* No clean clone ran ``make signoff`` of this release end to end, and metal
-  density was not checked.
+* Metal density was not checked.
 
 2. Release 1.4
 ==============

@@ -204,7 +204,8 @@ no clock cell.
 * No clean clone ran ``make signoff`` end to end. Each level's stages ran
   from one working tree, the ECO and spare stages a second time after the
   changes of section 1, and the DEFs above are those that the sign-off
-  judged.
+  judged. Run 28 (``28_clean_signoff.rst``) later rebuilt the same DEFs
+  from a clean clone.
 * Metal density was not checked.
 * ``.ci/run`` passed on a fresh clone of commit e989173 with an empty HOME
   in 1,939 s on an otherwise idle machine, against the 20 minutes aimed at.

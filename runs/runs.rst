@@ -22,7 +22,8 @@ derivative ``bru_l4`` by the full flow, its routes A and C through trial
 sign-off runs, whose slack columns are the sign-off's, and run 25 takes
 route D through a timing ECO on the routed layout to the sign-off. Run 26
 builds all three levels from one clean ``make signoff``, and run 27 lays
-every level out again by the full flow from the mended RTL of release 1.5. A record of each run stands beside this table. The mutant study
+every level out again by the full flow from the mended RTL of release 1.5,
+and run 28 builds the same three layouts from one clean ``make signoff``. A record of each run stands beside this table. The mutant study
 (``07_mutants.rst``), the study of lost status words (``12_status_lost.rst``)
 and the benches of ``bru_l3`` (``16_bru_l3_bench.rst``) and of the
 coefficient-port faults (``20_coef_port_bench.rst``) ran no flow and have no
@@ -91,4 +92,12 @@ Run  Record                     Stage reached      WNS     TNS     Hold    Overf
 27   ``27_release_1_5.rst``     bru_l4, full       +0.053  0       +0.015  0         0     976,510
                                 flow, timing ECO,
                                 sign-off, release
+28   ``28_clean_signoff.rst``   bru, clean make    +0.254  0       +0.015  0         0     701,518
+                                signoff, sign-off
+28   ``28_clean_signoff.rst``   bru_l3, clean      +0.283  0       +0.041  0         0     835,751
+                                make signoff,
+                                sign-off
+28   ``28_clean_signoff.rst``   bru_l4, clean      +0.053  0       +0.015  0         0     976,510
+                                make signoff,
+                                sign-off
 ===  =========================  =================  ======  ======  ======  ========  ====  =======

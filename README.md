@@ -32,8 +32,9 @@ the full flow from the mended RTL, with a timing ECO on the routed layout
 and spare clusters. The layouts of releases 1.3 and 1.4 (metal-only patches
 on `bru` and `bru_l3`, and `bru_l4`'s first layout) are no longer used.
 Contents, changes for software and for the chip, the views of each level
-and known limitations are listed in `doc/release_notes.rst`, and the run in
-`runs/27_release_1_5.rst`.
+and known limitations are listed in `doc/release_notes.rst`, the run in
+`runs/27_release_1_5.rst`, and one clean `make signoff` that rebuilt the
+same layouts in `runs/28_clean_signoff.rst`.
 
 ## Targets and results
 
@@ -42,7 +43,11 @@ All three levels were laid out by the full flow from the RTL of commit
 `make level-signoff` in one working tree at 4, 5 and 6 threads, the timing
 ECO and spare stages of commit 9e0e78b. Each level's sign-off ran with
 `--record`, which wrote its row of `runs/signoff.csv`, and then
-`signoff run signoff/LEVEL.toml --release` ran on the same build. Power
+`signoff run signoff/LEVEL.toml --release` ran on the same build. Run 28
+(`runs/28_clean_signoff.rst`) then rebuilt all three levels from a clean
+clone of commit 813592b by one `make signoff` in 2 h 40 min. Every final DEF
+came out byte for byte as in run 27, each level ended SIGNOFF PASS with its
+`record` item equal to run 27's row, and every final check passed. Power
 ratios rest on the SRAMs' typical-only view, so they are estimates.
 
 ### bru (run 27)
@@ -125,11 +130,6 @@ checked metal density.
 
 Nothing stands in `signoff/pending`. These are open or weak, as run or read:
 
-- No clean clone ran `make signoff` of this release end to end. Each level
-  was built stage by stage in one working tree, and its timing ECO and spare
-  stages ran a second time after the ECO stage gained its slew, capacitance
-  and hold repairs (`runs/27_release_1_5.rst`, section 1). The sign-off
-  judged the DEFs whose hashes the run record lists.
 - Hold slack is +0.015 ns at `bru`'s fast corner, on the short RAM's
   `A_DIN[31]`, which the short compressor's flip-flop drives with no buffer
   between, so the timing ECO has nothing to slow down. The flow keeps a hold
@@ -250,7 +250,8 @@ SDC by mode) under `build/LEVEL/`, runs the whole `signoff run
 signoff/LEVEL.toml`, reads each view back with the tool that consumes it
 (`make views-check`), and runs the project's own final checks (ungated
 flip-flops, power ratios, reset simulation, reset paths into the SRAMs, scan
-shift, electromigration, clock skew by corner, `make check-gate`).
+shift, electromigration, clock skew by corner, `make check-gate`). On a clean
+clone it took 2 h 40 min with nothing else running (run 28).
 
 The flow's stages are `make synth`, `outline`, `floorplan`, `place`, `cts`,
 `route`, `repair`, `spares`, `finish` and `views`, and each reruns only when
