@@ -202,9 +202,6 @@ Nothing stands in `signoff/pending`. These are open or weak, as run or read:
 - `bru_l4`: the 48 unloaded flip-flops that the floorplan stage sweeps are
   the capture flip-flops of the second coefficient RAM's bits [63:20] and of
   the first one's bits [63:60].
-- CI takes longer than the 20 minutes aimed at, with the three levels one
-  after the other: `.ci/run` passed in 1,939 s (32 minutes) on a fresh clone
-  of commit e989173 on an otherwise idle machine.
 
 ## Tools
 
@@ -220,16 +217,16 @@ The test command is:
     make ci
 
 It runs the model and script tests (pytest) and checks that the test vectors
-of every level are current. Then, for `bru`, `bru_l3` and `bru_l4` in turn,
-it runs
-`signoff` on lock, design, bench, coverage and mutants, runs the bench with
+of every level are current. Then, for `bru`, `bru_l3` and `bru_l4` side by
+side at their pinned thread counts, each with its log in `build/ci_LEVEL.log`,
+it runs `signoff` on lock, design, bench, coverage and mutants, runs the bench with
 the white-box checkers of `tb/checkers` (`make checkers`), runs the flow from
 synthesis to detailed placement with its floorplan and constraint checks,
 `signoff run --early` on the placed database, the ungated flip-flop count and
 the four-state reset simulation. `.ci/run` installs what is missing and calls
-it. The three levels run one after the other. On a fresh clone of commit
-e989173 with an empty HOME, on an otherwise idle machine, `.ci/run` passed
-in 1,939 s (32 minutes), against the 20 minutes aimed at.
+it. On a fresh clone of commit bdcce05 with an empty HOME, on an otherwise
+idle machine, `.ci/run` passed in 855 s (14 minutes), 252 s of them in the
+unit tests.
 
 Every target below takes the level from `LEVEL`, `bru` by default, `bru_l3`
 or `bru_l4`, which picks the design description (`design.json` or
