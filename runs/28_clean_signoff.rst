@@ -134,7 +134,7 @@ for 100 cycles after reset at each level.
 ``make ci`` now runs the three levels side by side at 4, 5 and 6 threads,
 where it ran them one after the other. ``.ci/run`` passed on a fresh clone
 of commit bdcce05 with an empty HOME in 855 s on an otherwise idle machine,
-after the make above had ended: 252 s of unit tests, then 640 s for the
+after the make above had ended: 252 s of unit tests, then about 600 s for the
 three levels together. It had taken 1,939 s with the levels in turn. With
 ``CI_LEVELS`` naming a level that does not exist, ``make ci`` reported that
 level FAILED and ended with an error.
