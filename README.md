@@ -50,7 +50,7 @@ came out byte for byte as in run 27, each level ended SIGNOFF PASS with its
 `record` item equal to run 27's row, and every final check passed. Power
 ratios rest on the SRAMs' typical-only view, so they are estimates.
 
-### bru (run 27)
+### bru (runs 27 and 28)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -71,7 +71,7 @@ ratios rest on the SRAMs' typical-only view, so they are estimates.
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
 | Scan chains | 8 | 8, 5,025 flip-flops | `scripts/scan_shift.py` |
 
-### bru_l3 (run 27)
+### bru_l3 (runs 27 and 28)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -92,7 +92,7 @@ ratios rest on the SRAMs' typical-only view, so they are estimates.
 | Line and branch coverage | 90% | 100%, 99.8% | `signoff` coverage |
 | Scan chains | 8 | 8, 6,077 flip-flops | `scripts/scan_shift.py` |
 
-### bru_l4 (run 27)
+### bru_l4 (runs 27 and 28)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
